@@ -101,6 +101,9 @@ partition-picture: partition-place
 # partition clock tree, routing and finishing
 PARTITION_BACKEND = flow/sme_partition/config.mk flow/sme_partition/backend.mk
 PARTITION_CTS_SCRIPTS = flow/scripts/partition_cts.tcl flow/scripts/post_cts.tcl
+# The global-route hook is given on the command line, so that changing it
+# reruns only the routing stages.
+PARTITION_GRT_SCRIPT = flow/scripts/partition_grt.tcl
 PARTITION_CTS_ODB = $(PARTITION_RESULTS)/4_cts.odb
 PARTITION_GRT_ODB = $(PARTITION_RESULTS)/5_1_grt.odb
 PARTITION_ROUTED_ODB = $(PARTITION_RESULTS)/5_route.odb
@@ -116,9 +119,10 @@ partition-cts: partition-place
 
 partition-grt: partition-cts
 	$(RUN_STAGE) --name $@ --stamp $(PARTITION_RESULTS)/5_1_grt.sha256 \
-		--input $(PARTITION_CTS_ODB) $(PARTITION_RESULTS)/4_cts.sdc $(PARTITION_BACKEND) \
+		--input $(PARTITION_CTS_ODB) $(PARTITION_RESULTS)/4_cts.sdc $(PARTITION_BACKEND) $(PARTITION_GRT_SCRIPT) \
 		--output $(PARTITION_GRT_ODB) -- \
-		$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) do-grt)
+		$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) \
+		PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(PARTITION_GRT_SCRIPT) do-grt)
 
 partition-route: partition-grt
 	$(RUN_STAGE) --name $@ --stamp $(PARTITION_RESULTS)/5_route.sha256 \
