@@ -6,7 +6,14 @@
 # latencies.
 TOP_CLOCK_SCRIPTS = flow/scripts/top_clock_prepare.tcl flow/scripts/top_clock_finish.tcl \
 	flow/scripts/top_clock_report.tcl
+# The register tree is built as in the partition, with strong SLVT buffers
+# and clustered sinks: a fast, tight tree that the delay chain at its root then
+# brings to the partitions' leaves. The stock settings spread the top's
+# registers over 410 to 534 ps (run top_cts_2).
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 TOP_CTS_SETTINGS = PRE_CTS_TCL=$(CURDIR)/flow/scripts/top_clock_prepare.tcl \
+	CTS_ARGS='$(TOP_CTS_ARGS)' \
 	POST_CTS_TCL=$(CURDIR)/flow/scripts/top_clock_finish.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 HOLD_SLACK_MARGIN=5
 TOP_CTS_ODB = $(TOP_RESULTS)/4_cts.odb
@@ -17,3 +24,37 @@ top-cts: top-place
 		$(TOP_CLOCK_SCRIPTS) $(PARTITION_SLOW_LIB) \
 		--output $(TOP_CTS_ODB) -- \
 		$(call top_orfs,$(TOP_CTS_SETTINGS) do-cts)
+
+# top routing and finishing
+# The global-route hook is given on the command line, as for the partition.
+# The partitions' layouts come from their own final stage; the memories have
+# no layout of their own.
+.PHONY: top-grt top-route top-final top-routed-picture
+TOP_GRT_SCRIPT = flow/scripts/top_grt.tcl
+TOP_GRT_ODB = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTED_ODB = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+TOP_GDS = $(TOP_RESULTS)/6_final.gds
+TOP_FINISH_SETTINGS = ADDITIONAL_GDS=$(CURDIR)/$(PARTITION_GDS) GDS_ALLOW_EMPTY='fake.*'
+
+top-grt: top-cts
+	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/5_1_grt.sha256 \
+		--input $(TOP_CTS_ODB) $(TOP_RESULTS)/4_cts.sdc flow/sme/config.mk $(TOP_GRT_SCRIPT) \
+		--output $(TOP_GRT_ODB) -- \
+		$(call top_orfs,PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOP_GRT_SCRIPT) HOLD_SLACK_MARGIN=5 do-grt)
+
+top-route: top-grt
+	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/5_route.sha256 \
+		--input $(TOP_GRT_ODB) $(TOP_RESULTS)/5_1_grt.sdc flow/sme/config.mk \
+		--output $(TOP_ROUTED_ODB) -- \
+		$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route partition-final
+	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/6_final.sha256 \
+		--input $(TOP_ROUTED_ODB) $(TOP_RESULTS)/5_route.sdc flow/sme/config.mk $(PARTITION_GDS) \
+		--output $(TOP_FINAL_ODB) $(TOP_GDS) -- \
+		$(call top_orfs,$(TOP_FINISH_SETTINGS) do-finish do-gds)
+
+top-routed-picture: top-final
+	$(call picture,$(TOP_FINAL_ODB),build/sme/routed.png,$(PARTITION_LEF) \
+		$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_LEF_DIR)/$(macro).lef))

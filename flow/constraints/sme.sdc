@@ -197,8 +197,12 @@ if {$sdc_mode eq "flow"} {
     set fabric_scan_data [concat $fabric_scan_data $fabric_scan_inputs]
   }
   # scan data over the shift period, hold on the launch edge
-  set_multicycle_path -setup 11 -from [get_clocks core_clk] -to $core_scan_data
-  set_multicycle_path -hold 10 -from [get_clocks core_clk] -to $core_scan_data
-  set_multicycle_path -setup 4 -from [get_clocks fabric_clk] -to $fabric_scan_data
-  set_multicycle_path -hold 3 -from [get_clocks fabric_clk] -to $fabric_scan_data
+  # The exceptions name only their endpoints: each chain stays in one clock,
+  # so the capture clock decides, and an exception from a clock would follow
+  # every path of that clock from its source, which made each reading of the
+  # mean clock arrival after the tree take over half an hour at the top.
+  set_multicycle_path -setup 11 -to $core_scan_data
+  set_multicycle_path -hold 10 -to $core_scan_data
+  set_multicycle_path -setup 4 -to $fabric_scan_data
+  set_multicycle_path -hold 3 -to $fabric_scan_data
 }
