@@ -151,6 +151,8 @@ partition-routed-picture: partition-final
 PARTITION_VIEW_SOURCE ?= $(PARTITION_FINAL_ODB)
 PARTITION_VIEW_STAGE ?= partition-final
 PARTITION_VIEW_ROUTED ?= 1
+# parasitics extracted from the routing, or estimated from the placement
+PARTITION_VIEW_EXTRACT ?= $(PARTITION_VIEW_ROUTED)
 PARTITION_VIEWS = build/sme_partition/views
 PARTITION_LEF = $(PARTITION_VIEWS)/sme_partition.lef
 PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/sme_partition_slow.lib
@@ -162,7 +164,7 @@ view_stage = $(RUN_STAGE) --name partition-views-$(1) --stamp $(PARTITION_VIEWS)
 	$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	VIEW_CORNER=$(1) VIEW_ODB=$(CURDIR)/$(PARTITION_VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(PARTITION_VIEWS) \
-	VIEW_CLOCK_TREE=$(PARTITION_VIEW_ROUTED) VIEW_EXTRACT=$(PARTITION_VIEW_ROUTED))
+	VIEW_CLOCK_TREE=$(PARTITION_VIEW_ROUTED) VIEW_EXTRACT=$(PARTITION_VIEW_EXTRACT))
 
 partition-views: $(PARTITION_VIEW_STAGE)
 	$(call view_stage,slow,$(PARTITION_SLOW_LIB) $(PARTITION_LEF))

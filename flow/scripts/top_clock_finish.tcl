@@ -25,35 +25,38 @@ proc mean_arrival {pin_names} {
 
 # a buffer in front of the given loads of a net, returning the loads' new net
 # The estimate must be current before each insertion (EST-0104).
+# Pins are looked up one name at a time: a list of names turned into one
+# pattern doubles the backslashes of escaped register names.
+proc pins_of {names} {
+  set pins {}
+  foreach name $names {
+    set pin [get_pins $name]
+    if { [llength $pin] != 1 } {
+      error "clock: pin $name not found"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
 proc add_clock_buffer {master_name x y net_name load_names prefix} {
   estimate_parasitics -placement
-  insert_buffer -buffer_cell $master_name -net $net_name -load_pins [get_pins $load_names] \
+  insert_buffer -buffer_cell $master_name -net $net_name -load_pins [pins_of $load_names] \
     -location [list $x $y] -buffer_name clkbuf_$prefix -net_name clknet_$prefix
   set net [[sta::sta_to_db_pin [get_pins [lindex $load_names 0]]] getNet]
   $net setSigType CLOCK
   return [$net getName]
 }
 
-# true for a net that the clk port reaches through buffers alone
-proc on_ungated_tree {net} {
-  while { $net ne $::clock_net } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if { $net eq "NULL" } {
-      return 0
-    }
-  }
-  return 1
-}
-
 # trunk to the partitions
 # The clk port at the centre of the south edge reaches the four clk pins, at
-# the centres of the partitions' south edges, through a symmetric tree: a
-# buffer at the port, one below each pair of partitions and one below each
-# pin. Long wires then get repeaters.
+# the centres of the partitions' south edges, through a symmetric tree whose
+# buffers are placed here, so that every pin sees the same buffers and wire
+# lengths: a root buffer at the port, a buffer below the middle of the
+# partition row, one halfway to each pair of partitions, one below each pair
+# and one below each pin. No wire of the trunk is longer than the distance
+# from the port to the partition row (about 100 um), so the repair of long
+# clock wires leaves it alone.
 set partition_pins [lsort -real -index 1 [lmap name $::detached_partitions {
   set pin [[$block findInst $name] findITerm clk]
   list $name/clk [lindex [centre $pin] 0] [lindex [centre $pin] 1]
@@ -63,20 +66,22 @@ foreach name $partition_pin_names {
   connect_pin [$::clock_net getName] $name
 }
 lassign [centre [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
+set row_y [expr {[lindex $partition_pins 0 2] - 6.0}]
 set root_net [add_clock_buffer BUFx24_ASAP7_75t_L $port_x [expr {$port_y + 2.0}] \
   [$::clock_net getName] $partition_pin_names trunk]
+set centre_net [add_clock_buffer BUFx24_ASAP7_75t_L $port_x $row_y $root_net $partition_pin_names trunk]
 foreach pair {{0 1} {2 3}} {
   lassign [lindex $partition_pins [lindex $pair 0]] west_name west_x pin_y
   lassign [lindex $partition_pins [lindex $pair 1]] east_name east_x
-  set pair_net [add_clock_buffer BUFx24_ASAP7_75t_L [expr {($west_x + $east_x) / 2}] \
-    [expr {$pin_y - 6.0}] $root_net [list $west_name $east_name] trunk]
+  set pair_x [expr {($west_x + $east_x) / 2.0}]
+  set side_net [add_clock_buffer BUFx24_ASAP7_75t_L [expr {($port_x + $pair_x) / 2.0}] $row_y \
+    $centre_net [list $west_name $east_name] trunk]
+  set pair_net [add_clock_buffer BUFx24_ASAP7_75t_L $pair_x $row_y $side_net [list $west_name $east_name] trunk]
   foreach entry [list [lindex $partition_pins [lindex $pair 0]] [lindex $partition_pins [lindex $pair 1]]] {
     lassign $entry name pin_x pin_y
     add_clock_buffer BUFx12f_ASAP7_75t_L $pin_x [expr {$pin_y - 3.0}] $pair_net [list $name] trunk
   }
 }
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 80
 set trunk {}
 foreach name $partition_pin_names {
   set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
@@ -85,50 +90,7 @@ foreach name $partition_pin_names {
     set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-estimate_parasitics -placement
-set trunk_latency [mean_arrival $partition_pin_names]
-
-# register tree delayed to the partitions' leaves
-# The partition's own insertion comes from its slow view. A chain of buffers
-# at the port delays the whole register tree until its mean arrival reaches
-# the partitions' leaves.
-set view [open $::env(PARTITION_VIEWS)/sme_partition_slow.lib]
-set view_text [read $view]
-close $view
-if { ![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-        $view_text -> partition_insertion] } {
-  error "clock: no max_clock_tree_path in the partition's slow view"
-}
-set leaf_target [expr {$trunk_latency + $partition_insertion}]
-
-set register_pins [core_register_pins]
-set register_latency [mean_arrival $register_pins]
 set trunk_root [[[$block findNet $root_net] getFirstOutput] getInst]
-set chain_length 0
-while { $register_latency < $leaf_target - 10.0 && $chain_length < 40 } {
-  set chain_loads {}
-  foreach iterm [$::clock_net getITerms] {
-    if { [$iterm getInst] ne $trunk_root } {
-      lappend chain_loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
-    }
-  }
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$::clock_net getName] \
-    -load_pins [get_pins $chain_loads] -location [list $port_x [expr {$port_y + 4.0}]] \
-    -buffer_name clkbuf_delay -net_name clknet_delay
-  incr chain_length
-  estimate_parasitics -placement
-  set register_latency [mean_arrival $register_pins]
-}
-foreach net [$block getNets] {
-  if { [string match clknet_delay* [$net getName]] } {
-    $net setSigType CLOCK
-  }
-}
-puts [format "clock: trunk %.1f ps, partition insertion %.1f ps, registers %.1f ps after %d delay buffers" \
-  $trunk_latency $partition_insertion $register_latency $chain_length]
 
 # memories on the register tree
 # Each memory takes the clock net of the nearest register on the ungated
@@ -153,30 +115,20 @@ foreach name $::detached_memories {
 }
 
 # early branch for the port registers
-# Registers within 20 um of each other share a leaf buffer, fed from the
-# buffer of the ungated tree whose arrival and distance bring the leaf nearest
-# the target.
-set branch_target 300.0
+# The registers that launch the report stream and the ready outputs hang on
+# a branch of their own from the trunk's root buffer. Registers within 20 um
+# of each other share a leaf buffer (24 at most), and one buffer at the port
+# drives the leaves, so that a delay chain there can set the branch's arrival.
 set branch_radius 20.0
 set branch_fanout 24
-estimate_parasitics -placement
-set taps {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if { ![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" } {
-    continue
-  }
-  set net [$output getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || $net in $trunk || ![on_ungated_tree $net] } {
-    continue
-  }
-  lappend taps [list $net {*}[centre $output] [arrival [$inst getName]/Y]]
-}
-
 set waiting [lmap entry $::port_registers {
   lassign $entry name pin_name
   [$block findInst $name] findITerm $pin_name
 }]
+foreach iterm $waiting {
+  connect_pin $root_net [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+}
+set branch_leaves {}
 while { $waiting ne {} } {
   lassign [centre [lindex $waiting 0]] seed_x seed_y
   set members {}
@@ -191,7 +143,6 @@ while { $waiting ne {} } {
     }
   }
   set waiting $rest
-
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $members {
@@ -201,31 +152,78 @@ while { $waiting ne {} } {
   }
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
-
-  # about 45 ps for the leaf buffer and 0.25 ps a micron of wire to it
-  set best {}
-  set best_error Inf
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y tap_arrival
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set error [expr {abs($tap_arrival + 45.0 + 0.25 * $distance - $branch_target)}]
-    if { $error < $best_error } {
-      set best $net
-      set best_error $error
-    }
-  }
   set member_names [lmap iterm $members {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
   }]
-  foreach name $member_names {
-    connect_pin [$best getName] $name
+  add_clock_buffer BUFx12f_ASAP7_75t_L $x $y $root_net $member_names port
+  set leaf [[[[lindex $members 0] getNet] getFirstOutput] getInst]
+  if { ![string match clkbuf_port* [$leaf getName]] } {
+    error "clock: the port branch leaf of [[[lindex $members 0] getInst] getName] is [$leaf getName]"
   }
-  add_clock_buffer BUFx12f_ASAP7_75t_L $x $y [$best getName] $member_names port
-  puts [format "clock: port branch of %d registers at (%.1f, %.1f) from %s" [llength $members] $x $y \
-    [$best getName]]
+  lappend branch_leaves [$leaf getName]/A
+  puts [format "clock: port branch of %d registers at (%.1f, %.1f)" [llength $members] $x $y]
 }
-repair_clock_nets -max_wire_length 80
+set branch_net [add_clock_buffer BUFx12f_ASAP7_75t_L $port_x [expr {$port_y + 4.0}] $root_net $branch_leaves port]
+
+# long clock wires get repeaters before the delays are set
+repair_clock_nets -max_wire_length 100
 global_connect
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+set trunk_latency [mean_arrival $partition_pin_names]
+
+# a chain of delay buffers at the port in front of the given net's loads,
+# until the mean arrival at the given pins reaches the target
+proc delay_to_target {net_name keep_inst pins target prefix x y} {
+  set length 0
+  set latency [mean_arrival $pins]
+  while { $latency < $target - 10.0 && $length < 40 } {
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+      if { [$iterm isOutputSignal] || [$iterm getInst] eq $keep_inst } {
+        continue
+      }
+      lappend loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    }
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net_name -load_pins [pins_of $loads] \
+      -location [list $x $y] -buffer_name clkbuf_$prefix -net_name clknet_$prefix
+    [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] setSigType CLOCK
+    incr length
+    estimate_parasitics -placement
+    set latency [mean_arrival $pins]
+  }
+  return [list $length $latency]
+}
+
+# register tree delayed to the partitions' leaves
+# The partition's own insertion comes from its slow view. A chain of buffers
+# at the port delays the whole register tree until its mean arrival reaches
+# the partitions' leaves.
+set view [open $::env(PARTITION_VIEWS)/sme_partition_slow.lib]
+set view_text [read $view]
+close $view
+if { ![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
+        $view_text -> partition_insertion] } {
+  error "clock: no max_clock_tree_path in the partition's slow view"
+}
+set leaf_target [expr {$trunk_latency + $partition_insertion}]
+lassign [delay_to_target [$::clock_net getName] $trunk_root [core_register_pins] $leaf_target delay \
+  $port_x [expr {$port_y + 6.0}]] chain_length register_latency
+puts [format "clock: trunk %.1f ps, partition insertion %.1f ps, registers %.1f ps after %d delay buffers" \
+  $trunk_latency $partition_insertion $register_latency $chain_length]
+
+# port branch delayed to its target
+# The port registers' outputs leave about 150 ps earlier than from the
+# balanced registers, while paths from them into the core keep their hold
+# within a few buffers.
+set branch_target 300.0
+set branch_pins [lmap entry $::port_registers {string cat [lindex $entry 0] / [lindex $entry 1]}]
+lassign [delay_to_target $branch_net {} $branch_pins $branch_target branch_delay \
+  $port_x [expr {$port_y + 8.0}]] branch_length branch_latency
+puts [format "clock: port branch %.1f ps after %d delay buffers" $branch_latency $branch_length]
 
 # trunk with double width and spacing
 create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
