@@ -16,3 +16,6 @@ sme,top_place_4,place,-46.5,-304.5,-7.4,,,64167,28635,e2c5989,RTL of 9c6c915; vi
 sme,top_cts_1,cts,-77.7,-1903.7,5.0,,,,33343,e2c5989,own tree on the fourth top placement; partition pins 228 to 261 ps; balanced registers 435 to 553 ps (mean 477); port branch 323 to 405 ps; 3519 hold buffers at a 5 ps margin; placement parasitics; working SDC
 sme,top_place_5,place,2.6,0.0,-7.3,,,64155,28512,807d7e7,committed SDC; views of the partition clock-tree database; checks pass; SLVT 5.0%; widest channel 11.37 um; floorplan check misses only the 2.30 aspect
 sme_partition,partition_route_1,detail_route (stopped),,,,0,5149,7010,39752,2caaba3,stopped in the third router pass with the session; 17065 then 5251 markers after the first two passes
+sme,top_cts_2,cts (stopped),,,,,,,,e902842,mean-arrival reading of the SDC after the tree stalled on multicycle exceptions from a clock; placement of 807d7e7
+sme,top_cts_3,cts,-0.5,-0.8,4.0,,,,,e902842,register tree with the partition's settings; 1661 hold buffers; partition pins 228.6 to 261.5 ps; registers 475 to 560 ps; placement parasitics
+sme,top_cts_4,cts,-22.3,,4.9,,,,,5d5079b,placed symmetric trunk; partition pins 246.5 to 248.4 ps; registers 438 to 488 ps; port branch mean 300 ps; 1657 hold buffers; placement parasitics
