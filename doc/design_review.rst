@@ -184,12 +184,17 @@ the status says so.
        the top is balanced to cannot meet their output delays.
      - serious
      - ``rpt_`` outputs and ``smpN_tready`` leave from top registers beside
-       their ports on an early branch of the tree, and the paths into those
-       registers get their own budget.
-     - top flat timing run
-     - partly fixed. The ``smpN_tready`` port registers beside the north
-       ports are built (commit 9c6c915). The early clock branch is not built
-       yet.
+       their ports (commit 9c6c915), clocked on the balanced register tree.
+       The constraints count every port budget from the registers' mean clock
+       arrival (the sign-off tool's ``at_mean_arrival``), so the output delays
+       start at the balanced leaves, not at the ``clk`` pin, and the case does
+       not hold for them. An early branch was built in the top trees
+       top_cts_1 to top_cts_4 and taken out again: the sign-off clock check
+       holds registers on port paths within 5% of the period of the mean, and
+       the early capture cost the ``rpt_tready`` input path 25 ps.
+     - top whole sign-off run (port budgets and port-register skew)
+     - wrong for the built constraints; the covering run is listed in the
+       README with its result
    * - S7
      - The ``smpN_tready`` port register follows ``rst_n`` directly in test
        mode, but the two distribution stages still delay the partitions'

@@ -19,3 +19,6 @@ sme_partition,partition_route_1,detail_route (stopped),,,,0,5149,7010,39752,2caa
 sme,top_cts_2,cts (stopped),,,,,,,,e902842,mean-arrival reading of the SDC after the tree stalled on multicycle exceptions from a clock; placement of 807d7e7
 sme,top_cts_3,cts,-0.5,-0.8,4.0,,,,,e902842,register tree with the partition's settings; 1661 hold buffers; partition pins 228.6 to 261.5 ps; registers 475 to 560 ps; placement parasitics
 sme,top_cts_4,cts,-22.3,,4.9,,,,,5d5079b,placed symmetric trunk; partition pins 246.5 to 248.4 ps; registers 438 to 488 ps; port branch mean 300 ps; 1657 hold buffers; placement parasitics
+sme,top_place_6,place,2.6,0.0,-7.3,,,64167,,5d5079b,placement by make from the repository; partition views of the partition global-route database with its tree and placement parasitics; checks pass
+sme,top_cts_5,cts,-22.3,,4.9,,,,,5d5079b,placement top_place_6; early port branch; worst path rpt_tready into the report output registers clocked at 257 ps; 1653 hold buffers
+sme,top_cts_6,cts,-0.9,,4.8,,,,,5d5079b,port registers on the builder's tree; registers 396 to 519 ps; port registers 462 to 598 ps; 3116 hold buffers

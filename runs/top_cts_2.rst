@@ -99,3 +99,44 @@ single width; the trunk is routed at double width):
 The partition pins are within 2 ps of each other, but 1.5 to 3.4 ps over the
 245 ps target on this estimate. Not judged here: routed parasitics, the fast
 corner and hold at the partitions' pins with routed partition views.
+
+top_cts_5 to top_cts_7: the routed top's placement
+--------------------------------------------------
+
+The top was placed again by make at commit 5d5079b (``top_place_6``: the RTL
+and constraints of the repository, partition views written from the
+partition's global-route database with its tree propagated and placement
+parasitics). The placed figures equal the fifth run's: setup +2.6 ps, TNS 0,
+hold -7.3 ps with ideal clocks.
+
+top_cts_5 repeated top_cts_4 on it (1,653 hold buffers, setup -22.3 ps). The
+worst path ran from the ``rpt_tready`` input into the report output
+registers, which the early branch clocked at 257 ps:
+
+.. code-block:: text
+
+   459.0  clock network delay (propagated), launch side of the input
+   445.0  input external delay
+   1115.8 data arrival time at u_report.rpt_tdata[22]
+   257.4  clock network delay (propagated), capture
+   -24.7  slack (VIOLATED)
+
+The port budgets count from the registers' mean arrival, so an early branch
+does not help the outputs, and the sign-off clock check holds registers on
+port paths within 5% of the period of that mean. top_cts_6 left the port
+registers to the tree builder:
+
+.. code-block:: text
+
+   clock: partition clk pins           4 pins  min  245.1  mean  246.1  max  247.0 ps
+   clock: balanced registers        5933 pins  min  395.7  mean  447.2  max  518.5 ps
+   clock: port registers              70 pins  min  462.3  mean  481.6  max  598.0 ps
+   [INFO RSZ-0032] Inserted 3116 hold buffers.
+   worst slack max -0.89
+   worst slack min 4.77
+
+The registers at the east and north edges widened the builder's tree: the
+register spread grew from 50 to 123 ps and the hold buffers from 1,653 to
+3,116. top_cts_7 takes them off the builder's net again and brings each group
+of port registers to the registers' mean with a delay chain of its own, fed
+from one buffer at the trunk's root.

@@ -114,11 +114,11 @@ foreach name $::detached_memories {
   puts [format "clock: %s on %s, %.1f um away" $name [[$nearest getNet] getName] $nearest_distance]
 }
 
-# early branch for the port registers
-# The registers that launch the report stream and the ready outputs hang on
-# a branch of their own from the trunk's root buffer. Registers within 20 um
-# of each other share a leaf buffer (24 at most), and one buffer at the port
-# drives the leaves, so that a delay chain there can set the branch's arrival.
+# branch for the port registers
+# The port registers hang on the trunk's root. Registers within 20 um of each
+# other share a leaf buffer (24 at most), and each leaf gets a buffer of its
+# own in front of it, where a delay chain brings its group to the registers'
+# mean arrival once that is set.
 set branch_radius 20.0
 set branch_fanout 24
 set waiting [lmap entry $::port_registers {
@@ -128,7 +128,7 @@ set waiting [lmap entry $::port_registers {
 foreach iterm $waiting {
   connect_pin $root_net [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
 }
-set branch_leaves {}
+set branch_groups {}
 while { $waiting ne {} } {
   lassign [centre [lindex $waiting 0]] seed_x seed_y
   set members {}
@@ -160,10 +160,14 @@ while { $waiting ne {} } {
   if { ![string match clkbuf_port* [$leaf getName]] } {
     error "clock: the port branch leaf of [[[lindex $members 0] getInst] getName] is [$leaf getName]"
   }
-  lappend branch_leaves [$leaf getName]/A
+  set group_net [add_clock_buffer BUFx4f_ASAP7_75t_L $x [expr {$y - 2.0}] $root_net [list [$leaf getName]/A] port]
+  set group_buffer [[[$block findNet $group_net] getFirstOutput] getInst]
+  lappend branch_groups [list $group_net $member_names $x [expr {$y - 2.0}] [$group_buffer getName]]
   puts [format "clock: port branch of %d registers at (%.1f, %.1f)" [llength $members] $x $y]
 }
-set branch_net [add_clock_buffer BUFx12f_ASAP7_75t_L $port_x [expr {$port_y + 4.0}] $root_net $branch_leaves port]
+# one buffer at the port drives the groups, so that the trunk's root sees one load
+add_clock_buffer BUFx12f_ASAP7_75t_L $port_x [expr {$port_y + 4.0}] $root_net \
+  [lmap group $branch_groups {string cat [lindex $group 4] /A}] port
 
 # long clock wires get repeaters before the delays are set
 repair_clock_nets -max_wire_length 100
@@ -215,15 +219,13 @@ lassign [delay_to_target [$::clock_net getName] $trunk_root [core_register_pins]
 puts [format "clock: trunk %.1f ps, partition insertion %.1f ps, registers %.1f ps after %d delay buffers" \
   $trunk_latency $partition_insertion $register_latency $chain_length]
 
-# port branch delayed to its target
-# The port registers' outputs leave about 150 ps earlier than from the
-# balanced registers, while paths from them into the core keep their hold
-# within a few buffers.
-set branch_target 300.0
-set branch_pins [lmap entry $::port_registers {string cat [lindex $entry 0] / [lindex $entry 1]}]
-lassign [delay_to_target $branch_net {} $branch_pins $branch_target branch_delay \
-  $port_x [expr {$port_y + 8.0}]] branch_length branch_latency
-puts [format "clock: port branch %.1f ps after %d delay buffers" $branch_latency $branch_length]
+# port groups delayed to the registers' mean
+foreach group $branch_groups {
+  lassign $group group_net member_names x y group_buffer
+  lassign [delay_to_target $group_net {} $member_names $register_latency port_delay $x $y] length latency
+  puts [format "clock: port group of %d registers at %.1f ps after %d delay buffers" \
+    [llength $member_names] $latency $length]
+}
 
 # trunk with double width and spacing
 create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}

@@ -24,9 +24,12 @@ foreach inst [find_macros] {
 }
 
 # registers of the port paths off the tree builder's net
-# The registers that launch the report stream and the ready outputs, and the
-# core reset synchronizer behind them, get a branch of their own that reaches
-# them near the mean clock arrival, ahead of the balanced registers.
+# The registers that launch the report stream and the ready outputs stand at
+# the east and north edges, far from the other registers. Left to the tree
+# builder, they widened its tree and spread the registers over 396 to 519 ps
+# (run top_cts_6). They get a branch of their own that brings each group to
+# the registers' mean arrival: the port budgets count from that mean, and
+# sign-off holds the registers on port paths within 5% of the period of it.
 set ::port_registers {}
 set port_outputs [get_ports {rpt_tdata* rpt_tvalid rpt_tlast smp*_tready}]
 foreach pin [get_fanin -to $port_outputs -flat -startpoints_only] {
@@ -51,13 +54,11 @@ foreach entry $::port_registers {
 }
 
 # registers on the ungated clock, which the memories may join
-set port_names [lmap entry $::port_registers {lindex $entry 0}]
 set ::ungated_registers {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if { [$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]] &&
-       [$inst getName] ni $port_names } {
+  if { [$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]] } {
     lappend ::ungated_registers [list [$inst getName] [[$iterm getMTerm] getName]]
   }
 }

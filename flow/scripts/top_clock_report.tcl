@@ -83,5 +83,5 @@ proc report_clock_arrivals {} {
   arrival_summary "balanced registers" $register_pins
   arrival_summary "clock gates" $gate_pins
   arrival_summary "memories" $memory_pins
-  arrival_summary "port branch registers" $branch_pins
+  arrival_summary "port registers" $branch_pins
 }
