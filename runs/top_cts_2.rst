@@ -140,3 +140,17 @@ register spread grew from 50 to 123 ps and the hold buffers from 1,653 to
 3,116. top_cts_7 takes them off the builder's net again and brings each group
 of port registers to the registers' mean with a delay chain of its own, fed
 from one buffer at the trunk's root.
+
+.. code-block:: text
+
+   clock: trunk 251.8 ps, partition insertion 210.4 ps, registers 458.0 ps after 5 delay buffers
+   clock: partition clk pins           4 pins  min  246.5  mean  247.5  max  248.4 ps
+   clock: balanced registers        5933 pins  min  438.2  mean  461.4  max  488.2 ps
+   clock: memories                     7 pins  min  464.7  mean  476.5  max  495.3 ps
+   clock: port registers              70 pins  min  453.4  mean  461.0  max  466.8 ps
+   [INFO RSZ-0032] Inserted 1510 hold buffers.
+   worst slack max 0.37
+   worst slack min 4.85
+
+top_cts_7 is the tree that the routed top carries. The partition pins remain
+1.5 to 3.4 ps over the 245 ps target on the placement estimate.
