@@ -77,16 +77,34 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # double width and spacing on the trunk
-# The trunk is every clock net that drives only clock buffers. The leaf nets
-# keep the default rule to save tracks near the flops.
+# The trunk is every clock net that the clk port reaches through clock
+# buffers alone and that drives only clock buffers. The leaf nets keep the
+# default rule to save tracks near the flops, and so do the small trees behind
+# the clock gates: with the rule on them, the 64 gated entry trees of the PUCCH
+# buffer crowded one 20 um square, and 1,100 of the 1,434 markers left after
+# five router passes were on them (run partition_route_2).
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunk_nets 0
 set clock_port_net [[[ord::get_db_block] findBTerm clk] getNet]
+proc on_ungated_trunk {net port_net} {
+  while { $net ne $port_net } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
 foreach net [[ord::get_db_block] getNets] {
-  set driver [$net getFirstOutput]
-  set from_tree [expr { $driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]] }]
-  if { !$from_tree && $net ne $clock_port_net } {
+  if { [$net getSigType] ne "CLOCK" && $net ne $clock_port_net } {
+    continue
+  }
+  if { ![on_ungated_trunk $net $clock_port_net] } {
     continue
   }
   set loads 0
