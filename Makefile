@@ -51,7 +51,7 @@ ci: check-generated model-test func func-partition early-partition early-ci floo
 signoff-partition: partition-views
 	$(SIGNOFF) run signoff/sme_partition.toml -j $(THREADS) --out build/signoff/sme_partition
 
-signoff-top: signoff-partition top-final
+signoff-top: signoff-partition top-gds
 	$(SIGNOFF) run signoff/sme.toml -j $(THREADS) --out build/signoff/sme
 
 signoff: signoff-top

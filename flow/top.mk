@@ -29,7 +29,7 @@ top-cts: top-place
 # The global-route hook is given on the command line, as for the partition.
 # The partitions' layouts come from their own final stage; the memories have
 # no layout of their own.
-.PHONY: top-grt top-route top-final top-routed-picture
+.PHONY: top-grt top-route top-final top-gds top-routed-picture
 TOP_GRT_SCRIPT = flow/scripts/top_grt.tcl
 TOP_GRT_ODB = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTED_ODB = $(TOP_RESULTS)/5_route.odb
@@ -49,11 +49,19 @@ top-route: top-grt
 		--output $(TOP_ROUTED_ODB) -- \
 		$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route partition-final
+# The final database does not need the partition's layout, so it can be
+# built while the partition is still being routed; the GDS merge waits for it.
+top-final: top-route
 	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/6_final.sha256 \
-		--input $(TOP_ROUTED_ODB) $(TOP_RESULTS)/5_route.sdc flow/sme/config.mk $(PARTITION_GDS) \
-		--output $(TOP_FINAL_ODB) $(TOP_GDS) -- \
-		$(call top_orfs,$(TOP_FINISH_SETTINGS) do-finish do-gds)
+		--input $(TOP_ROUTED_ODB) $(TOP_RESULTS)/5_route.sdc flow/sme/config.mk \
+		--output $(TOP_FINAL_ODB) -- \
+		$(call top_orfs,do-finish)
+
+top-gds: top-final partition-final
+	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/6_gds.sha256 \
+		--input $(TOP_FINAL_ODB) flow/sme/config.mk $(PARTITION_GDS) \
+		--output $(TOP_GDS) -- \
+		$(call top_orfs,$(TOP_FINISH_SETTINGS) do-gds)
 
 top-routed-picture: top-final
 	$(call picture,$(TOP_FINAL_ODB),build/sme/routed.png,$(PARTITION_LEF) \
