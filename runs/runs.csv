@@ -25,3 +25,5 @@ sme,top_cts_6,cts,-0.9,,4.8,,,,,5d5079b,port registers on the builder's tree; re
 sme,top_cts_7,cts,0.4,,4.9,,,,,c6b2cd4,port registers on their own branch, each group delayed to the register mean; partition pins 246.5 to 248.4 ps; registers 438 to 488 ps; port registers 453 to 467 ps; 1510 hold buffers; placement parasitics
 sme_partition,partition_grt_2,global_route,7.4,0.0,,0,,7011,,51bb39e,layer adjustments 0.55 / 0.40 / 0.20; M2 44.8% and M3 33.7% usage; 129 hold buffers
 sme_partition,partition_route_2,detail_route (stopped),,,,0,1434,7011,,51bb39e,markers 15529 4490 3673 2153 1592 1434 after passes 0 to 5; 1102 on the gated entry trees' root nets of the PUCCH buffer with the trunk rule
+sme,top_grt_1,global_route,-7.4,-7.4,,0,,,,c6b2cd4,30 extra iterations before no overflow (23 min); 202 hold buffers; partition views of the partition global-route database
+sme,top_route_1,detail_route,,,,0,3,,,c6b2cd4,9801 markers after the first pass; 3 rectangle-only markers on one double-width trunk net after 64 passes; 69 min on six threads

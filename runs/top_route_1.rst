@@ -2,7 +2,7 @@ Top routing, first run
 ======================
 
 ``make top-grt`` and ``make top-route`` with ``FLOW_CORES=6`` at commit
-6f0e0c1 and after, on the database of top_cts_7 (placement top_place_6,
+c6b2cd4, on the database of top_cts_7 (placement top_place_6,
 partition views of the partition's global-route database with its tree and
 placement parasitics). Signals route on M2 to M7 with the layer adjustments
 of ``flow/scripts/top_grt.tcl`` (0.55 on M2, 0.40 on M3, 0.20 above).
