@@ -53,9 +53,9 @@ top-route: top-grt
 # built while the partition is still being routed; the GDS merge waits for it.
 top-final: top-route
 	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/6_final.sha256 \
-		--input $(TOP_ROUTED_ODB) $(TOP_RESULTS)/5_route.sdc flow/sme/config.mk \
+		--input $(TOP_ROUTED_ODB) $(TOP_RESULTS)/5_route.sdc flow/sme/config.mk flow/scripts/top_final_report.tcl \
 		--output $(TOP_FINAL_ODB) -- \
-		$(call top_orfs,do-finish)
+		$(call top_orfs,PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_report.tcl do-finish)
 
 top-gds: top-final partition-final
 	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/6_gds.sha256 \
