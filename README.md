@@ -8,26 +8,37 @@ each user, estimates the noise from guard taps and writes one 64-bit record a us
 timing offset) to an AXI4-Stream. Software configures it over AHB-Lite on an asynchronous fabric clock.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23 SRAM macros.
 
-![sme_partition after placement, run partition_place_5](runs/partition_place_5.png)
+![sme after routing, run top_route_1: the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/top_route_1.png)
 
 ## Status
 
-The block is **not signed off**. No whole sign-off run of either level has been made yet.
+The block is **not signed off**. The top has been routed and finished (final database, run top_final_1) and
+its first whole sign-off run is recorded in `runs/top_signoff_1.rst`; the partition is in its third detailed
+route (run partition_route_3), so neither level has a GDS yet and the partition has no whole sign-off run.
+
+**RTL freeze: commit fc55890.** The RTL and the bench have not changed since, and every run from
+partition_place_5 and top_place_5 on used that RTL. A later RTL change needs a reason from a report, a review
+or a failing test, given in its commit message.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and its vectors, the whole
 RTL at full size (`IDFT_WIDTH` = 10), the self-checking testbench (nine runs, every record checked against the
 model), the function checks of the sign-off tool (bench, coverage, mutants), constraints by mode for both levels,
-the flow through placement of both levels with scan stitched, the partition's clock tree and global route, and CI.
+scan stitched at both levels, both clock trees as the project's own structure, the top's routing and final
+database, and CI.
 
-Open (each is a row of `signoff/pending`): the partition's detailed routing was stopped in its third pass (run partition_route_1) and the top has a first clock tree
-only, so GDS, hand-off views from a routed partition and whole sign-off runs are still to come; the partition
-(36,322 cells) and the top (28,425 cells) are larger than the specification's estimates; the top outline is 2.3:1;
-the first top tree needs too many hold buffers; the PUCCH noise taps get no timing-offset leakage correction; a
-test-mode corner case of `smpN_tready`; and the design review's R8, R11, S5 and S6 cases wait for the clock trees
-and the whole runs.
+Open (each is a row of `signoff/pending`): the partition's detailed route, final stage, GDS and routed views; the
+top's GDS (it merges the partition's); the whole sign-off run of the partition and a whole run of the top with
+routed partition views; the misses of the top's first run (`runs/top_signoff_1.rst`); three rectangle-only
+markers on a double-width trunk net of the top; the trunk reaches the partitions' clock pins 1.5 to 3.4 ps over
+245 ps on the placement estimate; the partition (36,322 cells) and the top (28,425 cells) are larger than the
+specification's estimates; the top outline is 2.3:1; the PUCCH noise taps get no timing-offset leakage
+correction; and a test-mode corner case of `smpN_tready`. The own checks on routed databases (flat timing,
+insertion delay, hold-buffer share, B0 work list, scan shift simulation on the final netlists) wait for the
+partition's final database.
 
 Figures below come from the runs named beside them (records in `runs/`, table in `runs/runs.csv`); the commit is
-the one whose RTL the run used.
+the one at which the run was made. The partition runs from partition_place_5 on used the partition RTL of
+commit 9c6c915, which fc55890 did not change; the top runs from top_place_5 on used the frozen RTL.
 
 ## Targets and measured results
 
@@ -41,16 +52,22 @@ the one whose RTL the run used.
 | partition cells (estimate) | about 27,000 | 36,322 synthesized | partition_place_5 | 2caaba3 |
 | top cells (estimate) | about 16,000 | 28,425 synthesized | top_place_4 | 9c6c915 |
 | partition placed setup slack, SS, ideal clocks | at least -44 ps | +47.8 ps | partition_place_5 | 2caaba3 |
-| top placed setup slack, SS, ideal clocks | at least -44 ps | +2.6 ps | top_place_5 | 807d7e7 |
+| top placed setup slack, SS, ideal clocks | at least -44 ps | +2.6 ps | top_place_6 | 5d5079b |
 | partition utilization | 53% | 51% placed, 54% with the clock tree | partition_place_5, partition_cts_1 | 2caaba3 |
 | partition outline | about square | 116.5 x 116.5 um | partition_place_5 | 2caaba3 |
 | top channels | at most 12 um | 11.37 um | top_place_5 | 807d7e7 |
-| SLVT share, partition / top | at most 25% | 8.6% / 5.0% | partition_place_5, top_place_5 | 2caaba3, 807d7e7 |
-| partition insertion delay | at most 350 ps | 244 to 278 ps (estimated on M5, before routing) | partition_cts_1 | 2caaba3 |
-| top insertion to the partitions' clock pins | at most 245 ps | 228 to 261 ps | top_cts_1 | 9c6c915 |
-| partition global route overflow | 0 | 0 (16.6% usage) | partition_grt_1 | 2caaba3 |
-| partition setup / hold after global route | at least 0 | +7.0 ps / +10.0 ps | partition_grt_1 | 2caaba3 |
-| routed DRC, IR drop, power, hold buffers after ECO | see the specification | not measured yet | | |
+| SLVT share, partition / top | at most 25% | 8.6% / 5.0% (placed) | partition_place_5, top_place_5 | 2caaba3, 807d7e7 |
+| partition insertion delay | at most 350 ps | 280 to 285 ps at the register files (placement estimate on M5) | partition_cts_2 | 02e6b5b |
+| top insertion to the partitions' clock pins | at most 245 ps | 246.5 to 248.4 ps (placement estimate, single-width wire) | top_cts_7 | c6b2cd4 |
+| top registers and memories balanced to the partitions' leaves (R8) | balanced | registers 438 to 488 ps, memories 465 to 495 ps, leaves at 458 ps (trunk plus the view's insertion) | top_cts_7 | c6b2cd4 |
+| registers on port paths near the mean arrival | within 5% of the period | 453 to 467 ps against a mean of 461 ps | top_cts_7 | c6b2cd4 |
+| top hold buffers | at most 10% of the cell area after ECO | 1,510 after the tree, 202 more at global route; area share not yet measured | top_cts_7, top_grt_1 | c6b2cd4 |
+| partition global route overflow, setup | 0, at least 0 | 0, +7.7 ps | partition_grt_3 | 02e6b5b |
+| top global route overflow, setup | 0, at least 0 | 0, -7.4 ps | top_grt_1 | c6b2cd4 |
+| top routed markers | 0 | 3 (rectangle-only, one trunk net) | top_route_1 | c6b2cd4 |
+| top setup slack, final database, flow report | at least 0 | +9.1 ps, TNS 0 | top_final_1 | see runs/runs.csv |
+| whole sign-off | SIGNOFF PASS | top: see runs/top_signoff_1.rst; partition: not run | top_signoff_1 | see runs/runs.csv |
+| routed DRC, IR drop, power, hold buffers after ECO | see the specification | top: from top_signoff_1; partition: not measured yet | | |
 
 ## Layout of the repository
 
