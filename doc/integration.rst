@@ -85,8 +85,16 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the SS corner.
 Its M8 and M9 mesh takes the supply from bump sites above it, and M8 and M9
 are not used for signals. The block's static IR-drop limit is shared as 1.5% from the
 bumps to the partitions' supply pins and 0.5% inside each partition from its
-own pins. The chip's grid above the bumps is outside this budget. The
-block's power at the workload's activity has not been measured yet.
+own pins. The chip's grid above the bumps is outside this budget.
+
+The block's sign-off assumes these bump sites, which the chip's bump map must
+provide or improve on: each rail's M9 straps (1.6 um wide, 21.6 um pitch, VSS
+at x = 5.68 um and VDD at x = 8.08 um from the west edge) carry a bump on every
+second strap of the rail, 43.2 um apart, in four rows at y = 30, 80, 130 and
+180 um, with the VSS bumps one strap to the east of the VDD bumps; 48 bumps a
+rail. They are the ``power.sources`` of the top's sign-off configuration.
+The block's power at the workload's activity is the figure of the top's whole
+sign-off run (``runs/top_signoff_1.rst``).
 
 Physical views
 ==============

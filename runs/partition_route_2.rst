@@ -50,5 +50,5 @@ nets of the 64 gated entry trees of the PUCCH buffer
 drives only buffers, which took in the root of each small gated tree. Those
 wide wires crowded the PUCCH buffer's corner on the rectangle-only layers.
 The run was stopped in its seventh pass. The rule now goes only to the nets
-that the clk port reaches through buffers alone (commit after 5d5079b, run
+that the clk port reaches through buffers alone (commit 02e6b5b, run
 partition_route_3).

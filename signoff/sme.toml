@@ -17,6 +17,13 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# supply bumps: assumed bump sites, one rail's bumps 43.2 um apart along the
+# M9 straps (every second strap of the rail) in rows 50 um apart, the two rails
+# staggered by one strap (integration notes, supply)
+[power]
+sources.VDD = [["M9", 8.88, 30.0], ["M9", 8.88, 80.0], ["M9", 8.88, 130.0], ["M9", 8.88, 180.0], ["M9", 52.08, 30.0], ["M9", 52.08, 80.0], ["M9", 52.08, 130.0], ["M9", 52.08, 180.0], ["M9", 95.28, 30.0], ["M9", 95.28, 80.0], ["M9", 95.28, 130.0], ["M9", 95.28, 180.0], ["M9", 138.48, 30.0], ["M9", 138.48, 80.0], ["M9", 138.48, 130.0], ["M9", 138.48, 180.0], ["M9", 181.68, 30.0], ["M9", 181.68, 80.0], ["M9", 181.68, 130.0], ["M9", 181.68, 180.0], ["M9", 224.88, 30.0], ["M9", 224.88, 80.0], ["M9", 224.88, 130.0], ["M9", 224.88, 180.0], ["M9", 268.08, 30.0], ["M9", 268.08, 80.0], ["M9", 268.08, 130.0], ["M9", 268.08, 180.0], ["M9", 311.28, 30.0], ["M9", 311.28, 80.0], ["M9", 311.28, 130.0], ["M9", 311.28, 180.0], ["M9", 354.48, 30.0], ["M9", 354.48, 80.0], ["M9", 354.48, 130.0], ["M9", 354.48, 180.0], ["M9", 397.68, 30.0], ["M9", 397.68, 80.0], ["M9", 397.68, 130.0], ["M9", 397.68, 180.0], ["M9", 440.88, 30.0], ["M9", 440.88, 80.0], ["M9", 440.88, 130.0], ["M9", 440.88, 180.0], ["M9", 484.08, 30.0], ["M9", 484.08, 80.0], ["M9", 484.08, 130.0], ["M9", 484.08, 180.0]]
+sources.VSS = [["M9", 28.08, 30.0], ["M9", 28.08, 80.0], ["M9", 28.08, 130.0], ["M9", 28.08, 180.0], ["M9", 71.28, 30.0], ["M9", 71.28, 80.0], ["M9", 71.28, 130.0], ["M9", 71.28, 180.0], ["M9", 114.48, 30.0], ["M9", 114.48, 80.0], ["M9", 114.48, 130.0], ["M9", 114.48, 180.0], ["M9", 157.68, 30.0], ["M9", 157.68, 80.0], ["M9", 157.68, 130.0], ["M9", 157.68, 180.0], ["M9", 200.88, 30.0], ["M9", 200.88, 80.0], ["M9", 200.88, 130.0], ["M9", 200.88, 180.0], ["M9", 244.08, 30.0], ["M9", 244.08, 80.0], ["M9", 244.08, 130.0], ["M9", 244.08, 180.0], ["M9", 287.28, 30.0], ["M9", 287.28, 80.0], ["M9", 287.28, 130.0], ["M9", 287.28, 180.0], ["M9", 330.48, 30.0], ["M9", 330.48, 80.0], ["M9", 330.48, 130.0], ["M9", 330.48, 180.0], ["M9", 373.68, 30.0], ["M9", 373.68, 80.0], ["M9", 373.68, 130.0], ["M9", 373.68, 180.0], ["M9", 416.88, 30.0], ["M9", 416.88, 80.0], ["M9", 416.88, 130.0], ["M9", 416.88, 180.0], ["M9", 460.08, 30.0], ["M9", 460.08, 80.0], ["M9", 460.08, 130.0], ["M9", 460.08, 180.0], ["M9", 503.28, 30.0], ["M9", 503.28, 80.0], ["M9", 503.28, 130.0], ["M9", 503.28, 180.0]]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/sme.sdc"]
@@ -72,7 +79,19 @@ what = "unread_input"
 names = ["hburst", "hprot"]
 reason = "an AHB-Lite slave without protection checks or burst-specific behaviour reads neither signal"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); a slave without burst-specific behaviour treats SEQ as NONSEQ and BUSY as IDLE"
+
 # clock-domain crossings between fabric_clk and core_clk
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_smp0_ready.ready_q", "u_smp1_ready.ready_q", "u_smp2_ready.ready_q", "u_smp3_ready.ready_q"]
+modes = ["func"]
+reason = "the core reset clears the sample-ready port registers at once, so smpN_tready falls with rst_n; their data input is the partitions' ready, which stays low until the partitions leave their synchronized reset three or more cycles later, so the asynchronous release meets the reset value and cannot make the register metastable"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
@@ -97,8 +116,8 @@ reason = "four-phase acknowledge level from the core registers into fabric_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.q"]
-reason = "core reset state into fabric_clk, so that core-domain accesses end with ERROR while the core is in reset"
+from = ["part_rst_n[0]"]
+reason = "core reset state into fabric_clk, so that core-domain accesses end with ERROR while the core is in reset; the source is the register core_rst_n, which synthesis merged with its equal part_rst_n[0]"
 
 [[crossing]]
 scheme = "qualified"

@@ -20,7 +20,7 @@ CHECK_PARTITION_SYNTH_NETLIST ?= $(CHECK_PARTITION_RESULTS)/1_2_yosys.v
 CHECK_TOP_SYNTH_NETLIST ?= $(CHECK_TOP_RESULTS)/1_2_yosys.v
 CHECK_PARTITION_FINAL_NETLIST ?= $(CHECK_PARTITION_SIGNOFF)/layout/final.v
 CHECK_TOP_FINAL_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
-# {corner} is slow or fast
+# {corner} is SS or FF, as sign-off names its parasitics
 CHECK_PARTITION_SPEF ?= $(CHECK_PARTITION_SIGNOFF)/parasitics/{corner}.spef
 CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/{corner}.spef
 CHECK_PARTITION_SDC ?= flow/constraints/sme_partition.sdc
@@ -32,7 +32,7 @@ CHECK_PARTITION_FAST_LIB ?= build/sme_partition/views/sme_partition_fast.lib
 
 # Extracted parasitics are used where sign-off has written them, else the
 # insertion delay and the work list estimate them from the placement.
-check_spef = $(or $(wildcard $(subst {corner},slow,$(1))),none)
+check_spef = $(or $(wildcard $(subst {corner},SS,$(1))),none)
 
 .PHONY: checks check-selftest check-slvt_share check-slvt_share-partition check-slvt_share-top \
 	check-partition_outline check-top_channels check-insertion_delay check-insertion_delay-partition \

@@ -10,6 +10,8 @@ from pathlib import Path
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
+# sign-off names its parasitics after the kit's corners
+SPEF_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def session(arguments, mode, corner, work):
@@ -21,8 +23,8 @@ def session(arguments, mode, corner, work):
         "FLAT_PARTITION_MASTER": arguments.partition,
         "FLAT_TOP_NETLIST": arguments.top_netlist,
         "FLAT_PARTITION_NETLIST": arguments.partition_netlist,
-        "FLAT_TOP_SPEF": arguments.top_spef.replace("{corner}", corner),
-        "FLAT_PARTITION_SPEF": arguments.partition_spef.replace("{corner}", corner),
+        "FLAT_TOP_SPEF": arguments.top_spef.replace("{corner}", SPEF_CORNERS[corner]),
+        "FLAT_PARTITION_SPEF": arguments.partition_spef.replace("{corner}", SPEF_CORNERS[corner]),
         "FLAT_SDC": arguments.sdc,
         "FLAT_LIBS": " ".join(arguments.lib),
     })
@@ -47,8 +49,8 @@ def main():
     parser.add_argument("--partition", default="sme_partition")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--partition-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="{corner} stands for slow or fast")
-    parser.add_argument("--partition-spef", required=True, help="{corner} stands for slow or fast")
+    parser.add_argument("--top-spef", required=True, help="{corner} stands for SS or FF, the names of sign-off's parasitics")
+    parser.add_argument("--partition-spef", required=True, help="{corner} stands for SS or FF, the names of sign-off's parasitics")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lib", action="append", default=[], help="macro Liberty, one corner's view serves both")
     parser.add_argument("--work", required=True)
