@@ -103,8 +103,12 @@ the status says so.
      - serious
      - Every ``core_clk`` register and macro of the top is balanced to the
        partitions' leaves.
-     - top flat timing run, insertion-delay check
-     - open until the top clock tree is built and timed
+     - top flat timing run, insertion-delay check, top whole sign-off run
+     - built: the top's registers (438 to 488 ps) and memories (465 to
+       495 ps) are balanced to the partitions' leaves at 458 ps (top_cts_7),
+       and top_signoff_1 meets setup in every mode and corner with the
+       partition's views; the flat timing run and the insertion-delay check
+       wait for the partition's final database
    * - R9
      - Energies rounded to 32 bits and summed over 16 antennas into a 32-bit
        half word overflow 12 dB below full scale.
@@ -134,7 +138,9 @@ the status says so.
      - Each A0 sign-off counts the B0 work list of each level against 3% of
        its instances, and the A0 repair margins are set from that count.
      - A0 sign-off, B0 ECO run
-     - open until the A0 sign-off
+     - open: the top's work list is 1,167 against 952 on extracted
+       parasitics (runs/top_checks_1.rst), so the A0 hold margin and the
+       ``test_mode`` buffering change in the next pass
    * - S1
      - Mixed SRS and PUCCH segments. An address map that only alternates
        between tap order and arrival order is wrong when the two segments
@@ -178,7 +184,9 @@ the status says so.
      - serious
      - The sign-off configuration gives each partition its workload power.
      - first whole top run
-     - open until that run
+     - open: the first whole top run (top_signoff_1) could not run power
+       and IR drop, because the partition has no GDS and no power figure of
+       its own yet
    * - S6
      - ``rpt_`` outputs and ``smpN_tready`` launched from the late leaves that
        the top is balanced to cannot meet their output delays.
@@ -192,9 +200,12 @@ the status says so.
        top_cts_1 to top_cts_4 and taken out again: the sign-off clock check
        holds registers on port paths within 5% of the period of the mean, and
        the early capture cost the ``rpt_tready`` input path 25 ps.
-     - top whole sign-off run (port budgets and port-register skew)
-     - wrong for the built constraints; the covering run is listed in the
-       README with its result
+     - top whole sign-off run top_signoff_1 (port budgets and port-register
+       skew)
+     - wrong for the built constraints. In top_signoff_1 every port budget
+       is met in both modes at every corner; one of the 80 port registers is
+       46.5 ps from the mean at the fast corner against 44.4 ps (listed as
+       ``sme:clocks``)
    * - S7
      - The ``smpN_tready`` port register follows ``rst_n`` directly in test
        mode, but the two distribution stages still delay the partitions'
