@@ -12,9 +12,13 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 
 ## Status
 
-The block is **not signed off**. The top has been routed and finished (final database, run top_final_1) and
-its first whole sign-off run is recorded in `runs/top_signoff_1.rst`; the partition is in its third detailed
-route (run partition_route_3), so neither level has a GDS yet and the partition has no whole sign-off run.
+The block is **not signed off**. The top has been placed, given its own clock tree, routed and finished (runs
+top_place_6, top_cts_7, top_route_1, top_final_1), and its first whole sign-off run is recorded
+(`runs/top_signoff_1.rst`): setup is met in both modes at every corner, and the misses are listed below and in
+`signoff/pending`. The partition was in its third detailed route (run partition_route_3, 53 markers after 13
+passes, all on clock nets) when this record was made, so neither level has a GDS yet, the partition has no
+final database and no whole sign-off run, and the top was timed with partition views written from the
+partition's global-route database.
 
 **RTL freeze: commit fc55890.** The RTL and the bench have not changed since, and every run from
 partition_place_5 and top_place_5 on used that RTL. A later RTL change needs a reason from a report, a review
@@ -26,15 +30,24 @@ model), the function checks of the sign-off tool (bench, coverage, mutants), con
 scan stitched at both levels, both clock trees as the project's own structure, the top's routing and final
 database, and CI.
 
-Open (each is a row of `signoff/pending`): the partition's detailed route, final stage, GDS and routed views; the
-top's GDS (it merges the partition's); the whole sign-off run of the partition and a whole run of the top with
-routed partition views; the misses of the top's first run (`runs/top_signoff_1.rst`); three rectangle-only
-markers on a double-width trunk net of the top; the trunk reaches the partitions' clock pins 1.5 to 3.4 ps over
-245 ps on the placement estimate; the partition (36,322 cells) and the top (28,425 cells) are larger than the
-specification's estimates; the top outline is 2.3:1; the PUCCH noise taps get no timing-offset leakage
-correction; and a test-mode corner case of `smpN_tready`. The own checks on routed databases (flat timing,
-insertion delay, hold-buffer share, B0 work list, scan shift simulation on the final netlists) wait for the
-partition's final database.
+Open (each is a row of `signoff/pending`):
+
+- the partition's detailed route, final stage, GDS, routed views and whole sign-off run; the top's GDS, which
+  merges the partition's; drc, lvs, power and IR drop of the top, which need them;
+- top misses of top_signoff_1: `test_mode` unbuffered (slew up to 2.77 ns) and four scan-out ports without a
+  buffer; hold misses of 4.6 ps (SS) and 5.8 ps (FF) on a few endpoints; removal misses of 42 ps in shift
+  mode at the reset synchronizers; one port register 46.5 ps from the mean at FF (bound 44.4 ps); three
+  rectangle-only markers on a double-width trunk net; the RTL comparison, which fails because synthesis does
+  not keep register names; the equivalence of the partitions' rewired scan inputs, which the tool cannot list
+  (a `tool:` row);
+- the top's B0 work list, 1,167 entries against 952 (`runs/top_checks_1.rst`);
+- the trunk reaching the partitions' clock pins at 246.5 to 248.4 ps against 245 ps (placement estimate);
+- the partition (36,322 cells) and the top (28,425 cells) larger than the specification's estimates, the top
+  outline of 2.3:1, the PUCCH noise taps without a timing-offset leakage correction, and a test-mode corner case
+  of `smpN_tready`.
+
+The own checks on routed databases that need the partition's final database (flat timing, insertion delay, the
+partition's checks, the scan shift simulation on the final netlists) have not been run yet.
 
 Figures below come from the runs named beside them (records in `runs/`, table in `runs/runs.csv`); the commit is
 the one at which the run was made. The partition runs from partition_place_5 on used the partition RTL of
@@ -65,9 +78,14 @@ commit 9c6c915, which fc55890 did not change; the top runs from top_place_5 on u
 | partition global route overflow, setup | 0, at least 0 | 0, +7.7 ps | partition_grt_3 | 02e6b5b |
 | top global route overflow, setup | 0, at least 0 | 0, -7.4 ps | top_grt_1 | c6b2cd4 |
 | top routed markers | 0 | 3 (rectangle-only, one trunk net) | top_route_1 | c6b2cd4 |
-| top setup slack, final database, flow report | at least 0 | +9.1 ps, TNS 0 | top_final_1 | see runs/runs.csv |
-| whole sign-off | SIGNOFF PASS | top: see runs/top_signoff_1.rst; partition: not run | top_signoff_1 | see runs/runs.csv |
-| routed DRC, IR drop, power, hold buffers after ECO | see the specification | top: from top_signoff_1; partition: not measured yet | | |
+| top setup slack, final database, flow report | at least 0 | +9.1 ps, TNS 0 | top_final_1 | f0d5ec4 |
+| top setup / hold, sign-off, both modes, SS TT FF | at least 0 | setup met everywhere; hold -4.6 ps (SS), -5.8 ps (FF) | top_signoff_1 | f0d5ec4 |
+| top bench on the final netlist, coverage | all pass | gatesim 18 of 18, bench 13 of 13, coverage 3 of 3 | top_signoff_1 | f0d5ec4 |
+| top SLVT share on the final database | at most 25% | 8.3% | top_checks_1 | f0d5ec4 |
+| top hold-buffer area share | at most 10% after ECO | 2.77% (1,712 buffers) before any ECO | top_checks_1 | f0d5ec4 |
+| top B0 work list | at most 3% of the instances (952) | 1,167 | top_checks_1 | f0d5ec4 |
+| whole sign-off | SIGNOFF PASS | top: FAIL, misses in runs/top_signoff_1.rst; partition: not run | top_signoff_1 | f0d5ec4 |
+| routed DRC, LVS, IR drop, power | see the specification | not measured: no GDS yet | | |
 
 ## Layout of the repository
 
@@ -110,8 +128,9 @@ is not met, because the mutant check and the partition flow take most of it.
 
 Other targets: `make partition-place`, `make partition-cts`, `make partition-route`, `make partition-final`,
 `make partition-views`, `make top-place`, `make top-cts` (see `flow/flow.mk` and `flow/top.mk`), and
-`make signoff`, which rebuilds every level to GDS and runs the sign-off tool and the own checks; it does not
-complete yet, because the top has no routing stage.
+`make top-grt`, `make top-route`, `make top-final`, `make top-gds`, and `make signoff`, which rebuilds every
+level to GDS and runs the sign-off tool and the own checks. `make signoff` has not yet completed in one run: the
+partition's detailed route had not finished when this record was made.
 
 ## Own checks
 
@@ -120,6 +139,7 @@ was seen to fail on a damaged input: `scripts/check_generated.py` (a changed vec
 `scripts/check_floorplan.py` (a moved pin, a turned macro, a broken chain), `scripts/scan_shift_sim.py` (a chain
 input tied low), and the checks in `scripts/checks/` (SLVT share, partition outline, top channels, insertion delay,
 hold-buffer share, B0 work list, flat timing, four-state simulation; `make -f scripts/checks/checks.mk
-check-selftest`). The four-state simulation passes on the synthesized engine (runs/xcheck_top.rst) and the top channels on the
-placed top (run top_place_5); flat timing and the top's insertion delay need routed databases and have been run
-only on small test designs so far.
+check-selftest`). The four-state simulation passes on the synthesized engine (runs/xcheck_top.rst). On the top's final database
+the SLVT share, the channels and the hold-buffer share pass and the B0 work list fails (runs/top_checks_1.rst).
+Flat timing, the insertion delays and the scan shift simulation on the final netlists need the partition's final
+database and have been run only on small test designs so far.
