@@ -16,7 +16,8 @@ Verdicts
 .. code-block:: text
 
    PASS  lock, size, design, placement, parasitics, corners, exceptions,
-         constrained, sdc, macros, bench (13 of 13), coverage, gatesim (18 of 18)
+         constrained, sdc, macros, bench (13 of 13), coverage, gatesim (18 of 18),
+         mutants (2 of 2; four survivors listed), goals
    FAIL  structure    unread input htrans[0] not listed
    FAIL  electrical   72 pins over the 150 ps slew at SS; worst u_part3/test_mode 2.766 ns;
                       4 scan_out ports with no buffer
@@ -35,6 +36,20 @@ Verdicts
    ERROR drc, lvs     no top GDS (the partition's GDS is not built yet)
    ERROR power, ir    no partition GDS
    FAIL  routing      3 rectangle-only markers on M5 on the trunk net clknet_trunk10689
+   ERROR levels       no partition GDS
+   ERROR record       runs/signoff.csv has no row for sme (not recorded from this run)
+   figures: setup_slack_ns=0.001773 hold_slack_ns=-0.041834 synth_cells=28217
+            cell_area_um2=4672.7 wire_length_um=2.4758e+05 timed_endpoints=26436
+   SIGNOFF FAIL sme (not signed off): 15 passed
+
+The mutant check's survivors, listed as ``mutant_survivors``:
+
+.. code-block:: text
+
+   survivor 9 (all): rtl/top/sme_noise_floor.sv:99: u_tap_path.u_noise_floor.read_pending inverted
+   survivor 19 (all): rtl/partition/sme_pipe_delay.sv:18: u_part0.u_accumulator.u_block_fifo.rst_n inverted
+   survivor 91 (control): rtl/top/sme_noise_floor.sv:119: u_tap_path.u_tracker.floor_read stuck at 1
+   survivor 98 (control): rtl/partition/sme_zc_phase.sv:134: 'remaining_state == 8'd0' stuck at 0
 
 Diagnosis and what follows
 --------------------------

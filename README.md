@@ -79,7 +79,7 @@ commit 9c6c915, which fc55890 did not change; the top runs from top_place_5 on u
 | top global route overflow, setup | 0, at least 0 | 0, -7.4 ps | top_grt_1 | c6b2cd4 |
 | top routed markers | 0 | 3 (rectangle-only, one trunk net) | top_route_1 | c6b2cd4 |
 | top setup slack, final database, flow report | at least 0 | +9.1 ps, TNS 0 | top_final_1 | f0d5ec4 |
-| top setup / hold, sign-off, both modes, SS TT FF | at least 0 | setup met everywhere; hold -4.6 ps (SS), -5.8 ps (FF) | top_signoff_1 | f0d5ec4 |
+| top setup / hold, sign-off, both modes, SS TT FF | at least 0 | setup +1.8 ps worst; hold -4.6 ps (SS), -5.8 ps (FF) | top_signoff_1 | f0d5ec4 |
 | top bench on the final netlist, coverage | all pass | gatesim 18 of 18, bench 13 of 13, coverage 3 of 3 | top_signoff_1 | f0d5ec4 |
 | top SLVT share on the final database | at most 25% | 8.3% | top_checks_1 | f0d5ec4 |
 | top hold-buffer area share | at most 10% after ECO | 2.77% (1,712 buffers) before any ECO | top_checks_1 | f0d5ec4 |
