@@ -1,5 +1,5 @@
-Partition routing, third run (in progress when recorded)
-=======================================================
+Partition routing, third run (stopped)
+=====================================
 
 ``make partition-route FLOW_CORES=8`` at commit 02e6b5b: the clock tree again
 (partition_cts_2), with the trunk rule of double width and spacing now only on
@@ -25,8 +25,9 @@ Markers after each detailed-route pass, against the second run:
 After the tenth pass the 55 markers left all lie on clock nets, 33 of them on
 trunk nets with the double-width rule (``clknet_*_*_*_clk_regs``) and 15 on
 leaf nets beside them: the same rectangle-only shapes on wide wires at vias
-that the top keeps (top_route_1). Each pass then took under two minutes, and
-the router was still in its passes, which go on to 64, when the session's
-record was made; this database therefore has no final stage, GDS or views
-yet. A cap on the router's passes and a repair of the last markers on the
-routed database are the next step.
+that the top keeps (top_route_1). The passes then took under two minutes
+each, until the fourteenth grew to 30 GB and over ten minutes; the run was
+stopped there, 60% through that pass with 43 markers, because the router's
+passes go on to 64 and could not end in the session. This database therefore
+has no final stage, GDS or views yet. A cap on the router's passes and a
+repair of the last markers on the routed database are the next step.

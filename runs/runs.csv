@@ -29,7 +29,7 @@ sme,top_grt_1,global_route,-7.4,-7.4,,0,,,,c6b2cd4,30 extra iterations before no
 sme,top_route_1,detail_route,,,,0,3,,,c6b2cd4,9801 markers after the first pass; 3 rectangle-only markers on one double-width trunk net after 64 passes; 69 min on six threads
 sme_partition,partition_cts_2,cts,35.1,0.0,9.2,,,6832,,02e6b5b,trunk rule on 30 ungated trunk nets (117 before); 2313 hold buffers
 sme_partition,partition_grt_3,global_route,7.7,0.0,,0,,,,02e6b5b,111 hold buffers; M2 44.6% M3 33.5%
-sme_partition,partition_route_3,detail_route (in progress),,,,0,53,,,02e6b5b,markers 11253 1794 1477 335 194 138 110 88 58 58 55 53 53 after passes 0 to 12; the rest on double-width trunk nets and leaves beside them
+sme_partition,partition_route_3,detail_route (stopped),,,,0,53,,,02e6b5b,markers 11253 1794 1477 335 194 138 110 88 58 58 55 53 53 after passes 0 to 12; the rest on double-width trunk nets and leaves beside them
 sme,top_final_1,final,9.1,0.0,,,3,,,f0d5ec4,flow report on extracted parasitics; flow's own drop estimate 5.63% with the platform's feed points
 sme,top_signoff_1,signoff,,,-5.8,,3,,,f0d5ec4,first whole run: setup met everywhere; hold -4.6 (SS) -5.8 (FF) ps; removal -41.8 ps in shift; slew on test_mode; no GDS for drc lvs power ir; see runs/top_signoff_1.rst
 sme,top_checks_1,own checks,,,,,,4673,31735,f0d5ec4,SLVT 8.3% pass; channels 11.37 um pass; hold-buffer share 2.77% pass; B0 work list 1167 against 952 fail (extracted parasitics)

@@ -15,8 +15,9 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 The block is **not signed off**. The top has been placed, given its own clock tree, routed and finished (runs
 top_place_6, top_cts_7, top_route_1, top_final_1), and its first whole sign-off run is recorded
 (`runs/top_signoff_1.rst`): setup is met in both modes at every corner, and the misses are listed below and in
-`signoff/pending`. The partition was in its third detailed route (run partition_route_3, 53 markers after 13
-passes, all on clock nets) when this record was made, so neither level has a GDS yet, the partition has no
+`signoff/pending`. The partition's third detailed route (run partition_route_3) was stopped in its fourteenth
+pass with 43 to 53 markers, all on clock nets, because its passes could not end in the session, so neither
+level has a GDS yet, the partition has no
 final database and no whole sign-off run, and the top was timed with partition views written from the
 partition's global-route database.
 
@@ -130,7 +131,7 @@ Other targets: `make partition-place`, `make partition-cts`, `make partition-rou
 `make partition-views`, `make top-place`, `make top-cts` (see `flow/flow.mk` and `flow/top.mk`), and
 `make top-grt`, `make top-route`, `make top-final`, `make top-gds`, and `make signoff`, which rebuilds every
 level to GDS and runs the sign-off tool and the own checks. `make signoff` has not yet completed in one run: the
-partition's detailed route had not finished when this record was made.
+partition's detailed route was stopped before it finished (partition_route_3).
 
 ## Own checks
 
