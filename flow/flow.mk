@@ -124,11 +124,18 @@ partition-grt: partition-cts
 		$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) \
 		PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(PARTITION_GRT_SCRIPT) do-grt)
 
+# The router's passes are capped. In partition_route_3 the markers fell to 58
+# by the ninth pass and to 53 by the thirteenth, all rectangle-only markers on
+# trunk nets, and the fourteenth pass grew to 30 GB; the router's default of 64
+# passes cannot end in a working session. The cap is on the command line so that
+# it reruns only this stage. What the cap leaves stands in the routing report.
+PARTITION_ROUTE_PASSES ?= 10
 partition-route: partition-grt
 	$(RUN_STAGE) --name $@ --stamp $(PARTITION_RESULTS)/5_route.sha256 \
 		--input $(PARTITION_GRT_ODB) $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_BACKEND) \
 		--output $(PARTITION_ROUTED_ODB) -- \
 		$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) \
+		DETAILED_ROUTE_END_ITERATION=$(PARTITION_ROUTE_PASSES) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 partition-final: partition-route
