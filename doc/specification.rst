@@ -1076,6 +1076,12 @@ edge of ``clk`` at which ``rst_n`` is high. An op is one 128-bit word:
      - stream
      - Play sample set a1 with tag a2[3:0] on all four ports, 4,096 cycles
        from the cycle after the op, with fault word a3.
+   * - 0x11
+     - FALSE_STARTS
+     - stream
+     - Offer a1 single samples on all four ports, each subcarrier 0 of
+       antenna 0 with tag a2[3:0] and followed by one idle cycle, so that each
+       starts a segment that the idle aborts.
    * - 0x20
      - WRITE
      - bus

@@ -246,7 +246,7 @@ class Run:
 
     # stream thread
 
-    def segment(self, set_name, tag, at=None, fault=0, lost=False, stall_ok=False):
+    def segment(self, set_name, tag, at=None, fault=0, lost=False, stall_ok=False, after_reset=False):
         if at is None:
             first = self.last_sample + 1
             follows = True
@@ -259,10 +259,24 @@ class Run:
         self.stream.append((0x10, 0, SET_INDEX[set_name], tag, fault))
         self.last_sample = first + SEGMENT_CYCLES - 1
         segment = {"ordinal": ordinal, "set": set_name, "tag": tag, "fault": fault, "first": first,
-                   "last": self.last_sample, "follows": follows, "lost": lost, "stall_ok": stall_ok}
+                   "last": self.last_sample, "follows": follows, "lost": lost, "stall_ok": stall_ok,
+                   "after_reset": after_reset}
         self.segments.append(segment)
         self.events.append((self.last_sample + RECORDS_FROM, 1, "segment", segment))
         return segment
+
+    def false_starts(self, tag, count, at=None):
+        if at is None:
+            first = self.last_sample + 1
+            follows = True
+        else:
+            assert at >= self.last_sample + 2, "false starts at %d overlap the previous segment" % at
+            self.stream.append((0x01, 0, at, 0, 0))
+            first = at + 1
+            follows = False
+        self.stream.append((0x11, 0, count, tag, 0))
+        self.last_sample = first + 2 * count - 1
+        self.events.append((self.last_sample + RECORDS_FROM, 1, "false_starts", (tag, count, follows)))
 
     # bus thread
 
@@ -343,6 +357,8 @@ class Run:
                 item["outcome"] = result["outcome"]
                 item["records"] = len(result["records"])
                 item["users"] = engine.users(item["tag"]) if result["outcome"] in ("admitted", "refused") else []
+            elif kind == "false_starts":
+                engine.false_starts(*item)
             elif kind == "access":
                 self._apply(engine, item)
             elif kind == "core_reset":
@@ -408,10 +424,14 @@ class Run:
             engine.desc_b[(address - 0x0140) >> 2] = "X"
 
     def _check_segment(self, segment):
-        for kind, start, end, _, _ in self.resets:
+        for kind, start, end, _, accept in self.resets:
             if kind != "core":
                 continue
             if segment["lost"]:
+                continue
+            if segment["after_reset"] and accept <= segment["first"] <= end + 400:
+                # the partitions take it whole, and its taps reach the tracker long after the
+                # noise-floor sweep
                 continue
             assert not (segment["first"] <= end + 400 and segment["last"] + SEGMENT_BUSY >= start), \
                 "%s: segment %d meets a core reset" % (self.name, segment["ordinal"])
@@ -672,8 +692,24 @@ def run_core_reset():
     run.segment("srs_a0", 0, at=20000)
     run.segment("pucch_a1", 1)
     last = run.segment("srs_a1", 0)
-    test_mode_resets(run, last["last"] + 1000)
+    end = false_starts_after_reset(run, last["last"] + 2000)
+    test_mode_resets(run, end + 1500)
     return run
+
+
+def false_starts_after_reset(run, at):
+    # The reset asserts as antenna 15 of a lost segment starts, so the partitions enter it one cycle
+    # after their correlators have flagged that antenna's first sample. Three false starts and a segment
+    # follow within one IDFT latency of the release and fill the accumulator's four-entry block queue,
+    # so a block flag left over from before the reset would cost the segment. Its descriptors are the
+    # cleared ones (no users), and SEG_DROPS shows whether all four partitions delivered its taps.
+    lost = run.segment("srs_b1", 0, at=at, lost=True)
+    reset_at = lost["first"] + 15 * 256
+    run.core_reset(reset_at, 150)
+    run.false_starts(0, 3)
+    after = run.segment("srs_a0", 0, at=run.last_sample + 60, after_reset=True)
+    run.accesses_at(after["last"] + RECORDS_UNTIL, [read(SEG_DROPS, expect=0), read(STATUS, expect=0x0909_0909)])
+    return after["last"]
 
 
 def test_mode_resets(run, at):

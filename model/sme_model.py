@@ -528,6 +528,15 @@ class Engine:
             combined = [a + b for a, b in zip(combined, taps)]
         return self.track(combined, tag, ordinal)
 
+    def false_starts(self, tag, count, follows=False):
+        """Antenna 0 samples, each followed by an idle cycle: every one starts a segment that the idle aborts."""
+        for part, framer in enumerate(self.framers):
+            if not follows:
+                framer.idle()
+            for _ in range(count):
+                framer.sample(part << 4, tag, False)
+                framer.idle()
+
     def lose_segment(self):
         """The segment in flight when a core reset hits: nothing comes of it."""
         return {"outcome": "lost", "records": []}

@@ -85,6 +85,14 @@ def test_framer_accepts_a_segment_and_drops_a_bad_one():
     assert framer.status == 0x6A
 
 
+def test_false_starts_are_dropped_and_the_next_segment_completes():
+    engine = sm.Engine()
+    engine.false_starts(7, 3)
+    assert engine.status() == 0x79797979
+    framer = engine.framers[1]
+    assert sum(framer.sample(*e) for e in sm.partition_stream(1, 7, 0)) == 1
+
+
 def test_record_fields_round_trip():
     word = sm.pack_record(200, 9, -3, -8192, 9984, 2047, 1, 1)
     fields = sm.unpack_record(word)

@@ -24,6 +24,7 @@ module sme_tb;
   localparam logic [7:0] OP_WAIT_RECORDS = 8'h02;
   localparam logic [7:0] OP_END = 8'h03;
   localparam logic [7:0] OP_SEGMENT = 8'h10;
+  localparam logic [7:0] OP_FALSE_STARTS = 8'h11;
   localparam logic [7:0] OP_WRITE = 8'h20;
   localparam logic [7:0] OP_READ = 8'h21;
   localparam logic [7:0] OP_READ_RETRY = 8'h22;
@@ -301,6 +302,7 @@ module sme_tb;
     int segments;
     int bus_accesses;
     int reset_cycles;
+    int start_cycles;
     string path;
 
     case_dir = {"tests/cases/", test_name, "/"};
@@ -335,7 +337,7 @@ module sme_tb;
     counts[0] = op_count(stream_ops);
     counts[1] = op_count(bus_ops);
     counts[2] = op_count(control_ops);
-    check_thread("stream", stream_ops, counts[0], OP_SEGMENT, OP_SEGMENT);
+    check_thread("stream", stream_ops, counts[0], OP_SEGMENT, OP_FALSE_STARTS);
     check_thread("bus", bus_ops, counts[1], OP_WRITE, OP_READ_RETRY);
     check_thread("ctrl", control_ops, counts[2], OP_CORE_RESET, OP_TEST_MODE);
     if (failed) begin
@@ -399,9 +401,13 @@ module sme_tb;
     wait_max = 0;
     bus_accesses = 0;
     reset_cycles = 0;
+    start_cycles = 0;
     for (int i = 0; i < counts[0]; i++) begin
       if (op_code(stream_ops[i]) == OP_WAIT_UNTIL && int'(op_a1(stream_ops[i])) > wait_max) begin
         wait_max = int'(op_a1(stream_ops[i]));
+      end
+      if (op_code(stream_ops[i]) == OP_FALSE_STARTS) begin
+        start_cycles += 2 * int'(op_a1(stream_ops[i]));
       end
     end
     for (int i = 0; i < counts[1]; i++) begin
@@ -423,7 +429,7 @@ module sme_tb;
         reset_cycles += 3 * int'(op_a1(control_ops[i]));
       end
     end
-    watchdog_cycles = wait_max + segments * (SEGMENT_SAMPLES + 4) + bus_accesses * 400 + reset_cycles
+    watchdog_cycles = wait_max + segments * (SEGMENT_SAMPLES + 4) + start_cycles + bus_accesses * 400 + reset_cycles
                       + RECORD_TIMEOUT + QUIET_CYCLES + 20000;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
 
@@ -660,6 +666,21 @@ module sme_tb;
     stream_idle();
   endtask
 
+  // each antenna 0 sample starts a segment that the idle cycle after it aborts
+  task automatic play_false_starts(input int count, input logic [3:0] tag);
+    for (int n = 0; n < count; n++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        smp_tdata[p] <= '0;
+        smp_tuser[p] <= {tag, 2'(p), 4'd0};
+        smp_tlast[p] <= 1'b0;
+        smp_tvalid[p] <= 1'b1;
+      end
+      @(core_tick);
+      stream_idle();
+      @(core_tick);
+    end
+  endtask
+
   initial begin : stream_thread
     logic [127:0] op;
     wait (released);
@@ -681,6 +702,9 @@ module sme_tb;
         end
         OP_SEGMENT: begin
           play_segment(set_slot_of_op[stream_position], 4'(op_a2(op)), op_a3(op));
+        end
+        OP_FALSE_STARTS: begin
+          play_false_starts(int'(op_a1(op)), 4'(op_a2(op)));
         end
         default: begin
           stream_done = 1'b1;
