@@ -124,18 +124,20 @@ partition-grt: partition-cts
 		$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) \
 		PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(PARTITION_GRT_SCRIPT) do-grt)
 
-# The router's passes are capped. In partition_route_3 the markers fell to 58
-# by the ninth pass and to 53 by the thirteenth, all rectangle-only markers on
-# trunk nets, and the fourteenth pass grew to 30 GB; the router's default of 64
-# passes cannot end in a working session. The cap is on the command line so that
-# it reruns only this stage. What the cap leaves stands in the routing report.
+# The router's passes are capped: in partition_route_3 the fourteenth pass grew
+# to 30 GB, and the default of 64 passes cannot end in a working session. The
+# detailed-route hook keeps the trunk rule's double width to M5 and above, where
+# the trunk runs; partition_route_4, without it, kept 54 rectangle-only markers
+# at the width steps of pin joints on M2 to M5. Both are on the command line so
+# that they rerun only this stage. What the cap leaves stands in the report.
 PARTITION_ROUTE_PASSES ?= 10
+PARTITION_ROUTE_SCRIPT = flow/scripts/partition_route.tcl
 partition-route: partition-grt
 	$(RUN_STAGE) --name $@ --stamp $(PARTITION_RESULTS)/5_route.sha256 \
-		--input $(PARTITION_GRT_ODB) $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_BACKEND) \
+		--input $(PARTITION_GRT_ODB) $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_BACKEND) $(PARTITION_ROUTE_SCRIPT) \
 		--output $(PARTITION_ROUTED_ODB) -- \
 		$(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) \
-		DETAILED_ROUTE_END_ITERATION=$(PARTITION_ROUTE_PASSES) \
+		PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(PARTITION_ROUTE_SCRIPT) DETAILED_ROUTE_END_ITERATION=$(PARTITION_ROUTE_PASSES) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 partition-final: partition-route
