@@ -105,10 +105,11 @@ the status says so.
        partitions' leaves.
      - top flat timing run, insertion-delay check, top whole sign-off run
      - built: the top's registers (438 to 488 ps) and memories (465 to
-       495 ps) are balanced to the partitions' leaves at 458 ps (top_cts_7),
-       and top_signoff_1 meets setup in every mode and corner with the
-       partition's views; the flat timing run and the insertion-delay check
-       wait for the partition's final database
+       495 ps) are balanced to the partitions' leaves at 458 ps (top_cts_7).
+       Flat timing of both final netlists meets setup at SS (+9.1 ps), and
+       the insertion-delay check reads at most 478.0 ps from the ``clk``
+       pin (top_checks_2). Hold is open: -30.6 ps flat at SS, and -43.0 ps
+       through the final partition views (top_signoff_2)
    * - R9
      - Energies rounded to 32 bits and summed over 16 antennas into a 32-bit
        half word overflow 12 dB below full scale.
@@ -138,9 +139,10 @@ the status says so.
      - Each A0 sign-off counts the B0 work list of each level against 3% of
        its instances, and the A0 repair margins are set from that count.
      - A0 sign-off, B0 ECO run
-     - open: the top's work list is 1,167 against 952 on extracted
-       parasitics (runs/top_checks_1.rst), so the A0 hold margin and the
-       ``test_mode`` buffering change in the next pass
+     - open: the partition's work list is 378 against 1,192
+       (partition_checks_1) and the top's 1,254 against 952
+       (top_checks_2), so the top's A0 hold margin and the ``test_mode``
+       buffering change in the next pass
    * - S1
      - Mixed SRS and PUCCH segments. An address map that only alternates
        between tap order and arrival order is wrong when the two segments
@@ -184,9 +186,10 @@ the status says so.
      - serious
      - The sign-off configuration gives each partition its workload power.
      - first whole top run
-     - open: the first whole top run (top_signoff_1) could not run power
-       and IR drop, because the partition has no GDS and no power figure of
-       its own yet
+     - open: the partition's own run gives 24.8 mW and 0.22% of drop
+       (partition_signoff_1). top_signoff_2 ran its power check before that
+       figure existed and reads 18.0 mW for the top, with the partitions only
+       as their views state, and a VSS drop of 3.70%
    * - S6
      - ``rpt_`` outputs and ``smpN_tready`` launched from the late leaves that
        the top is balanced to cannot meet their output delays.

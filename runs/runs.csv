@@ -33,3 +33,9 @@ sme_partition,partition_route_3,detail_route (stopped),,,,0,53,,,02e6b5b,markers
 sme,top_final_1,final,9.1,0.0,,,3,,,f0d5ec4,flow report on extracted parasitics; flow's own drop estimate 5.63% with the platform's feed points
 sme,top_signoff_1,signoff,,,-5.8,,3,,,f0d5ec4,first whole run: setup met everywhere; hold -4.6 (SS) -5.8 (FF) ps; removal -41.8 ps in shift; slew on test_mode; no GDS for drc lvs power ir; see runs/top_signoff_1.rst
 sme,top_checks_1,own checks,,,,,,4673,31735,f0d5ec4,SLVT 8.3% pass; channels 11.37 um pass; hold-buffer share 2.77% pass; B0 work list 1167 against 952 fail (extracted parasitics)
+sme_partition,partition_route_4,detail_route (ten passes),,,,0,55,,,e2749f5,markers 11253 1794 1477 335 194 138 110 88 58 58 55; 54 rectangle-only at width steps of pin joints on M2 M4 M5
+sme_partition,partition_route_5,detail_route (ten passes),,,,0,18,,,37d22de,trunk width doubled only from M5 up; markers 10426 1239 986 86 35 34 18 18 18 18; 18 rectangle-only on M5 at six points
+sme_partition,partition_signoff_1,signoff,24.4,,-2.2,,18,6062,39745,37d22de,first whole run: fail on structure (config; passes after), slack (hold -2.2 ps FF 4 endpoints), routing (18 M5), drc (5 M5); lvs ir power bench gatesim mutants rtl equiv pass; see runs/partition_signoff_1.rst
+sme_partition,partition_checks_1,own checks,,,,,,6062,39749,37d22de,SLVT 10.4% pass; outline 116.5 square 53.7% pass; insertion 257.1 ps pass; hold-buffer share 2.92% pass; B0 work list 378 against 1192 pass; scan shift 8 chains pass
+sme,top_signoff_2,signoff,1.8,,-43.0,,3,4673,,37d22de,with GDS and final partition views: lvs and power pass; hold -43.0 ps SS through the views; drc 20 trunk markers; ir VSS 3.70%; see runs/top_signoff_2.rst
+sme,top_checks_2,own checks,9.1,0.0,-30.6,,,4673,31735,37d22de,flat timing setup +9.1 hold -30.6 (SS) -6.7 (FF) func, -79.8 shift removal; insertion 478.0 ps pass; B0 work list 1254 against 952 fail; scan shift 9 chains pass

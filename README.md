@@ -10,83 +10,92 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 
 ![sme after routing, run top_route_1: the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/top_route_1.png)
 
+![sme_partition after routing, run partition_route_5: the register-file macros on the west and east edges, cells coloured by kind](runs/partition_route_5.png)
+
 ## Status
 
-The block is **not signed off**. The top has been placed, given its own clock tree, routed and finished (runs
-top_place_6, top_cts_7, top_route_1, top_final_1), and its first whole sign-off run is recorded
-(`runs/top_signoff_1.rst`): setup is met in both modes at every corner, and the misses are listed below and in
-`signoff/pending`. The partition's third detailed route (run partition_route_3) was stopped in its fourteenth
-pass with 43 to 53 markers, all on clock nets, because its passes could not end in the session, so neither
-level has a GDS yet, the partition has no
-final database and no whole sign-off run, and the top was timed with partition views written from the
-partition's global-route database.
+The block is **not signed off**. Both levels are routed and finished with GDS built by make, and each has a
+whole sign-off run on record: the partition in `runs/partition_signoff_1.rst` (route of partition_route_5) and
+the top in `runs/top_signoff_2.rst` (route of top_route_1, with the partition's GDS merged and its views written
+from the final partition database). Neither passes. The misses are listed below and in `signoff/pending`. The
+figures in this README come from the runs named beside them; the partition's final runs and the top's second
+sign-off run were made at commit 37d22de.
 
-**RTL freeze: commit fc55890.** The RTL and the bench have not changed since, and every run from
-partition_place_5 and top_place_5 on used that RTL. A later RTL change needs a reason from a report, a review
-or a failing test, given in its commit message.
+**RTL freeze: commit fc55890.** The RTL has not changed since, and every run from partition_place_5 and
+top_place_5 on used that RTL. A later RTL change needs a reason from a report, a review or a failing test, given
+in its commit message. The bench gained a false-start case in its core_reset run at commit e8ed2da.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and its vectors, the whole
 RTL at full size (`IDFT_WIDTH` = 10), the self-checking testbench (nine runs, every record checked against the
-model), the function checks of the sign-off tool (bench, coverage, mutants), constraints by mode for both levels,
-scan stitched at both levels, both clock trees as the project's own structure, the top's routing and final
-database, and CI.
+model), the function checks of the sign-off tool (bench, coverage, mutants) at both levels, constraints by mode
+for both levels, scan stitched at both levels and shifted through every chain on the final netlists, both clock
+trees as the project's own structure, routing, final databases and GDS of both levels, the partition's views
+written one corner a session from its final database, whole sign-off runs of both levels, the own checks on the
+final databases, and CI.
 
 Open (each is a row of `signoff/pending`):
 
-- the partition's detailed route, final stage, GDS, routed views and whole sign-off run; the top's GDS, which
-  merges the partition's; drc, lvs, power and IR drop of the top, which need them;
-- top misses of top_signoff_1: `test_mode` unbuffered (slew up to 2.77 ns) and four scan-out ports without a
-  buffer; hold misses of 4.6 ps (SS) and 5.8 ps (FF) on a few endpoints; removal misses of 42 ps in shift
-  mode at the reset synchronizers; one port register 46.5 ps from the mean at FF (bound 44.4 ps); three
-  rectangle-only markers on a double-width trunk net; the RTL comparison, which fails because synthesis does
-  not keep register names; the equivalence of the partitions' rewired scan inputs, which the tool cannot list
-  (a `tool:` row);
-- the top's B0 work list, 1,167 entries against 952 (`runs/top_checks_1.rst`);
-- the trunk reaching the partitions' clock pins at 246.5 to 248.4 ps against 245 ps (placement estimate);
+- partition (partition_signoff_1): hold -2.2 ps at FF on four scan-shift endpoints; 18 rectangle-only markers
+  on M5 and 5 DRC markers at the same trunk joints, where a double-width wire meets a default-width pin joint;
+  the run is not recorded;
+- top (top_signoff_2): hold -43.0 ps at SS through the final partition views on the tap-stream retiming
+  registers (flat timing has these paths at +7.8 ps, and its own worst hold is -30.6 ps), because the top's tree
+  and hold repair were made against the earlier views; removal -41.8 ps in shift mode at the reset synchronizers;
+  `test_mode` unbuffered (slew 2.56 ns) and four scan-out ports without a buffer; one port register 46.5 ps from
+  the mean at FF (bound 44.4 ps); 3 rectangle-only markers and 20 DRC markers at the trunk's width steps; a VSS
+  drop of 3.70% (VDD 1.11%); the RTL comparison, which fails because synthesis does not keep register names; the
+  equivalence of the partitions' rewired scan inputs, which the tool cannot list (a `tool:` row); levels and
+  record, which wait for passing runs;
+- the top's B0 work list, 1,254 entries against 952 (`runs/top_checks_2.rst`); flat timing's hold misses;
+- mutant survivors at both levels (four at the top, six in the partition), each needing a test or a written
+  reason; a segment loss after four false starts, found with the bench and listed (`false_start_queue`);
 - the partition (36,322 cells) and the top (28,425 cells) larger than the specification's estimates, the top
   outline of 2.3:1, the PUCCH noise taps without a timing-offset leakage correction, and a test-mode corner case
   of `smpN_tready`.
 
-The own checks on routed databases that need the partition's final database (flat timing, insertion delay, the
-partition's checks, the scan shift simulation on the final netlists) have not been run yet.
-
-Figures below come from the runs named beside them (records in `runs/`, table in `runs/runs.csv`); the commit is
-the one at which the run was made. The partition runs from partition_place_5 on used the partition RTL of
-commit 9c6c915, which fc55890 did not change; the top runs from top_place_5 on used the frozen RTL.
+The next pass runs the top's tree and hold repair on the final partition views, after comparing the views'
+output arcs with flat timing, buffers `test_mode` and the scan-out ports, restores the reset ports' removal
+checks for hold repair, carries the partition's trunk rule (double width from M5 up) to the top, and repairs
+the last hold misses of each level on its routed database. An ECO script that does this in a new session on a
+routed database was tried on the top and stopped: the router, started afresh on a routed database, rerouted
+every net and broke connectivity, so the repair has to run in the routing session.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles between segments | at most 4,096 | 4,081 | function_checks | 9c6c915 |
-| report latency after the last subcarrier | at most 700 cycles | 586 | function_checks | 9c6c915 |
-| bench runs against the model | all pass | 9 of 9 (13 of 13 items) | function_checks, ci_dry_run | 9c6c915, 31e4eee |
-| line / branch coverage | 90% / 90% | 98.8% / 98.5% | function_checks | 9c6c915 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | function_checks | 9c6c915 |
+| throughput, cycles between segments | at most 4,096 | 4,081 | top_signoff_2 | 37d22de |
+| report latency after the last subcarrier | at most 700 cycles | 586 | top_signoff_2 | 37d22de |
+| bench runs against the model | all pass | 9 of 9 (13 of 13 items) | top_signoff_2 | 37d22de |
+| line / branch coverage, top / partition | 90% / 90% | 98.8% / 98.5%; 99.9% / 99.7% | top_signoff_2, partition_signoff_1 | 37d22de |
+| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 86.7% / 80% | top_signoff_2, partition_signoff_1 | 37d22de |
 | partition cells (estimate) | about 27,000 | 36,322 synthesized | partition_place_5 | 2caaba3 |
 | top cells (estimate) | about 16,000 | 28,425 synthesized | top_place_4 | 9c6c915 |
 | partition placed setup slack, SS, ideal clocks | at least -44 ps | +47.8 ps | partition_place_5 | 2caaba3 |
 | top placed setup slack, SS, ideal clocks | at least -44 ps | +2.6 ps | top_place_6 | 5d5079b |
-| partition utilization | 53% | 51% placed, 54% with the clock tree | partition_place_5, partition_cts_1 | 2caaba3 |
-| partition outline | about square | 116.5 x 116.5 um | partition_place_5 | 2caaba3 |
-| top channels | at most 12 um | 11.37 um | top_place_5 | 807d7e7 |
-| SLVT share, partition / top | at most 25% | 8.6% / 5.0% (placed) | partition_place_5, top_place_5 | 2caaba3, 807d7e7 |
-| partition insertion delay | at most 350 ps | 280 to 285 ps at the register files (placement estimate on M5) | partition_cts_2 | 02e6b5b |
+| partition utilization and outline | 53%, about square | 53.7%, 116.5 x 116.5 um (final) | partition_checks_1 | 37d22de |
+| top channels | at most 12 um | 11.37 um | top_checks_2 | 37d22de |
+| SLVT share, partition / top | at most 25% | 10.4% / 8.3% (final) | partition_checks_1, top_checks_2 | 37d22de |
+| partition insertion delay | at most 350 ps | 257.1 ps (extracted) | partition_checks_1 | 37d22de |
+| insertion delay, clk pin of sme to any register or macro | at most 595 ps | 478.0 ps (extracted, partition figure added at its pins) | top_checks_2 | 37d22de |
 | top insertion to the partitions' clock pins | at most 245 ps | 246.5 to 248.4 ps (placement estimate, single-width wire) | top_cts_7 | c6b2cd4 |
-| top registers and memories balanced to the partitions' leaves (R8) | balanced | registers 438 to 488 ps, memories 465 to 495 ps, leaves at 458 ps (trunk plus the view's insertion) | top_cts_7 | c6b2cd4 |
-| registers on port paths near the mean arrival | within 5% of the period | 453 to 467 ps against a mean of 461 ps | top_cts_7 | c6b2cd4 |
-| top hold buffers | at most 10% of the cell area after ECO | 1,510 after the tree, 202 more at global route; area share not yet measured | top_cts_7, top_grt_1 | c6b2cd4 |
-| partition global route overflow, setup | 0, at least 0 | 0, +7.7 ps | partition_grt_3 | 02e6b5b |
-| top global route overflow, setup | 0, at least 0 | 0, -7.4 ps | top_grt_1 | c6b2cd4 |
-| top routed markers | 0 | 3 (rectangle-only, one trunk net) | top_route_1 | c6b2cd4 |
-| top setup slack, final database, flow report | at least 0 | +9.1 ps, TNS 0 | top_final_1 | f0d5ec4 |
-| top setup / hold, sign-off, both modes, SS TT FF | at least 0 | setup +1.8 ps worst; hold -4.6 ps (SS), -5.8 ps (FF) | top_signoff_1 | f0d5ec4 |
-| top bench on the final netlist, coverage | all pass | gatesim 18 of 18, bench 13 of 13, coverage 3 of 3 | top_signoff_1 | f0d5ec4 |
-| top SLVT share on the final database | at most 25% | 8.3% | top_checks_1 | f0d5ec4 |
-| top hold-buffer area share | at most 10% after ECO | 2.77% (1,712 buffers) before any ECO | top_checks_1 | f0d5ec4 |
-| top B0 work list | at most 3% of the instances (952) | 1,167 | top_checks_1 | f0d5ec4 |
-| whole sign-off | SIGNOFF PASS | top: FAIL, misses in runs/top_signoff_1.rst; partition: not run | top_signoff_1 | f0d5ec4 |
-| routed DRC, LVS, IR drop, power | see the specification | not measured: no GDS yet | | |
+| top registers and memories balanced to the partitions' leaves (R8) | balanced | registers 438 to 488 ps, memories 465 to 495 ps, leaves at 458 ps | top_cts_7 | c6b2cd4 |
+| registers on port paths near the mean arrival | within 5% of the period | 1 of 80 over at FF (46.5 ps against 44.4 ps) | top_signoff_2 | 37d22de |
+| hold-buffer area share, partition / top | at most 10% after ECO | 2.92% / 2.77% before any ECO | partition_checks_1, top_checks_2 | 37d22de |
+| global route overflow, partition / top | 0 | 0 / 0 | partition_grt_3, top_grt_1 | 02e6b5b, c6b2cd4 |
+| routed markers, partition / top | 0 | 18 / 3 (rectangle-only on M5 at trunk width steps) | partition_route_5, top_route_1 | 37d22de, c6b2cd4 |
+| setup / hold, sign-off, both modes, SS TT FF, partition | at least 0 | +24.4 ps / -2.2 ps (FF) | partition_signoff_1 | 37d22de |
+| setup / hold, sign-off, both modes, SS TT FF, top | at least 0 | +1.8 ps / -43.0 ps (SS), -37.3 ps (FF), through the partition views | top_signoff_2 | 37d22de |
+| flat timing, both final netlists | at least 0 | func setup +9.1 ps; hold -30.6 ps (SS), -6.7 ps (FF); shift hold -79.8 ps (removal) | top_checks_2 | 37d22de |
+| gate simulation on the final netlists, partition / top | all pass | 18 of 18 / 18 of 18 | partition_signoff_1, top_signoff_2 | 37d22de |
+| scan shift through every chain on the final netlists | all pass | 8 of 8 (6,369 flops) / 9 of 9 (31,559 flops) | partition_checks_1, top_checks_2 | 37d22de |
+| four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | top_checks_2 | 37d22de |
+| B0 work list, partition / top | at most 3% of the instances | 378 of 1,192 / 1,254 of 952 | partition_checks_1, top_checks_2 | 37d22de |
+| DRC, partition / top | clean | 5 / 20 markers, all at trunk width steps | partition_signoff_1, top_signoff_2 | 37d22de |
+| LVS, partition / top | pass | pass / pass | partition_signoff_1, top_signoff_2 | 37d22de |
+| power on the workload, partition / top | see the specification | 24.8 mW / 18.0 mW (partitions as their views state) | partition_signoff_1, top_signoff_2 | 37d22de |
+| IR drop, partition / top | at most 1.5% | 0.22% / VSS 3.70%, VDD 1.11% | partition_signoff_1, top_signoff_2 | 37d22de |
+| whole sign-off | SIGNOFF PASS | partition FAIL (5 checks), top FAIL (12 checks) | partition_signoff_1, top_signoff_2 | 37d22de |
 
 ## Layout of the repository
 
@@ -130,8 +139,10 @@ is not met, because the mutant check and the partition flow take most of it.
 Other targets: `make partition-place`, `make partition-cts`, `make partition-route`, `make partition-final`,
 `make partition-views`, `make top-place`, `make top-cts` (see `flow/flow.mk` and `flow/top.mk`), and
 `make top-grt`, `make top-route`, `make top-final`, `make top-gds`, and `make signoff`, which rebuilds every
-level to GDS and runs the sign-off tool and the own checks. `make signoff` has not yet completed in one run: the
-partition's detailed route was stopped before it finished (partition_route_3).
+level to GDS and runs the sign-off tool and the own checks. `make signoff` has not yet completed in one run from
+a clean checkout: its stages have each run, but the top's stages from synthesis to the final database were made
+with partition views written from the partition's global-route database, and the partition's detailed route
+with the hook of commit 37d22de was made at six threads beside the flow and taken into it.
 
 ## Own checks
 
@@ -140,7 +151,6 @@ was seen to fail on a damaged input: `scripts/check_generated.py` (a changed vec
 `scripts/check_floorplan.py` (a moved pin, a turned macro, a broken chain), `scripts/scan_shift_sim.py` (a chain
 input tied low), and the checks in `scripts/checks/` (SLVT share, partition outline, top channels, insertion delay,
 hold-buffer share, B0 work list, flat timing, four-state simulation; `make -f scripts/checks/checks.mk
-check-selftest`). The four-state simulation passes on the synthesized engine (runs/xcheck_top.rst). On the top's final database
-the SLVT share, the channels and the hold-buffer share pass and the B0 work list fails (runs/top_checks_1.rst).
-Flat timing, the insertion delays and the scan shift simulation on the final netlists need the partition's final
-database and have been run only on small test designs so far.
+check-selftest`). On the final databases every check passes in the partition (runs/partition_checks_1.rst);
+at the top the SLVT share, the channels, the insertion delay, the hold-buffer share, the four-state simulation
+and the scan shift simulation pass, and the B0 work list and flat timing fail (runs/top_checks_2.rst).
