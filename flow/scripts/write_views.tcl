@@ -29,9 +29,15 @@ read_sdc $view_sdc
 
 # parasitics, extracted from the routing of a finished database
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The extracted parasitics reach the timer only through a SPEF. Without it,
+# the views of partition_route_5 had no wire load: the clock reached the tap
+# registers 34 ps early and tap_tdata[0] left 71 ps early at SS.
 if { [env_var_equals VIEW_EXTRACT 1] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set view_spef $::env(RESULTS_DIR)/views_$corner.spef
+  write_spef $view_spef
+  read_spef $view_spef
 } else {
   estimate_parasitics -placement
 }
