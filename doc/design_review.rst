@@ -108,8 +108,8 @@ the status says so.
        495 ps) are balanced to the partitions' leaves at 458 ps (top_cts_7).
        Flat timing of both final netlists meets setup at SS (+9.1 ps), and
        the insertion-delay check reads at most 478.0 ps from the ``clk``
-       pin (top_checks_2). Hold is open: -30.6 ps flat at SS, and -43.0 ps
-       through the final partition views (top_signoff_2)
+       pin (top_checks_2). Hold is open: -30.6 ps flat at SS, and -4.6 ps
+       through the partition views (top_timing_3)
    * - R9
      - Energies rounded to 32 bits and summed over 16 antennas into a 32-bit
        half word overflow 12 dB below full scale.
@@ -140,8 +140,8 @@ the status says so.
        its instances, and the A0 repair margins are set from that count.
      - A0 sign-off, B0 ECO run
      - open: the partition's work list is 378 against 1,192
-       (partition_checks_1) and the top's 1,254 against 952
-       (top_checks_2), so the top's A0 hold margin and the ``test_mode``
+       (partition_checks_1) and the top's 1,179 against 952
+       (top_timing_3), so the top's A0 hold margin and the ``test_mode``
        buffering change in the next pass
    * - S1
      - Mixed SRS and PUCCH segments. An address map that only alternates
@@ -186,10 +186,10 @@ the status says so.
      - serious
      - The sign-off configuration gives each partition its workload power.
      - first whole top run
-     - open: the partition's own run gives 24.8 mW and 0.22% of drop
-       (partition_signoff_1). top_signoff_2 ran its power check before that
-       figure existed and reads 18.0 mW for the top, with the partitions only
-       as their views state, and a VSS drop of 3.70%
+     - confirmed and open: with each partition at the 24.8 mW of its own
+       run (partition_signoff_1) the top draws 117.3 mW, and the drop rises
+       to 4.32% on VSS and 3.33% on VDD against 1.5% (top_power_2; without
+       the partitions' power, top_signoff_2 read 3.70% and 1.11%)
    * - S6
      - ``rpt_`` outputs and ``smpN_tready`` launched from the late leaves that
        the top is balanced to cannot meet their output delays.

@@ -39,3 +39,5 @@ sme_partition,partition_signoff_1,signoff,24.4,,-2.2,,18,6062,39745,37d22de,firs
 sme_partition,partition_checks_1,own checks,,,,,,6062,39749,37d22de,SLVT 10.4% pass; outline 116.5 square 53.7% pass; insertion 257.1 ps pass; hold-buffer share 2.92% pass; B0 work list 378 against 1192 pass; scan shift 8 chains pass
 sme,top_signoff_2,signoff,1.8,,-43.0,,3,4673,,37d22de,with GDS and final partition views: lvs and power pass; hold -43.0 ps SS through the views; drc 20 trunk markers; ir VSS 3.70%; see runs/top_signoff_2.rst
 sme,top_checks_2,own checks,9.1,0.0,-30.6,,,4673,31735,37d22de,flat timing setup +9.1 hold -30.6 (SS) -6.7 (FF) func, -79.8 shift removal; insertion 478.0 ps pass; B0 work list 1254 against 952 fail; scan shift 9 chains pass
+sme,top_timing_3,signoff (slack clocks electrical corners),1.8,,-5.8,,,,,a970b50,corrected partition views (SPEF read back): hold -4.6 SS -5.8 FF; removal -41.8 shift; B0 work list 1179 against 952
+sme,top_power_2,signoff (power ir),,,,,,,,a970b50,partitions at 24.81 mW each from their own run: 117.27 mW; IR VSS 4.32% VDD 3.33% against 1.5%

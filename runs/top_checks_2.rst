@@ -34,5 +34,8 @@ the flow SDC cuts). The paths from the partitions' tap streams into the
 retiming registers, which the view-based sign-off has at -43 ps, are at
 +7.8 ps or more here.
 
-The B0 work list grew from 1,167 (top_checks_1) to 1,254 with the final
-partition views; the slew half of it is still led by test_mode.
+The B0 work list here read the partition views that lacked wire parasitics;
+with the corrected views it is 1,179 (top_timing_3), against 1,167 in
+top_checks_1. The slew half of it is still led by test_mode. The other checks
+here do not read the views, or read only their clock pins' figure from the
+partition's own extracted run.

@@ -66,14 +66,13 @@ Diagnosis and what follows
 - slack: the new hold misses all end at the retiming registers behind the
   partitions' tap streams and are read through the views. Flat timing of both
   final netlists with their own parasitics (top_checks_2) has the same paths at
-  +7.8 ps or more, and its worst hold at SS is -30.6 ps on scan inputs of the
-  record formatter. So the views of the final partition appear to give these
-  outputs a shorter clock-to-output than the flat netlist has; the arcs have
-  not yet been compared one by one. The top's tree and hold repair were made
-  against the earlier views. The next top pass compares the views' output arcs
-  with flat timing and then runs its tree and hold repair on the final views.
-- ir: VDD passes and VSS does not, on the same bump pattern, so the VSS
-  straps or their vias near (330.8, 102.6) um are the first thing to read.
+  +7.8 ps or more. The cause was in the views: they were written without wire
+  parasitics, since the extracted ones never reached the timer. With the views
+  corrected, the timing checks were run again (top_timing_3): hold -4.6 ps at
+  SS and -5.8 ps at FF, as in top_signoff_1.
+- ir: this run's power check ran before the partition's own run had written
+  its power, so the partitions counted only as their views state. Run again
+  with it (top_power_2): 117.27 mW, VSS 4.32% and VDD 3.33%.
 - drc and routing: the top's trunk rule still doubles the width on M2 to M7;
   the partition's detailed-route hook (double width from M5 up) is the fix to
   carry over, and the partitions' clk pins are drawn at the default width.

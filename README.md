@@ -19,7 +19,7 @@ whole sign-off run on record: the partition in `runs/partition_signoff_1.rst` (r
 the top in `runs/top_signoff_2.rst` (route of top_route_1, with the partition's GDS merged and its views written
 from the final partition database). Neither passes. The misses are listed below and in `signoff/pending`. The
 figures in this README come from the runs named beside them; the partition's final runs and the top's second
-sign-off run were made at commit 37d22de.
+sign-off run were made at commit 37d22de, and the top's timing and power checks again at a970b50.
 
 **RTL freeze: commit fc55890.** The RTL has not changed since, and every run from partition_place_5 and
 top_place_5 on used that RTL. A later RTL change needs a reason from a report, a review or a failing test, given
@@ -38,23 +38,24 @@ Open (each is a row of `signoff/pending`):
 - partition (partition_signoff_1): hold -2.2 ps at FF on four scan-shift endpoints; 18 rectangle-only markers
   on M5 and 5 DRC markers at the same trunk joints, where a double-width wire meets a default-width pin joint;
   the run is not recorded;
-- top (top_signoff_2): hold -43.0 ps at SS through the final partition views on the tap-stream retiming
-  registers (flat timing has these paths at +7.8 ps, and its own worst hold is -30.6 ps), because the top's tree
-  and hold repair were made against the earlier views; removal -41.8 ps in shift mode at the reset synchronizers;
+- top (top_signoff_2, timing again in top_timing_3 with corrected partition views): hold -4.6 ps at SS and
+  -5.8 ps at FF on a few scan and memory-write endpoints (flat timing's worst hold is -30.6 ps at SS);
+  removal -41.8 ps in shift mode at the reset synchronizers;
   `test_mode` unbuffered (slew 2.56 ns) and four scan-out ports without a buffer; one port register 46.5 ps from
-  the mean at FF (bound 44.4 ps); 3 rectangle-only markers and 20 DRC markers at the trunk's width steps; a VSS
-  drop of 3.70% (VDD 1.11%); the RTL comparison, which fails because synthesis does not keep register names; the
+  the mean at FF (bound 44.4 ps); 3 rectangle-only markers and 20 DRC markers at the trunk's width steps; IR
+  drop of 4.32% on VSS and 3.33% on VDD with the partitions' own power (top_power_2); the RTL comparison, which fails because synthesis does not keep register names; the
   equivalence of the partitions' rewired scan inputs, which the tool cannot list (a `tool:` row); levels and
   record, which wait for passing runs;
-- the top's B0 work list, 1,254 entries against 952 (`runs/top_checks_2.rst`); flat timing's hold misses;
+- the top's B0 work list, 1,179 entries against 952 (`runs/top_timing_3.rst`); flat timing's hold misses;
 - mutant survivors at both levels (four at the top, six in the partition), each needing a test or a written
   reason; a segment loss after four false starts, found with the bench and listed (`false_start_queue`);
 - the partition (36,322 cells) and the top (28,425 cells) larger than the specification's estimates, the top
   outline of 2.3:1, the PUCCH noise taps without a timing-offset leakage correction, and a test-mode corner case
   of `smpN_tready`.
 
-The next pass runs the top's tree and hold repair on the final partition views, after comparing the views'
-output arcs with flat timing, buffers `test_mode` and the scan-out ports, restores the reset ports' removal
+The partition views of the final database first lacked wire parasitics, which the view script now reads
+back (commit a970b50, runs/top_timing_3.rst). The next pass runs the top's tree and hold repair on these
+views, buffers `test_mode` and the scan-out ports, restores the reset ports' removal
 checks for hold repair, carries the partition's trunk rule (double width from M5 up) to the top, and repairs
 the last hold misses of each level on its routed database. An ECO script that does this in a new session on a
 routed database was tried on the top and stopped: the router, started afresh on a routed database, rerouted
@@ -85,16 +86,16 @@ every net and broke connectivity, so the repair has to run in the routing sessio
 | global route overflow, partition / top | 0 | 0 / 0 | partition_grt_3, top_grt_1 | 02e6b5b, c6b2cd4 |
 | routed markers, partition / top | 0 | 18 / 3 (rectangle-only on M5 at trunk width steps) | partition_route_5, top_route_1 | 37d22de, c6b2cd4 |
 | setup / hold, sign-off, both modes, SS TT FF, partition | at least 0 | +24.4 ps / -2.2 ps (FF) | partition_signoff_1 | 37d22de |
-| setup / hold, sign-off, both modes, SS TT FF, top | at least 0 | +1.8 ps / -43.0 ps (SS), -37.3 ps (FF), through the partition views | top_signoff_2 | 37d22de |
+| setup / hold, sign-off, both modes, SS TT FF, top | at least 0 | +1.8 ps / -4.6 ps (SS), -5.8 ps (FF) | top_timing_3 | a970b50 |
 | flat timing, both final netlists | at least 0 | func setup +9.1 ps; hold -30.6 ps (SS), -6.7 ps (FF); shift hold -79.8 ps (removal) | top_checks_2 | 37d22de |
 | gate simulation on the final netlists, partition / top | all pass | 18 of 18 / 18 of 18 | partition_signoff_1, top_signoff_2 | 37d22de |
 | scan shift through every chain on the final netlists | all pass | 8 of 8 (6,369 flops) / 9 of 9 (31,559 flops) | partition_checks_1, top_checks_2 | 37d22de |
 | four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | top_checks_2 | 37d22de |
-| B0 work list, partition / top | at most 3% of the instances | 378 of 1,192 / 1,254 of 952 | partition_checks_1, top_checks_2 | 37d22de |
+| B0 work list, partition / top | at most 3% of the instances | 378 of 1,192 / 1,179 of 952 | partition_checks_1, top_timing_3 | 37d22de, a970b50 |
 | DRC, partition / top | clean | 5 / 20 markers, all at trunk width steps | partition_signoff_1, top_signoff_2 | 37d22de |
 | LVS, partition / top | pass | pass / pass | partition_signoff_1, top_signoff_2 | 37d22de |
-| power on the workload, partition / top | see the specification | 24.8 mW / 18.0 mW (partitions as their views state) | partition_signoff_1, top_signoff_2 | 37d22de |
-| IR drop, partition / top | at most 1.5% | 0.22% / VSS 3.70%, VDD 1.11% | partition_signoff_1, top_signoff_2 | 37d22de |
+| power on the workload, partition / top | see the specification | 24.8 mW / 117.3 mW (partitions at their own run's power) | partition_signoff_1, top_power_2 | 37d22de, a970b50 |
+| IR drop, partition / top | at most 1.5% | 0.22% / VSS 4.32%, VDD 3.33% | partition_signoff_1, top_power_2 | 37d22de, a970b50 |
 | whole sign-off | SIGNOFF PASS | partition FAIL (5 checks), top FAIL (12 checks) | partition_signoff_1, top_signoff_2 | 37d22de |
 
 ## Layout of the repository
