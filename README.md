@@ -57,9 +57,9 @@ The partition views of the final database first lacked wire parasitics, which th
 back (commit a970b50, runs/top_timing_3.rst). The next pass runs the top's tree and hold repair on these
 views, buffers `test_mode` and the scan-out ports, restores the reset ports' removal
 checks for hold repair, carries the partition's trunk rule (double width from M5 up) to the top, and repairs
-the last hold misses of each level on its routed database. An ECO script that does this in a new session on a
-routed database was tried on the top and stopped: the router, started afresh on a routed database, rerouted
-every net and broke connectivity, so the repair has to run in the routing session.
+the last hold misses of each level. A repair of the routed top in a new session broke the routing, and in the
+routing session it cost a whole detailed route (runs/top_eco_trial.rst), so these repairs move ahead of detailed
+routing.
 
 ## Targets and measured results
 
