@@ -7,8 +7,8 @@ of commit fc55890), with the configuration of commit f0d5ec4 and the
 partition views written from the partition's global-route database of
 partition_route_3 (tree propagated, placement parasitics). The partition had
 no final database or GDS yet, so the top has no GDS either: drc, lvs, power
-and ir could not run and count as errors. The run is the first pass that the
-issue asked for, dirty, to see every class of miss.
+and ir could not run and count as errors. The run is a first pass, dirty, to
+see every class of miss.
 
 Verdicts
 --------
