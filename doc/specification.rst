@@ -895,7 +895,11 @@ The clock tree is a structure designed for this block, built in this order:
    trunk's root. Each group of them has a chain of delay buffers, as long as
    brings its farthest register nearest the mean clock arrival at SS and FF
    together, since sign-off holds them within 5% of the period of the mean at
-   every corner.
+   every corner. The tree step sets the chains on wires estimated as M5,
+   which route faster, so the chains are set again after detailed routing on
+   the extracted parasitics, ahead of the last hold repair. Set at the tree
+   step alone, the ready register of partition 0 came out 59.2 ps before the
+   mean at SS (``top_signoff_3``).
 
 ``fabric_clk`` has a separate tree for the AHB-Lite slave, which sits near the
 south edge.
@@ -1072,30 +1076,30 @@ to east, over their sample ports. Partition origins sit on a grid common to
 the routing tracks and the rows, 1.728 um across (the least common multiple of
 the 0.036, 0.048, 0.054 and 0.064 um pitches) and 8.64 um up. A channel of
 10 um is rounded up to that grid, so each channel between partitions is
-11.37 um, inside the 12 um limit.
+10.44 um, inside the 12 um limit. The margins at the west and east edges carry
+only the side ports' wires and are set at 8 um, which the grid rounds up to
+8.64 um. With margins of 10.368 um the die was 136,655 um², over the goal of
+136,000 um² (``top_signoff_3``).
 
 A channel of about 6 um (22 rows) between the north edge and the partitions
 holds the sample port buffers and the ``smpN_tready`` port registers. The
-strip below the partitions sets the height. With the partitions the die is
-520.853 um wide, so the die-area goal of 136,000 um² allows at most 261.1 um
-of height, and 138.6 um of strip after the partitions and the north channel.
-The strip is set at 135 um, which the 8.64 um grid rounds up to 138.24 um,
-inside that bound.
-The flow derives the outline from the partition abstract by these rules
-(run ``top_floorplan_1``):
+strip below the partitions sets the height. The strip is set at 135 um, which
+the 8.64 um grid rounds up to 138.24 um. The flow derives the outline from the
+partition abstract by these rules (partition abstract of
+``partition_route_6``):
 
 ======================================================= ==========
 Dimension                                               um
 ======================================================= ==========
-partition, from its abstract                            116.501
-partition pitch, 116.501 + 10 rounded up to 1.728       127.872
-west and east margin, 10 rounded up to 1.728            10.368
-channel between partitions                              11.371
-width, 2 x 10.368 + 3 x 127.872 + 116.501               520.853
+partition, from its abstract                            117.431
+partition pitch, 117.431 + 10 rounded up to 1.728       127.872
+west and east margin, 8 rounded up to 1.728             8.64
+channel between partitions                              10.441
+width, 2 x 8.64 + 3 x 127.872 + 117.431                 518.327
 strip, 135 rounded up to 8.64                           138.24
-height, 138.24 + 116.501 + 6, rounded up to a row       260.82
-die area (um²)                                          135,849
-aspect ratio                                            2.0 : 1
+height, 138.24 + 117.431 + 6, rounded up to a row       261.9
+die area (um²)                                          135,750
+aspect ratio                                            1.98 : 1
 ======================================================= ==========
 
 The previous outline had a strip of 103.68 um and measured 520.853 x
@@ -1238,7 +1242,10 @@ The RTL of the top connects the partitions' chains to each other, to
 ``scan_in[7:0]`` and to ``scan_out[7:0]``. The flow replaces each functional
 flop by the scan flop of the same drive after the floorplan, and stitches the
 top's own flops by location after global placement, north to south between the
-last partition and the scan output. Stitching therefore rewires only the top's
+last partition and the scan output. All scan outputs leave from the centre of
+the south edge, so each chain then ends on the flop of its clock nearest its
+scan output, which keeps the wire from the last flop to the pin within the
+port budget in ``func`` mode. Stitching therefore rewires only the top's
 flops and its scan outputs, and the partitions' pins are connected alike in
 the synthesized and the final netlist. Each scan output is driven by a buffer
 placed at its pin. The second stage of a synchronizer follows its first stage

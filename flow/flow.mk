@@ -142,11 +142,13 @@ partition-route-only: partition-grt
 
 # hold repair on the routed database, with extracted parasitics
 ROUTED_REPAIR_SCRIPT = flow/scripts/routed_repair.tcl
+# A level's own clock edits on the extracted routing come as a fifth argument.
 routed_repair = $(RUN_STAGE) --name $(1)-route --stamp $(2)/5_route.sha256 \
-	--input $(2)/5_3_fillcell.odb $(2)/5_route.sdc $(3) $(ROUTED_REPAIR_SCRIPT) flow/scripts/extract_spef.tcl \
+	--input $(2)/5_3_fillcell.odb $(2)/5_route.sdc $(3) $(ROUTED_REPAIR_SCRIPT) flow/scripts/extract_spef.tcl $(5) \
 	--output $(2)/5_route.odb -- \
 	$(call $(4),run RUN_SCRIPT=$(CURDIR)/$(ROUTED_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=5_4_repair \
-	ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_PASSES=$(ROUTED_REPAIR_PASSES))
+	ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_PASSES=$(ROUTED_REPAIR_PASSES) \
+	$(if $(5),ROUTED_CLOCK_TCL=$(CURDIR)/$(5)))
 ROUTED_HOLD_MARGIN = 6
 ROUTED_REPAIR_PASSES = 10
 partition_orfs = $(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) $(1))
@@ -222,6 +224,7 @@ top-place: top-floorplan
 	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/3_place.sha256 \
 		--input $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 		$(TOP_SDC) flow/sme/config.mk $(PLACE_SCRIPTS) flow/scripts/top_place_repair.tcl $(SCAN_SCRIPTS) \
+		flow/scripts/top_scan_stitch.tcl \
 		--output $(TOP_PLACED_ODB) -- \
 		$(call top_orfs,do-place)
 

@@ -24,9 +24,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# nothing to do when routing left every endpoint above the margin
+# nothing to do when routing left every endpoint above the margin and the
+# level has no clock edits of its own
 set margin $::env(ROUTED_HOLD_MARGIN)
-if { [worst_slack -min] >= $margin } {
+set clock_edits [env_var_exists_and_non_empty ROUTED_CLOCK_TCL]
+if { !$clock_edits && [worst_slack -min] >= $margin } {
   puts "routed repair: hold at least $margin ps everywhere, routing kept"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -46,6 +48,10 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set ::routed_touched_nets {}
+if { $clock_edits } {
+  source $::env(ROUTED_CLOCK_TCL)
+}
 repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
 
 # legalize the new cells only
@@ -86,6 +92,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::routed_touched_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

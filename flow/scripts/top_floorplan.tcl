@@ -18,9 +18,10 @@ set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 set track_grid_x 1.728
 set track_grid_y 8.64
 set channel 10.0
+set edge_channel 8.0
 set north_channel 6.0
 set partition_step [expr {ceil(($partition_width + $channel) / $track_grid_x) * $track_grid_x}]
-set partition_left [expr {ceil($channel / $track_grid_x) * $track_grid_x}]
+set partition_left [expr {ceil($edge_channel / $track_grid_x) * $track_grid_x}]
 set partition_bottom [expr {floor(($die_height - $north_channel - $partition_height) / $track_grid_y) \
   * $track_grid_y}]
 for {set index 0} {$index < 4} {incr index} {

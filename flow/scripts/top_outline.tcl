@@ -12,13 +12,17 @@ set partition_height [expr {[$partition getHeight] / double($dbu)}]
 # (1.728 um across, 8.64 um up), so that each copy's tracks line up with the top.
 set track_grid_x 1.728
 set track_grid_y 8.64
+# The channels at the west and east edges are one grid step narrower than
+# those between partitions, which keeps the die within its area goal of
+# 136,000 um2 (136,655 um2 with 10.4 um edge channels, top_signoff_3).
 set channel 10.0
+set edge_channel 8.0
 set north_channel 6.0
 set strip_height 135.0
 set core_margin 1.08
 
 set ::partition_step [expr {ceil(($partition_width + $channel) / $track_grid_x) * $track_grid_x}]
-set ::partition_left [expr {ceil($channel / $track_grid_x) * $track_grid_x}]
+set ::partition_left [expr {ceil($edge_channel / $track_grid_x) * $track_grid_x}]
 set ::partition_bottom [expr {ceil($strip_height / $track_grid_y) * $track_grid_y}]
 set die_width [expr {2 * $::partition_left + 3 * $::partition_step + $partition_width}]
 set die_height [expr {$::partition_bottom + $partition_height + $north_channel}]

@@ -33,7 +33,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # synthesis
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
-export SYNTH_ARGS = -noabc
+# Registers ahead of a constant table stay registers: merged into the table's
+# read, the leakage unit's pattern register came out as registers on the
+# table's output, which the RTL comparison cannot pair (top_signoff_3).
+export SYNTH_ARGS = -noabc -nordff
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 888.89
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
@@ -52,7 +55,7 @@ export MAX_ROUTING_LAYER = M7
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -1,0 +1,134 @@
+# port groups at the registers' mean clock arrival, on the extracted routing
+# The tree step sets each port group's delay chain on wires estimated as M5,
+# which route faster than that estimate, the more so on a long branch. The
+# sample-ready registers at the far end of the port branch came out 59.2 ps
+# before the mean at SS, against a bound of 44.4 ps (top_signoff_3). Each
+# group's chain is set again here, one delay buffer at a time, while its
+# farthest register comes nearer the mean at both corners. Unchanged nets keep
+# their extracted parasitics and new ones are estimated.
+source /opt/signoff/sdc.tcl
+est::set_parasitics_src placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc corner_arrival {pin_name corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  if { ![regexp {core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    error "routed clock: no rising core_clk arrival at $pin_name at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# the largest distance of the registers from the mean, and the mean signed one
+proc port_offset {pin_names means} {
+  set worst 0.0
+  set sum 0.0
+  set count 0
+  foreach pin_name $pin_names {
+    dict for {corner mean} $means {
+      set offset [expr {[corner_arrival $pin_name $corner] - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      set sum [expr {$sum + $offset}]
+      incr count
+    }
+  }
+  return [list $worst [expr {$sum / $count}]]
+}
+
+proc leaf_input_net {leaf} {
+  return [[$leaf findITerm A] getNet]
+}
+
+proc add_delay {leaf} {
+  global dbu
+  set box [$leaf getBBox]
+  set x [expr {[$box xMin] / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[leaf_input_net $leaf] getName] \
+    -load_pins [get_pins [$leaf getName]/A] -location [list $x $y] \
+    -buffer_name clkbuf_port_late -net_name clknet_port_late
+  set net [leaf_input_net $leaf]
+  $net setSigType CLOCK
+  return [[$net getFirstOutput] getInst]
+}
+
+# takes the delay buffer in front of the leaf out again, the leaf back on its
+# input net, which then needs new wires
+proc drop_delay {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  lappend ::routed_touched_nets $input_net
+}
+
+# port registers by the leaf buffer that clocks them
+set leaves {}
+set port_outputs [get_ports {rpt_tdata* rpt_tvalid rpt_tlast smp*_tready}]
+foreach pin [get_fanin -to $port_outputs -flat -startpoints_only] {
+  if { [$pin is_top_level_port] } {
+    continue
+  }
+  set clock_pin [sta::sta_to_db_pin $pin]
+  if { [[[$clock_pin getInst] getMaster] getType] ne "CORE" } {
+    continue
+  }
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if { ![string match clkbuf_port* [$leaf getName]] } {
+    error "routed clock: [get_full_name $pin] is clocked by [$leaf getName], not by a port branch leaf"
+  }
+  dict lappend leaves [$leaf getName] [get_full_name $pin]
+}
+
+set means {}
+foreach corner {slow fast} {
+  dict set means $corner [mean_clock_arrival core_clk $corner]
+}
+puts [format "routed clock: mean register arrival %.1f ps at slow, %.1f ps at fast" \
+  [dict get $means slow] [dict get $means fast]]
+
+set ::routed_touched_nets {}
+dict for {leaf_name members} $leaves {
+  set leaf [$block findInst $leaf_name]
+  lassign [port_offset $members $means] offset signed
+  set start $offset
+  set change 0
+  if { $signed < 0 } {
+    while { $change < 10 } {
+      set buffer [add_delay $leaf]
+      set trial [lindex [port_offset $members $means] 0]
+      if { $trial >= $offset } {
+        drop_delay $buffer
+        set ::routed_touched_nets [lrange $::routed_touched_nets 0 end-1]
+        break
+      }
+      set offset $trial
+      incr change
+    }
+  } else {
+    while { 1 } {
+      set driver [[[leaf_input_net $leaf] getFirstOutput] getInst]
+      if { ![string match clkbuf_port_delay* [$driver getName]] && ![string match clkbuf_port_late* [$driver getName]] } {
+        break
+      }
+      drop_delay $driver
+      set trial [lindex [port_offset $members $means] 0]
+      if { $trial >= $offset } {
+        add_delay $leaf
+        break
+      }
+      set offset $trial
+      incr change -1
+    }
+  }
+  puts [format "routed clock: %d port registers on %s from %.1f to %.1f ps off the mean, %+d delay buffers" \
+    [llength $members] $leaf_name $start $offset $change]
+}
