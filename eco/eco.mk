@@ -1,27 +1,45 @@
-.PHONY: partition-b0
+.PHONY: partition-b0-first partition-b0-extracted partition-b0
 
 # b0 eco on the routed a0 databases
-# The eco reads the a0 final database with the parasitics that the final
-# report extracted from it, and writes 6_1_fill of the flow variant b0, from
-# which the flow's own final report and GDS stages finish it.
+# The first round reads the a0 final database with the parasitics that the
+# final report extracted from it, in the flow variant b0_first. The rounds on
+# the extracted routing take its database and write 6_1_fill of the flow
+# variant b0, from which the flow's own final report and GDS stages finish it.
 B0_SDC = eco/constraints/b0.sdc
+PARTITION_B0_FIRST_RESULTS = $(call results_variant,sme_partition,b0_first)
 PARTITION_B0_RESULTS = $(call results_variant,sme_partition,b0)
 results_variant = build/$(1)/results/asap7/$(1)/$(2)
 
 # The start stage can be emptied on the command line to run the eco on a
-# routed a0 database already in the build folder.
+# routed a0 database already in the build folder, and the first round to run
+# the extracted rounds on a first-round database already there.
 PARTITION_B0_START ?= partition-final
+PARTITION_B0_FIRST ?= partition-b0-first
 
-partition-b0: $(PARTITION_B0_START) macro-liberty
-	$(RUN_STAGE) --name $@ --stamp $(PARTITION_B0_RESULTS)/6_1_fill.sha256 \
+partition-b0-first: $(PARTITION_B0_START) macro-liberty
+	$(RUN_STAGE) --name $@ --stamp $(PARTITION_B0_FIRST_RESULTS)/6_1_fill.sha256 \
 		--input $(PARTITION_FINAL_ODB) $(PARTITION_RESULTS)/6_final.spef $(PARTITION_SDC) $(B0_SDC) \
 		$(PARTITION_BACKEND) eco/b0_start.tcl eco/partition_b0.tcl eco/b0_finish.tcl $(MACRO_LIBERTY) \
-		--output $(PARTITION_B0_RESULTS)/6_1_fill.odb $(PARTITION_B0_RESULTS)/6_1_fill.sdc -- \
-		$(call orfs,sme_partition,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/partition_b0.tcl \
+		--output $(PARTITION_B0_FIRST_RESULTS)/6_1_fill.odb $(PARTITION_B0_FIRST_RESULTS)/6_1_fill.sdc -- \
+		$(call orfs,sme_partition,FLOW_VARIANT=b0_first run RUN_SCRIPT=$(CURDIR)/eco/partition_b0.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$(CURDIR)/$(PARTITION_FINAL_ODB) \
 		ECO_SPEF=$(CURDIR)/$(PARTITION_RESULTS)/6_final.spef \
 		ECO_SDC='$(CURDIR)/$(PARTITION_SDC) $(CURDIR)/$(B0_SDC)' \
 		DETAILED_ROUTE_END_ITERATION=$(PARTITION_ROUTE_PASSES))
+
+# up to three rounds on the extracted routing, until no pin is over the limit
+partition-b0-extracted: $(PARTITION_B0_FIRST) macro-liberty
+	$(RUN_STAGE) --name $@ --stamp $(PARTITION_B0_RESULTS)/6_1_fill.sha256 \
+		--input $(PARTITION_B0_FIRST_RESULTS)/6_1_fill.odb $(PARTITION_FINAL_ODB) $(PARTITION_SDC) $(B0_SDC) \
+		$(PARTITION_BACKEND) eco/b0_extracted.tcl flow/scripts/extract_spef.tcl $(MACRO_LIBERTY) \
+		--output $(PARTITION_B0_RESULTS)/6_1_fill.odb $(PARTITION_B0_RESULTS)/6_1_fill.sdc -- \
+		$(call orfs,sme_partition,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0_extracted.tcl \
+		RUN_LOG_NAME_STEM=6_0_extracted ECO_ODB=$(CURDIR)/$(PARTITION_B0_FIRST_RESULTS)/6_1_fill.odb \
+		ECO_A0_ODB=$(CURDIR)/$(PARTITION_FINAL_ODB) \
+		ECO_SDC='$(CURDIR)/$(PARTITION_SDC) $(CURDIR)/$(B0_SDC)' \
+		DETAILED_ROUTE_END_ITERATION=$(PARTITION_ROUTE_PASSES))
+
+partition-b0: partition-b0-extracted
 	$(RUN_STAGE) --name $@-final --stamp $(PARTITION_B0_RESULTS)/6_final.sha256 \
 		--input $(PARTITION_B0_RESULTS)/6_1_fill.odb $(PARTITION_B0_RESULTS)/6_1_fill.sdc $(PARTITION_BACKEND) \
 		--output $(PARTITION_B0_RESULTS)/6_final.odb $(PARTITION_B0_RESULTS)/6_final.gds -- \
