@@ -193,9 +193,11 @@ B0 ECO
 
 The B-stepping limits raise the hold uncertainty to 10 ps and lower the data
 transition limit to 100 ps (``eco/constraints/b0.sdc``). The A0 databases stay
-as they are and make rebuilds them. ``make partition-b0`` and ``make top-b0``
-run the ECO on the routed A0 final database of each level, in the flow variant
-``b0``, with the parasitics of the A0 final report. The top's ECO times the
+as they are and make rebuilds them. ``make top-b0`` runs the ECO on the top's
+routed A0 final database in the flow variant ``b0``. ``make partition-b0`` runs
+the same first round on the partition's in the variant ``b0_first``, and then
+repairs the extracted routing of that round in the variant ``b0``. Both first
+rounds read the parasitics of the A0 final report. The top's ECO times the
 partitions by their B0 views and waits for the partition's ECO.
 
 The ECO starts (``eco/b0_start.tcl``) by recording every A0 instance with its
@@ -211,7 +213,7 @@ parasitics, and each net that a repair changes is estimated from its Steiner
 tree.
 
 The repair (``eco/partition_b0.tcl``, ``eco/top_b0.tcl``) mends data
-transitions with a 5% margin, then hold at both corners with a 3 ps margin,
+transitions with a 10% margin, then hold at both corners with a 3 ps margin,
 then setup without pin swapping or gate cloning, and transitions once more on
 the nets that the hold buffers loaded. The margins cover the difference between
 the Steiner estimate of a new net and its routed wire. The top first gives a
@@ -230,13 +232,33 @@ clock net would be rerouted.
 Every net whose pins changed, or that touches a changed cell, loses its old
 wires and is routed again, first globally and then in detail. All other wires
 stay as routed. Where the detailed router stops on a pin without an access
-point, the data nets of that pin's cell are rerouted too, in up to three
+point, the data nets of that pin's cell are rerouted too, in up to six
 attempts. The fill cells are then placed again and the database is written.
 Only then is the routing extracted and timed, because the extraction rewrites
 the wires that it reads and drops the router's patches. The flow's own final
 report and GDS stages finish the ``b0`` database, and the top's GDS merges the
 B0 partition. The log of the ECO (``6_0_eco.log`` of the variant) gives the
 counts and the timing before the repair, after placement and after routing.
+
+The partition's routed wires can exceed the Steiner estimate that the first
+round repaired to, so ``make partition-b0-extracted`` (``eco/b0_extracted.tcl``)
+works on the extracted routing of the first round. Its session reads the
+first round's database with the same constraints and the clock tree held in
+the same way, and records the A0 cells from the A0 final database. The
+routing is extracted in a session of its own on each written database, so
+that the database keeps the router's patches. A round then runs while any pin
+is over the transition limit or any setup or hold slack is negative, at most
+three times. It repairs data transitions with a 5% margin, hold with a 1 ps
+margin and setup, all on the extracted parasitics of the unchanged nets and
+the Steiner estimate of the changed ones. It legalizes only the new and
+resized cells of the round, reroutes the nets whose pins changed with the same
+retry on DRT-1231, places the fill and writes ``6_1_fill`` of the variant
+``b0``, which is then extracted and timed again. The cap and the clock-tree
+checks of the first round apply to every round, and the cells are counted
+against the A0 database over both stages. The log ``6_0_extracted.log`` gives
+the timing, the transition misses and the counts after extraction and after
+each round. ``PARTITION_B0_FIRST`` can be emptied on the command line to start
+from a first-round database already in the build folder.
 
 The B0 sign-off configurations (``signoff/sme_partition_b0.toml``,
 ``signoff/sme_b0.toml``) include the same limits, give each clock a hold
@@ -305,8 +327,11 @@ sign-off tool.
        ``top-gds``
      - Top global and detailed routing, hold repair on the routed database,
        the final database, and the GDS with the partition's layout merged.
-   * - ``partition-b0``, ``partition-b0-views``, ``top-b0``
-     - The B0 ECO of each level and the partition's B0 views.
+   * - ``partition-b0-first``, ``partition-b0-extracted``, ``partition-b0``,
+       ``partition-b0-views``, ``top-b0``
+     - The partition's first B0 round on the A0 database, its rounds on the
+       extracted routing, and the whole partition ECO with its final database
+       and GDS. The top's B0 ECO and the partition's B0 views.
    * - ``handoff-partition``, ``handoff-top``, ``handoff-partition-b0``,
        ``handoff-top-b0``, ``handoff``
      - The hand-off set of one level and stepping, or of all four. These
@@ -349,9 +374,10 @@ What is built
        when its inputs change
      -
    * - Partition B0
-     - ECO run; its B0 sign-off fails only electrical (12 pins at up to
-       104.7 ps after routing)
-     - ``partition_b0_1``, ``partition_b0_2``
+     - ECO with one round on the extracted routing (715 of 1,271 cells); its
+       B0 sign-off passes every check but ``record``, which needs a run with
+       ``--record``
+     - ``partition_b0_1``, ``partition_b0_2``, ``partition_b0_3``
    * - Top A0
      - rebuilt by make on the signed-off partition; sign-off fails on one
        scan output's setup, one port register's skew at SS, 14 registers in

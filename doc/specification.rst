@@ -1558,6 +1558,14 @@ setup, and reroutes only the nets whose pins changed. On the partition a 5%
 margin added or resized 365 cells and its B0 sign-off failed only on 12 pins
 at up to 104.7 ps after routing (partition_b0_1). A 10% margin took 709 cells
 and still left 17 pins at up to 101.9 ps (partition_b0_2), because a few
-routed wires exceed their estimate by more than a margin can cover. A second
-round on the extracted routing is therefore needed, and neither level's B0 is
-signed off yet.
+routed wires exceed their estimate by more than a margin can cover.
+
+The partition's ECO therefore goes on with up to three rounds on the extracted
+routing of that first round. There only the nets that a round changes carry an
+estimate, so a 5% margin (95 ps) is enough, and it selects just the nets whose
+routed slew is near the limit. Hold is mended to 1 ps. On the database of
+partition_b0_2 one round buffered 4 nets with 6 cells, rerouted 10 nets and
+left no pin over 100 ps (worst 94.5 ps at SS), with 715 of the 1,271 cells
+used, setup slack of +54.7 ps and hold slack of +2.5 ps at FF
+(partition_b0_3). The partition's B0 sign-off passes every check except the
+record, which waits for a run with ``--record``. The top's B0 has not run.
