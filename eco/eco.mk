@@ -63,27 +63,44 @@ partition-b0-views: partition-b0
 
 # top
 # The top's eco times the partitions by their b0 views, and its GDS merges
-# the b0 partition.
+# the b0 partition. Its rounds follow the partition's: a first round on the
+# a0 database in the variant b0_first, then rounds on the extracted routing.
+TOP_B0_FIRST_RESULTS = $(call results_variant,sme,b0_first)
 TOP_B0_RESULTS = $(call results_variant,sme,b0)
 TOP_B0_START ?= top-final
-top_b0_orfs = $(call orfs,sme,SDC_FILE=$(CURDIR)/$(TOP_SDC) PARTITION_VIEWS=$(CURDIR)/$(PARTITION_B0_VIEWS) \
-	FLOW_VARIANT=b0 $(1))
+TOP_B0_FIRST ?= top-b0-first
+TOP_B0_ROUTE_PASSES = $(PARTITION_ROUTE_PASSES)
+top_b0_orfs = $(call orfs,sme,SDC_FILE=$(CURDIR)/$(TOP_SDC) PARTITION_VIEWS=$(CURDIR)/$(PARTITION_B0_VIEWS) $(1))
 
-top-b0: $(TOP_B0_START) partition-b0-views
-	$(RUN_STAGE) --name $@ --stamp $(TOP_B0_RESULTS)/6_1_fill.sha256 \
+.PHONY: top-b0-first top-b0-extracted
+top-b0-first: $(TOP_B0_START) partition-b0-views
+	$(RUN_STAGE) --name $@ --stamp $(TOP_B0_FIRST_RESULTS)/6_1_fill.sha256 \
 		--input $(TOP_FINAL_ODB) $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(B0_SDC) flow/sme/config.mk \
 		eco/b0_start.tcl eco/top_b0.tcl eco/b0_finish.tcl $(MACRO_LIBERTY) \
 		$(PARTITION_B0_VIEWS)/sme_partition_slow.lib $(PARTITION_B0_VIEWS)/sme_partition_fast.lib \
-		--output $(TOP_B0_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.sdc -- \
-		$(call top_b0_orfs,run RUN_SCRIPT=$(CURDIR)/eco/top_b0.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		--output $(TOP_B0_FIRST_RESULTS)/6_1_fill.odb $(TOP_B0_FIRST_RESULTS)/6_1_fill.sdc -- \
+		$(call top_b0_orfs,FLOW_VARIANT=b0_first run RUN_SCRIPT=$(CURDIR)/eco/top_b0.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_ODB=$(CURDIR)/$(TOP_FINAL_ODB) ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
 		ECO_SDC='$(CURDIR)/$(TOP_SDC) $(CURDIR)/$(B0_SDC)' DETAILED_ROUTE_END_ITERATION=$(TOP_B0_ROUTE_PASSES))
+
+top-b0-extracted: $(TOP_B0_FIRST) partition-b0-views
+	$(RUN_STAGE) --name $@ --stamp $(TOP_B0_RESULTS)/6_1_fill.sha256 \
+		--input $(TOP_B0_FIRST_RESULTS)/6_1_fill.odb $(TOP_FINAL_ODB) $(TOP_SDC) $(B0_SDC) flow/sme/config.mk \
+		eco/b0_extracted.tcl flow/scripts/extract_spef.tcl $(MACRO_LIBERTY) \
+		$(PARTITION_B0_VIEWS)/sme_partition_slow.lib $(PARTITION_B0_VIEWS)/sme_partition_fast.lib \
+		--output $(TOP_B0_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.sdc -- \
+		$(call top_b0_orfs,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0_extracted.tcl \
+		RUN_LOG_NAME_STEM=6_0_extracted ECO_ODB=$(CURDIR)/$(TOP_B0_FIRST_RESULTS)/6_1_fill.odb \
+		ECO_A0_ODB=$(CURDIR)/$(TOP_FINAL_ODB) \
+		ECO_SDC='$(CURDIR)/$(TOP_SDC) $(CURDIR)/$(B0_SDC)' DETAILED_ROUTE_END_ITERATION=$(TOP_B0_ROUTE_PASSES))
+
+top-b0: top-b0-extracted
 	$(RUN_STAGE) --name $@-final --stamp $(TOP_B0_RESULTS)/6_final.sha256 \
 		--input $(TOP_B0_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.sdc flow/sme/config.mk \
 		flow/scripts/top_final_report.tcl \
 		--output $(TOP_B0_RESULTS)/6_final.odb -- \
-		$(call top_b0_orfs,PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_report.tcl do-6_report)
+		$(call top_b0_orfs,FLOW_VARIANT=b0 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_report.tcl do-6_report)
 	$(RUN_STAGE) --name $@-gds --stamp $(TOP_B0_RESULTS)/6_gds.sha256 \
 		--input $(TOP_B0_RESULTS)/6_final.odb flow/sme/config.mk $(PARTITION_B0_RESULTS)/6_final.gds \
 		--output $(TOP_B0_RESULTS)/6_final.gds -- \
-		$(call top_b0_orfs,ADDITIONAL_GDS=$(CURDIR)/$(PARTITION_B0_RESULTS)/6_final.gds GDS_ALLOW_EMPTY='fake.*' do-gds)
+		$(call top_b0_orfs,FLOW_VARIANT=b0 ADDITIONAL_GDS=$(CURDIR)/$(PARTITION_B0_RESULTS)/6_final.gds GDS_ALLOW_EMPTY='fake.*' do-gds)

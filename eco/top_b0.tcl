@@ -11,8 +11,7 @@ proc buffer_port {bterm} {
 }
 
 # port buffers
-# Outputs that a partition drives straight, such as the stitched scan outputs,
-# get a buffer beside their pin.
+# Outputs that a partition drives straight get a buffer beside their pin.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -29,10 +28,9 @@ foreach bterm [$block getBTerms] {
 puts "b0 port buffers: $port_buffers outputs driven by a partition"
 
 # test_mode
-# The flow holds test_mode low by case analysis, so net repair never saw it
-# and it reaches the partitions and the reset bypasses unbuffered (2.56 ns at
-# SS in A0). It gets a port buffer and is repaired with the case lifted.
-buffer_port [$block findBTerm test_mode]
+# The flow holds test_mode low by case analysis, so the timing repairs never
+# see its tree, which placement buffered for the A0 limit. It is repaired for
+# the B0 limit with the case lifted.
 unset_case_analysis [get_ports test_mode]
 
 # data transitions

@@ -81,7 +81,7 @@ TOP_B0_FINAL_ODB = $(TOP_B0_RESULTS)/6_final.odb
 TOP_B0_GDS = $(TOP_B0_RESULTS)/6_final.gds
 TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(PARTITION_VIEWS)/sme_partition_typical.lib'
 handoff_top_orfs = $(call top_orfs,$(TOP_TYPICAL_LIBS) $(1))
-handoff_top_b0_orfs = $(call top_b0_orfs,$(TOP_TYPICAL_LIBS) $(1))
+handoff_top_b0_orfs = $(call top_b0_orfs,FLOW_VARIANT=b0 $(TOP_TYPICAL_LIBS) $(1))
 
 # $(1) corner, $(2) final database, $(3) views folder, $(4) partition views,
 # $(5) flow settings, $(6) outputs

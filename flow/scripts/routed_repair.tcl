@@ -52,6 +52,9 @@ set ::routed_touched_nets {}
 if { $clock_edits } {
   source $::env(ROUTED_CLOCK_TCL)
 }
+if { [worst_slack -max] < 0 } {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+}
 repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
 
 # legalize the new cells only

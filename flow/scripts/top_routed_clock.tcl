@@ -6,6 +6,11 @@
 # group's chain is set again here, one delay buffer at a time, while its
 # farthest register comes nearer the mean at both corners. Unchanged nets keep
 # their extracted parasitics and new ones are estimated.
+#
+# Only groups more than 25 ps off the mean are moved, and only until they are
+# within it. Each move costs setup on one side of the registers, and a move
+# to the mean itself took the report registers' input paths to -6 ps
+# (top_route_8 trial), where sign-off allows 44.4 ps.
 source /opt/signoff/sdc.tcl
 est::set_parasitics_src placement
 set block [ord::get_db_block]
@@ -95,6 +100,7 @@ foreach corner {slow fast} {
 puts [format "routed clock: mean register arrival %.1f ps at slow, %.1f ps at fast" \
   [dict get $means slow] [dict get $means fast]]
 
+set tolerance 25.0
 set ::routed_touched_nets {}
 dict for {leaf_name members} $leaves {
   set leaf [$block findInst $leaf_name]
@@ -102,7 +108,7 @@ dict for {leaf_name members} $leaves {
   set start $offset
   set change 0
   if { $signed < 0 } {
-    while { $change < 10 } {
+    while { $change < 10 && $offset > $tolerance } {
       set buffer [add_delay $leaf]
       set trial [lindex [port_offset $members $means] 0]
       if { $trial >= $offset } {
@@ -114,7 +120,7 @@ dict for {leaf_name members} $leaves {
       incr change
     }
   } else {
-    while { 1 } {
+    while { $offset > $tolerance } {
       set driver [[[leaf_input_net $leaf] getFirstOutput] getInst]
       if { ![string match clkbuf_port_delay* [$driver getName]] && ![string match clkbuf_port_late* [$driver getName]] } {
         break
