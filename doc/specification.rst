@@ -965,14 +965,17 @@ The budgets count from the mean clock arrival at the partition's registers.
 ``scan_en`` and ``test_mode`` are held by case analysis in both sign-off modes.
 The implementation flow runs with a third mode of the constraints, ``flow``,
 which leaves ``scan_en`` free so that the scan paths are timed and get hold
-repair. In that mode only, paths from ``scan_en`` and paths into a scan input
-or ``scan_out`` get a setup multicycle of 11 core periods (9.78 ns) and a hold
-multicycle of 10, which keeps the hold check on the launch edge. The top's
-``fabric_clk`` chain gets 4 fabric periods (10 ns) and 3. This is safe because
-both clocks run at 10 ns in ``shift`` and ``scan_en`` is held at 0 in
-``func``, so no sign-off mode has less than 10 ns on such a path. In ``flow``
-mode, ``scan_en`` to the ``fabric_clk`` flops keeps a
-one-period bound, because it is timed on ``core_clk``.
+repair. In that mode only, paths from ``scan_en`` get a setup multicycle of 11
+core periods (9.78 ns) and a hold multicycle of 10, which keeps the hold check
+on the launch edge. This is safe because the clocks run at 10 ns in ``shift``
+and ``scan_en`` is held at 0 in ``func``. Paths into a scan input or a scan
+port keep one period in every mode, because ``func`` times them in a single
+cycle: ``scan_en`` at 0 disables neither the scan flops' SI arcs nor the
+partition views' ``scan_in`` arcs. With the shift period given to them in the
+flow, the path from ``scan_in[1]`` to partition 0 missed func-mode setup by
+34.1 ps (``top_signoff_4``). In ``flow`` mode, ``scan_en`` is timed on
+``core_clk``, so its paths to the ``fabric_clk`` flops are bounded by a
+maximum delay of 9.78 ns instead.
 
 Floorplan
 =========

@@ -162,11 +162,11 @@ set_max_delay 888.89 -ignore_clock_latency -from [all_registers -clock core_clk]
 # no hold check across the asynchronous boundary
 set_false_path -hold -from [all_registers -clock core_clk] -to $core_capture
 
-# scan enable and scan data in the flow
+# scan enable in the flow
 # In shift the clocks run at 10 ns and in function mode scan_en is held low,
-# so a path from scan_en or into a scan input never has less than 10 ns in a
-# sign-off mode. The flow times them over eleven core periods (9.78 ns) or
-# four fabric periods instead of one, and the hold check stays on the launch edge.
+# so a path from scan_en never has less than 10 ns in a sign-off mode. The
+# flow times it over eleven core periods (9.78 ns) instead of one, and the
+# hold check stays on the launch edge.
 if {$sdc_mode eq "flow"} {
   # the flow's checks want a delay on every input; a zero delay times the
   # reset ports into their synchronizers like ordinary inputs, which only
@@ -187,26 +187,9 @@ if {$sdc_mode eq "flow"} {
   # no hold check on a static enable across the clock boundary
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
-  # scan inputs exist only once the flops are swapped for scan flops after the floorplan
-  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-  set core_scan_data [concat [get_pins u_part*/scan_in*] $core_scan_out]
-  set fabric_scan_data $fabric_scan_out
-  if {[llength $scan_flops]} {
-    set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == SI"]
-    set fabric_scan_inputs [get_pins -quiet -of_objects [all_registers -clock fabric_clk -cells] -filter "lib_pin_name == SI"]
-    if {![llength $core_scan_inputs] || ![llength $fabric_scan_inputs]} {
-      error "sme.sdc: scan flops without scan inputs on core_clk or fabric_clk"
-    }
-    set core_scan_data [concat $core_scan_data $core_scan_inputs]
-    set fabric_scan_data [concat $fabric_scan_data $fabric_scan_inputs]
-  }
-  # scan data over the shift period, hold on the launch edge
-  # The exceptions name only their endpoints: each chain stays in one clock,
-  # so the capture clock decides, and an exception from a clock would follow
-  # every path of that clock from its source, which made each reading of the
-  # mean clock arrival after the tree take over half an hour at the top.
-  set_multicycle_path -setup 11 -to $core_scan_data
-  set_multicycle_path -hold 10 -to $core_scan_data
-  set_multicycle_path -setup 4 -to $fabric_scan_data
-  set_multicycle_path -hold 3 -to $fabric_scan_data
+  # Scan data paths keep one period: function mode times every scan input
+  # and the scan ports in a single cycle (scan_en = 0 does not disable the
+  # scan flops' SI arcs, nor the partition views' scan_in arcs), and with
+  # eleven periods here the flow left scan_in[1] to partition 0 at -34.1 ps
+  # in func mode (top_signoff_4).
 }
