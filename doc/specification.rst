@@ -1552,6 +1552,14 @@ with the extracted parasitics, a stage that leaves the routing as it is when
 there are none. The top repaired to 5 ps until then and left 804 endpoints
 under 5 ps at FF (top_timing_3), and takes the same margins.
 
+The same stage repairs, on the extracted wires, what routing broke and the
+router does not report. Each macro pin that the routing of its net does not
+reach gets a buffer beside it. The router had ended eight write-data nets of
+one history memory short of its pins with no violation reported, and routed
+again it missed seven of them (top_route_8 trial). Data nets over the slew
+limit less 5% are repaired, since 22 pins of one net with 36 loads came out
+at up to 159.2 ps (top_signoff_4), and setup is repaired ahead of hold.
+
 The top's data nets are repaired with a slew margin of 35%, to 97.5 ps
 against the A0 limit of 150 ps, so that a net meets the B0 limit of 100 ps
 from the start. Without the margin, 375 data nets of the top were over

@@ -19,6 +19,23 @@ proc read_extracted {odb name} {
   }
 }
 read_extracted $::env(RESULTS_DIR)/5_3_fillcell.odb unrepaired
+
+# macro pins that the router left unconnected
+# The router reports no violation for them: eight write-data pins of one
+# history memory in the top_route_8 trial, found by sign-off's LVS. Their
+# nets routed again missed seven of the eight, so each such pin gets a buffer
+# beside it, and the router then joins the pin by a short wire from the
+# buffer and the buffer's input from anywhere above.
+proc macro_pin_opens {odb} {
+  set list $::env(RESULTS_DIR)/5_4_opens.txt
+  exec $::env(OPENROAD_EXE) -python -exit -no_splash \
+    [file join [file dirname $::routed_repair_script] macro_pin_opens.py] --odb $odb --out $list >@ stdout 2>@ stderr
+  set file [open $list]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  return $pins
+}
+set open_pins [macro_pin_opens $::env(RESULTS_DIR)/5_3_fillcell.odb]
 puts "routed repair: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -28,7 +45,7 @@ report_tns
 # level has no clock edits of its own
 set margin $::env(ROUTED_HOLD_MARGIN)
 set clock_edits [env_var_exists_and_non_empty ROUTED_CLOCK_TCL]
-if { !$clock_edits && [worst_slack -min] >= $margin } {
+if { !$clock_edits && ![llength $open_pins] && [worst_slack -min] >= $margin } {
   puts "routed repair: hold at least $margin ps everywhere, routing kept"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -40,7 +57,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# hold repair
+# repairs on the routed database
 # New buffers need free sites, so the fill comes out first and goes back in
 # after routing.
 remove_fillers
@@ -49,17 +66,59 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set ::routed_touched_nets {}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach entry $open_pins {
+  # split, not lassign: instance names hold escaped brackets
+  lassign [split $entry " "] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+
+  # beside the pin, 1.5 um outside the macro edge nearest to it
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set edges [list \
+    [list [expr {$x - [$macro_box xMin] / double($dbu)}] [expr {[$macro_box xMin] / double($dbu) - 1.5}] $y] \
+    [list [expr {[$macro_box xMax] / double($dbu) - $x}] [expr {[$macro_box xMax] / double($dbu) + 1.5}] $y] \
+    [list [expr {$y - [$macro_box yMin] / double($dbu)}] $x [expr {[$macro_box yMin] / double($dbu) - 1.5}]] \
+    [list [expr {[$macro_box yMax] / double($dbu) - $y}] $x [expr {[$macro_box yMax] / double($dbu) + 1.5}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance buffer_x buffer_y
+
+  set pin [get_pins [string cat $inst_name / $pin_name]]
+  if { [llength $pin] != 1 } {
+    error "routed repair: macro pin $inst_name/$pin_name not found"
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -load_pins $pin \
+    -location [list $buffer_x $buffer_y] -buffer_name macro_pin_buffer -net_name macro_pin_net
+  lappend ::routed_touched_nets $net
+  incr index
+}
+puts "routed repair: $index missed macro pins buffered"
+
+# Unchanged nets keep their extracted parasitics, and the nets that a repair
+# changes are estimated.
+est::set_parasitics_src placement
 if { $clock_edits } {
   source $::env(ROUTED_CLOCK_TCL)
 }
+
+# data transitions on the extracted wires
+# Placement repairs the top's nets to 97.5 ps, and 22 pins of one net with 36
+# loads still came out at up to 159.2 ps after routing (top_signoff_4).
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 if { [worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
 }
 repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
 
-# legalize the new cells only
+# legalize the new and resized cells only
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+       && [$inst getPlacementStatus] ne "LOCKED" } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -147,6 +206,10 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set open_pins [macro_pin_opens $::env(RESULTS_DIR)/5_route.odb]
+if { [llength $open_pins] } {
+  puts "routed repair: [llength $open_pins] macro pins still unconnected"
+}
 read_extracted $::env(RESULTS_DIR)/5_route.odb repaired
 puts "routed repair: after"
 report_worst_slack -max

@@ -12,7 +12,6 @@
 # to the mean itself took the report registers' input paths to -6 ps
 # (top_route_8 trial), where sign-off allows 44.4 ps.
 source /opt/signoff/sdc.tcl
-est::set_parasitics_src placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -101,7 +100,6 @@ puts [format "routed clock: mean register arrival %.1f ps at slow, %.1f ps at fa
   [dict get $means slow] [dict get $means fast]]
 
 set tolerance 25.0
-set ::routed_touched_nets {}
 dict for {leaf_name members} $leaves {
   set leaf [$block findInst $leaf_name]
   lassign [port_offset $members $means] offset signed
