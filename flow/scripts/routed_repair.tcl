@@ -109,8 +109,12 @@ if { $clock_edits } {
 # Placement repairs the top's nets to 97.5 ps, and 22 pins of one net with 36
 # loads still came out at up to 159.2 ps after routing (top_signoff_4).
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-if { [worst_slack -max] < 0 } {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+# Setup keeps a margin of 5 ps for the routing of the changed nets: the
+# buffers on missed macro pins of the top_route_8 trial came out at -0.53 ps
+# after routing with none.
+set setup_margin 5
+if { [worst_slack -max] < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
 }
 repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
 
