@@ -13,3 +13,18 @@ sme_partition,setup_slack_ns,0.0674
 sme_partition,synth_cells,37047
 sme_partition,timed_endpoints,26838
 sme_partition,wire_length_um,154567
+sme_partition_b0,bench_report_latency_cycles,598
+sme_partition_b0,bench_segment_cycles,4081
+sme_partition_b0,cell_area_um2,6392.7
+sme_partition_b0,core_area_um2,13254.4
+sme_partition_b0,die_area_um2,13790
+sme_partition_b0,eco_cells,715
+sme_partition_b0,excepted_endpoints,0
+sme_partition_b0,exceptions,2
+sme_partition_b0,hold_slack_ns,0.002547
+sme_partition_b0,period_ns,0.88889
+sme_partition_b0,power_mw,26.0008
+sme_partition_b0,setup_slack_ns,0.054701
+sme_partition_b0,synth_cells,37047
+sme_partition_b0,timed_endpoints,26838
+sme_partition_b0,wire_length_um,155570
