@@ -119,20 +119,30 @@ if { [worst_slack -max] < $setup_margin } {
 repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
 
 # legalize the new and resized cells only
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
-       && [$inst getPlacementStatus] ne "LOCKED" } {
-    $inst setPlacementStatus LOCKED
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+         && [$inst getPlacementStatus] ne "LOCKED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      $inst setPlacementStatus [lindex [dict get $before $name] 3]
+    }
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    $inst setPlacementStatus [lindex [dict get $before $name] 3]
-  }
-}
+legalize_changed $before
+
+# slew again, on the nets that hold buffers loaded and where legalization
+# moved them: a hold buffer set 21 um from its flop left 162.4 ps on its input
+# (top_signoff_5)
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+legalize_changed $before
 
 # touched nets lose their wires, so that the router takes them afresh
 # The router otherwise routes over a net's old wires.

@@ -136,3 +136,36 @@ dict for {leaf_name members} $leaves {
   puts [format "routed clock: %d port registers on %s from %.1f to %.1f ps off the mean, %+d delay buffers" \
     [llength $members] $leaf_name $start $offset $change]
 }
+
+# registers far from their leaf buffer
+# The tree builder clustered part_rst_n[0], below partition 0, with registers
+# 93 um away, and its clock pin came out at 110.5 ps at TT against 60 ps
+# (top_signoff_5). A register more than 60 um from the buffer that clocks it
+# gets a clock buffer beside it.
+set far_sinks {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { ![$iterm isInputSignal] || [$master getType] ne "CORE" || ![$master isSequential]
+         || [string match ICG* [$master getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 60.0 } {
+      lappend far_sinks [list [$net getName] [string cat [$inst getName] / [[$iterm getMTerm] getName]] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+}
+foreach sink $far_sinks {
+  lassign $sink net_name pin_name x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net_name -load_pins [get_pins $pin_name] \
+    -location [list $x $y] -buffer_name clkbuf_far -net_name clknet_far
+  [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
+  puts "routed clock: $pin_name more than 60 um from its leaf, buffered beside it"
+}
