@@ -2,7 +2,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: early-ci signoff-partition signoff-top all generated check-generated model-test func func-partition early early-partition \
+.PHONY: early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
 	floorplan-check ci ci-function ci-flow signoff clean
 
 all: top-place
@@ -70,7 +70,13 @@ signoff-partition: partition-views
 signoff-top: signoff-partition top-gds
 	$(SIGNOFF) run signoff/sme.toml -j $(THREADS) --out build/signoff/sme
 
-signoff: signoff-top
+signoff-partition-b0: partition-b0-views
+	$(SIGNOFF) run signoff/sme_partition_b0.toml -j $(THREADS) --out build/signoff/sme_partition_b0
+
+signoff-top-b0: signoff-partition-b0 top-b0
+	$(SIGNOFF) run signoff/sme_b0.toml -j $(THREADS) --out build/signoff/sme_b0
+
+signoff: signoff-top signoff-top-b0
 	$(PYTHON) scripts/scan_shift_sim.py --top sme_partition --work build/scan_sim/sme_partition \
 		--netlist build/signoff/sme_partition/layout/final.v \
 		--chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt
