@@ -142,6 +142,44 @@ legalize_changed $before
 # moved them: a hold buffer set 21 um from its flop left 162.4 ps on its input
 # (top_signoff_5)
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# nets still over the limit get a buffer beside their driver
+# repair_design may not resize a scan flop (dont_use) and left the flop that
+# drives that hold buffer as it was.
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      set pin [get_pins -quiet $pin_name]
+      if { [llength $pin] != 1 } {
+        error "routed repair: slew violator $pin_name not found"
+      }
+      dict set nets [[sta::sta_to_db_pin $pin] getNet] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach net [slew_violator_nets] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+    }
+  }
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_buffer -net_name slew_net
+  puts "routed repair: [$net getName] buffered beside its driver [[$driver getInst] getName]"
+}
 legalize_changed $before
 
 # touched nets lose their wires, so that the router takes them afresh
