@@ -349,8 +349,8 @@ The top takes the partition views from the final partition database, so every
 top target and ``early`` run the partition through routing first. The
 project's own checks of the targets that sign-off does not measure are run
 with ``make -f scripts/checks/checks.mk checks``, and ``check-selftest`` shows
-each of them failing on a bad input. No make target runs the B0 sign-off
-configurations yet.
+each of them failing on a bad input. ``signoff`` also runs the B0 ECO of
+both levels and their B0 sign-off configurations.
 
 What is built
 =============
@@ -374,16 +374,15 @@ What is built
        when its inputs change
      -
    * - Partition B0
-     - ECO with one round on the extracted routing (715 of 1,271 cells); its
-       B0 sign-off passes every check but ``record``, which needs a run with
-       ``--record``
-     - ``partition_b0_1``, ``partition_b0_2``, ``partition_b0_3``
+     - ECO with one round on the extracted routing (715 of 1,271 cells),
+       SIGNOFF PASS with its figures recorded
+     - ``partition_b0_3``, ``partition_b0_4``
    * - Top A0
-     - rebuilt by make on the signed-off partition; sign-off fails on one
-       scan output's setup, one port register's skew at SS, 14 registers in
-       the rtl check and the die area; electrical, routing, LVS, IR drop and
-       gate simulation pass
-     - ``top_route_7``, ``top_signoff_3``, ``top_checks_3``
+     - rebuilt by make on the signed-off partition; sign-off passes every
+       check but electrical, where one net from a scan flop to a hold buffer
+       reads 162.4 ps against 150 ps; flat timing misses shift-mode hold at SS
+       by 7.0 ps on the core reset synchronizer
+     - ``top_route_10``, ``top_signoff_6``, ``top_checks_4``
    * - Top B0 and the top's hand-off set
      - not yet built
      -
@@ -404,12 +403,14 @@ are closed:
    * - Item
      - State
    * - Partition cell count
-     - 46,342 cells at ``IDFT_WIDTH`` 10, 1.7 times the specification's
-       estimate of 27,000 (run ``partition_idft_width``).
+     - 37,047 synthesized cells at ``IDFT_WIDTH`` 10, 1.37 times the
+       specification's estimate of 27,000 (run ``partition_signoff_2``).
    * - Planned cell limits
      - The locked limits plan 54,000 cells for ``sme_partition`` and 32,000
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
 
-The block is not signed off. Until a routed sign-off passes at both levels,
-the views that exist carry estimates.
+The block is not signed off: the partition passes in A0 and B0, and the
+top's last sign-off fails its electrical check on one net
+(``top_signoff_6``). Until a routed sign-off passes at both levels, the views
+that exist carry estimates.

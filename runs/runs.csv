@@ -81,3 +81,11 @@ sme,top_signoff_3,signoff (without bench coverage mutants drc gatesim),-71.2,,9.
 sme,top_checks_3,own checks (final),,,,,,,,021a985,slvt 8.8%; channels pass; insertion 505.6 ps; hold-buffer share 7.66%; B0 work list 99 of 1234; flat timing hold +10.7 SS +0.3 FF in both modes and setup -83.9 ps on scan_out[3] and -9.3 ps on partition 0 scan inputs in func mode; xcheck 20 outputs 0 unknown
 sme,ci_full_3,ci (.ci/run),,,,,,,,1f12a41,fresh clone with empty HOME and only PATH: make ci passes in 17 min 46 s
 sme,top_signoff_3_drc,signoff (drc gatesim),,,,,0,,,021a985,drc passes (287 of 1431 windows drawn; 407533 markers in 21 unjudged stock rules); gatesim 24 of 24
+sme,top_route_8,route (routed repair with port groups),2.3,,7.6,0,0,,30573,aecb20a,"rebuild for the four misses of top_signoff_3: -nordff synthesis, edge channels 8.64 um (die 135,750 um2), chains end 36 to 39 um from their scan outputs, port groups set again on the extracted routing; 2,122 + 1,351 hold buffers"
+sme,top_signoff_4,signoff (every check),-34.1,,7.5,0,0,5603,30562,939e3c6,"rtl clocks goals drc gatesim mutants ir pass (port skew 38.9 ps); fails 8 macro pins left open by the router (lvs routing parasitics), slew 159.2 ps on one 36-load net, setup -34.1 ps scan_in[1] to partition 0 in func mode"
+sme_partition,partition_b0_3,b0 eco round on the extracted routing and b0 sign-off (fails record only),54.7,0.0,2.5,,0,6393,43045,e7bbe9b,one round on the extracted routing of partition_b0_2 buffered 4 nets with 6 cells and rerouted 10 nets; 715 added or resized of 1271 cap; routed 0 pins over 100 ps (worst 94.5 ps at SS) against 17 (101.9 ps); every b0 sign-off check passes but record (run without --record); hold-buffer share 4.97%
+sme_partition,partition_b0_4,b0 eco in the main build and b0 sign-off --record,54.7,,2.5,,0,6393,37047,e7dcb57,"SIGNOFF PASS sme_partition_b0 with --record: 715 of 1,271 cells, worst slew 94.5 ps, IR 0.30%, 26.0 mW"
+sme,top_route_9,route (single-cycle scan paths; routed repair buffers missed macro pins and repairs slew),6.3,,3.7,0,0,,30573,39ec38a,"router missed 1 macro pin, buffered; 3 single-register port groups moved; 34 cells added in the routed repair"
+sme,top_route_10,route (routed repair with the far-register clock buffer and a second slew repair),6.3,,3.7,0,0,,30573,9aaae04,"routed repair on top_route_9's detailed routing: 1 macro pin buffered, part_rst_n[0] clock buffered, 35 cells added; one net from a scan flop to a hold buffer stays at 162.4 ps"
+sme,top_checks_4,own checks (final),,,,,,,,9aaae04,"slvt 8.1%; channels pass (10.44 um); insertion 533.0 ps; hold-buffer share 7.64%; B0 work list 196 of 1239; flat timing func setup +6.2 and hold +3.7 ps, shift hold -7.0 ps at SS on the core reset synchronizer (fails); xcheck 20 outputs 0 unknown; scan 9 of 9 (32,425 flops)"
+sme,top_signoff_6,signoff (every check),4.8,,3.7,0,0,5603,30562,9aaae04,"fails only electrical: 2 pins of one net from a scan flop to a hold buffer 21 um away at up to 162.4 ps; slack clocks rtl lvs routing ir drc gatesim mutants goals pass; port skew 40.3 ps; IR 0.74% / 0.90%; 122.3 mW"
