@@ -10,7 +10,7 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 
 ![sme_partition after routing, run partition_route_6: the register-file macros on the west and east edges, cells coloured by kind](runs/partition_route_6.png)
 
-![sme after routing, run top_route_9: the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/top_route_9.png)
+![sme after routing, run top_route_10: the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/top_route_10.png)
 
 ## Status
 
