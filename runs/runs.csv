@@ -89,3 +89,4 @@ sme,top_route_9,route (single-cycle scan paths; routed repair buffers missed mac
 sme,top_route_10,route (routed repair with the far-register clock buffer and a second slew repair),6.3,,3.7,0,0,,30573,9aaae04,"routed repair on top_route_9's detailed routing: 1 macro pin buffered, part_rst_n[0] clock buffered, 35 cells added; one net from a scan flop to a hold buffer stays at 162.4 ps"
 sme,top_checks_4,own checks (final),,,,,,,,9aaae04,"slvt 8.1%; channels pass (10.44 um); insertion 533.0 ps; hold-buffer share 7.64%; B0 work list 196 of 1239; flat timing func setup +6.2 and hold +3.7 ps, shift hold -7.0 ps at SS on the core reset synchronizer (fails); xcheck 20 outputs 0 unknown; scan 9 of 9 (32,425 flops)"
 sme,top_signoff_6,signoff (every check),4.8,,3.7,0,0,5603,30562,9aaae04,"fails only electrical: 2 pins of one net from a scan flop to a hold buffer 21 um away at up to 162.4 ps; slack clocks rtl lvs routing ir drc gatesim mutants goals pass; port skew 40.3 ps; IR 0.74% / 0.90%; 122.3 mW"
+sme,ci_full_4,ci (.ci/run),,,,,,,,0609c0e,"fresh clone with an empty HOME and only PATH: make ci passes in 11 min 25 s"

@@ -41,8 +41,8 @@ Closed:
   (135,750 um2 with 8.64 um edge channels); and the three new misses of top_signoff_4: func-mode setup into the
   partitions' scan inputs (the flow now times scan data paths in one period), eight macro pins that the router
   left open without a violation (the routed repair buffers each missed pin) and one net's slew;
-- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone with an empty home folder in 17 min 46 s
-  (ci_full_3).
+- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone with an empty home folder in 11 min 25 s
+  (ci_full_4, commit 0609c0e).
 
 Open (each is a row of `signoff/pending`):
 
@@ -138,8 +138,8 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 1f12a41 with an empty home folder in 17 min 46 s (run ci_full_3,
-runs/ci_dry_run.rst).
+`.ci/run` passed on a fresh clone of commit 0609c0e with an empty home folder in 11 min 25 s (run ci_full_4);
+later commits change only records and documents.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
