@@ -169,3 +169,17 @@ foreach sink $far_sinks {
   [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
   puts "routed clock: $pin_name more than 60 um from its leaf, buffered beside it"
 }
+
+# reset inputs' hold, asked 15 ps tighter in this repair
+# Shift mode times rst_n and fabric_rst_n as ordinary inputs into the reset
+# synchronizers, from the mean clock arrival at the registers. Flat timing of
+# both final netlists, which counts the partitions' own registers into that
+# mean, read core_reset_stage_n at -7.0 ps of hold and the removal at
+# u_core_reset_sync.stage2_n at -2.2 ps at SS, where the top alone met both at
+# the repair's margin (top_checks_4). The hold repair that follows this hook
+# therefore gives the two reset inputs 15 ps more hold; the sign-off modes keep
+# the constraints' own budgets.
+set_input_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival fabric_clk] -min -15 [get_ports fabric_rst_n]
+puts "routed clock: reset inputs' hold asked 15 ps tighter"
+report_checks -path_delay min -from [get_ports {rst_n fabric_rst_n}] -format end -group_path_count 4
