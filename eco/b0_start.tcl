@@ -19,10 +19,11 @@ foreach corner $::env(CORNERS) {
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_b0 {label} {
-  set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1]
+  # sorted by slack, or the first path is the first group's and not the worst
+  set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
   puts [format "b0 %s: setup %.1f ps at slow" $label [sta::time_sta_ui [[lindex $setup 0] slack]]]
   foreach corner $::env(CORNERS) {
-    set worst [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    set worst [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack]
     set slack [sta::time_sta_ui [[lindex $worst 0] slack]]
     set failing [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0]

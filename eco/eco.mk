@@ -86,10 +86,10 @@ top-b0-first: $(TOP_B0_START) partition-b0-views
 top-b0-extracted: $(TOP_B0_FIRST) partition-b0-views
 	$(RUN_STAGE) --name $@ --stamp $(TOP_B0_RESULTS)/6_1_fill.sha256 \
 		--input $(TOP_B0_FIRST_RESULTS)/6_1_fill.odb $(TOP_FINAL_ODB) $(TOP_SDC) $(B0_SDC) flow/sme/config.mk \
-		eco/b0_extracted.tcl flow/scripts/extract_spef.tcl $(MACRO_LIBERTY) \
+		eco/top_b0_extracted.tcl eco/b0_extracted.tcl flow/scripts/extract_spef.tcl $(MACRO_LIBERTY) \
 		$(PARTITION_B0_VIEWS)/sme_partition_slow.lib $(PARTITION_B0_VIEWS)/sme_partition_fast.lib \
 		--output $(TOP_B0_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.sdc -- \
-		$(call top_b0_orfs,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0_extracted.tcl \
+		$(call top_b0_orfs,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/top_b0_extracted.tcl \
 		RUN_LOG_NAME_STEM=6_0_extracted ECO_ODB=$(CURDIR)/$(TOP_B0_FIRST_RESULTS)/6_1_fill.odb \
 		ECO_A0_ODB=$(CURDIR)/$(TOP_FINAL_ODB) \
 		ECO_SDC='$(CURDIR)/$(TOP_SDC) $(CURDIR)/$(B0_SDC)' DETAILED_ROUTE_END_ITERATION=$(TOP_B0_ROUTE_PASSES))
