@@ -26,10 +26,11 @@ macro-liberty:
 		$(MACROS:%=$(PLATFORM_LIBERTY_DIR)/%.lib)
 
 # one ORFS run of a level, with its work area under build/LEVEL
+# -j1: the ORFS targets of one stage run in the order given, also under make -j
 # The thread count goes by the environment, so that it stays out of the
 # stage digests.
 export NUM_CORES = $(FLOW_CORES)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	RTL_DIR=$(abspath $(RTL_DIR)) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
 results = build/$(1)/results/asap7/$(1)/base
