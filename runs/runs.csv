@@ -90,3 +90,7 @@ sme,top_route_10,route (routed repair with the far-register clock buffer and a s
 sme,top_checks_4,own checks (final),,,,,,,,9aaae04,"slvt 8.1%; channels pass (10.44 um); insertion 533.0 ps; hold-buffer share 7.64%; B0 work list 196 of 1239; flat timing func setup +6.2 and hold +3.7 ps, shift hold -7.0 ps at SS on the core reset synchronizer (fails); xcheck 20 outputs 0 unknown; scan 9 of 9 (32,425 flops)"
 sme,top_signoff_6,signoff (every check),4.8,,3.7,0,0,5603,30562,9aaae04,"fails only electrical: 2 pins of one net from a scan flop to a hold buffer 21 um away at up to 162.4 ps; slack clocks rtl lvs routing ir drc gatesim mutants goals pass; port skew 40.3 ps; IR 0.74% / 0.90%; 122.3 mW"
 sme,ci_full_4,ci (.ci/run),,,,,,,,0609c0e,"fresh clone with an empty HOME and only PATH: make ci passes in 11 min 25 s"
+sme,top_route_11,route (routed repair: driver-side slew buffer; reset inputs asked 15 ps more hold),6.3,,3.7,0,0,,30573,9125a1f,"routed repair on top_route_9's detailed routing: 1 macro pin buffered, 38 cells added, 73 nets rerouted, 0 DRT violations; database lost with its machine"
+sme,top_signoff_7,signoff (cut off),,,,,,,,9125a1f,"stopped before its verdict; 24 checks had printed PASS, electrical 13 of 13 among them; no record"
+sme,top_checks_5,own checks (cut off),,,,,,,,9125a1f,"flat timing passes: func setup +6.2 hold +3.7 ps; shift hold +11.0 ps at SS, +3.7 ps at FF; xcheck passes; other checks cut off"
+sme,top_b0_1,b0 first round (failed),-51.5,,,,,,,9125a1f,"521 pins over 100 ps; 798 slew buffers in 503 nets, 42 resized, 20 hold buffers; setup repair stopped by GRT-0703 in buffer removal"
