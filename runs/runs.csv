@@ -94,3 +94,4 @@ sme,top_route_11,route (routed repair: driver-side slew buffer; reset inputs ask
 sme,top_signoff_7,signoff (cut off),,,,,,,,9125a1f,"stopped before its verdict; 24 checks had printed PASS, electrical 13 of 13 among them; no record"
 sme,top_checks_5,own checks (cut off),,,,,,,,9125a1f,"flat timing passes: func setup +6.2 hold +3.7 ps; shift hold +11.0 ps at SS, +3.7 ps at FF; xcheck passes; other checks cut off"
 sme,top_b0_1,b0 first round (failed),-51.5,,,,,,,9125a1f,"521 pins over 100 ps; 798 slew buffers in 503 nets, 42 resized, 20 hold buffers; setup repair stopped by GRT-0703 in buffer removal"
+sme,ci_full_5,ci (.ci/run),,,,,,,,d10e0ae,"fresh clone with an empty HOME and only PATH: make ci passes in 17 min 34 s, beside the release run"
