@@ -64,17 +64,19 @@ ci:
 	test $$function_status -eq 0 && test $$flow_status -eq 0
 
 # whole sign-off: every level from a clean checkout to GDS, the sign-off tool on each, then the own checks
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, for a release
+SIGNOFF_FLAGS ?=
 signoff-partition: partition-views
-	$(SIGNOFF) run signoff/sme_partition.toml -j $(THREADS) --out build/signoff/sme_partition
+	$(SIGNOFF) run signoff/sme_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme_partition
 
 signoff-top: signoff-partition top-gds
-	$(SIGNOFF) run signoff/sme.toml -j $(THREADS) --out build/signoff/sme
+	$(SIGNOFF) run signoff/sme.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme
 
 signoff-partition-b0: partition-b0-views
-	$(SIGNOFF) run signoff/sme_partition_b0.toml -j $(THREADS) --out build/signoff/sme_partition_b0
+	$(SIGNOFF) run signoff/sme_partition_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme_partition_b0
 
 signoff-top-b0: signoff-partition-b0 top-b0
-	$(SIGNOFF) run signoff/sme_b0.toml -j $(THREADS) --out build/signoff/sme_b0
+	$(SIGNOFF) run signoff/sme_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme_b0
 
 signoff: signoff-top signoff-top-b0
 	$(PYTHON) scripts/scan_shift_sim.py --top sme_partition --work build/scan_sim/sme_partition \
