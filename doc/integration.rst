@@ -40,6 +40,15 @@ are given in *Cavaillon-SME interface*, Resets at the ports.
 the tester controls reset during capture. It is tied to 0 in functional
 operation, as is ``scan_en``.
 
+In shift mode ``rst_n`` and ``fabric_rst_n`` are timed as ordinary inputs into
+the reset synchronizers, with a minimum input delay of 0 from the mean clock
+arrival at the registers. The top's routed repair asks 15 ps more hold of the
+two inputs than the constraints do (``flow/scripts/top_routed_clock.tcl``),
+because flat timing of both final netlists read that path 7.0 ps short of hold
+at SS where the top alone met it (top_checks_4); with the extra delay flat
+timing read +11.0 ps (top_checks_5). The chip's reset drivers need no more than
+the constraints' budget.
+
 Sample and report streams
 =========================
 
@@ -215,7 +224,11 @@ tree.
 The repair (``eco/partition_b0.tcl``, ``eco/top_b0.tcl``) mends data
 transitions with a 10% margin, then hold at both corners with a 3 ps margin,
 then setup without pin swapping or gate cloning, and transitions once more on
-the nets that the hold buffers loaded. The margins cover the difference between
+the nets that the hold buffers loaded. The top's setup repair also leaves out
+buffer removal, in the first round and in the rounds on the extracted routing
+(``eco/top_b0_extracted.tcl`` wraps the partition's script for this): removing
+a buffer from a net with only part of its global routing stopped the top's
+first round with GRT-0703 (top_b0_1). The margins cover the difference between
 the Steiner estimate of a new net and its routed wire. The top first gives a
 buffer beside its pin to every output that a partition drives directly, such as
 the stitched scan outputs. It also buffers ``test_mode`` at its port and runs

@@ -95,3 +95,5 @@ sme,top_signoff_7,signoff (cut off),,,,,,,,9125a1f,"stopped before its verdict; 
 sme,top_checks_5,own checks (cut off),,,,,,,,9125a1f,"flat timing passes: func setup +6.2 hold +3.7 ps; shift hold +11.0 ps at SS, +3.7 ps at FF; xcheck passes; other checks cut off"
 sme,top_b0_1,b0 first round (failed),-51.5,,,,,,,9125a1f,"521 pins over 100 ps; 798 slew buffers in 503 nets, 42 resized, 20 hold buffers; setup repair stopped by GRT-0703 in buffer removal"
 sme,ci_full_5,ci (.ci/run),,,,,,,,d10e0ae,"fresh clone with an empty HOME and only PATH: make ci passes in 17 min 34 s, beside the release run"
+sme,release_1,make -j2 signoff from an empty build folder (stopped),4.5,,3.9,0,0,,30573,1e0316d,"partition A0 and B0 rebuilt with figures equal to their rows and SIGNOFF PASS both; top rebuilt to GDS (routed repair 32 added, 1 resized, 63 nets, 0 DRT violations); the top's sign-off printed PASS for 27 checks and was stopped before drc, mutants, goals, levels and record to rerun it with --record (top_signoff_8, not finished at this commit)"
+sme,top_b0_2,b0 first round and extracted rounds (failed),-42.7,,-1.1,,,,,1e0316d,"first round 824 added, 56 resized, 17 moved, 1443 nets; routed: setup -42.7 ps at SS, hold -1.1 ps at FF on 2 endpoints, 19 pins over 100 ps; extracted round 1 906 of 1239, 0 pins over; round 2 stopped by RSZ-0074 (no global route tree for net8189); setup loss not analysed"
