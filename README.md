@@ -14,13 +14,15 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 
 ## Status
 
-The block is **not signed off**. The partition is, in A0 and B0: `sme_partition` gives SIGNOFF PASS on a
-database that `make partition-views` rebuilt from an empty build folder (runs partition_route_6 and
-partition_signoff_2, RTL of commit 7c96008), and `sme_partition_b0` gives SIGNOFF PASS on the B0 ECO of that
-database (partition_b0_4, commit e7dcb57); both runs' figures are recorded in `runs/signoff.csv`. The top's last
-sign-off run (top_signoff_6, on top_route_10 of commit 9aaae04) passes every check but one: the electrical check
-finds two pins of one net at up to 162.4 ps against 150 ps. The top's B0 and the release are open. Every figure
-below comes from the run and commit named beside it.
+The block is **not signed off**: three of its four sign-off configurations pass, the top's B0 does not. The
+run release_1 (`make -j2 signoff FLOW_CORES=8 THREADS=8` from an empty build folder, commit 1e0316d) rebuilt
+both levels to GDS: `sme_partition` and `sme_partition_b0` gave SIGNOFF PASS with figures equal to their rows
+in `runs/signoff.csv`, and `sme` gave SIGNOFF PASS on that database in run top_signoff_8 with `--record`
+(setup +2.6 ps, hold +3.9 ps, 122.3 mW, die 135,750 um2; commit da6cd3c's files). The top's B0 (top_b0_2)
+used 906 of 1,239 cells, routed its first round at setup -42.7 ps (SS), hold -1.1 ps (FF) and stopped in its
+second extracted round with RSZ-0074; release 1.0 therefore has not completed. Own checks and the scan shift
+simulations have not run on the release_1 databases. Figures in the table below name their runs; rows of
+earlier runs are kept where release_1 did not measure them.
 
 Closed:
 
