@@ -80,8 +80,11 @@ proc count_changes {} {
 
 proc report_round {label} {
   foreach corner $::env(CORNERS) {
-    set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0] slack]]
-    set hold [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0] slack]]
+    # sorted by slack, or the first path is the first group's and not the worst
+    set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1 \
+      -sort_by_slack] 0] slack]]
+    set hold [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 \
+      -sort_by_slack] 0] slack]]
     set failing [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0]
     puts [format "b0 %s: setup %.1f ps, hold %.1f ps at %s, %d hold endpoints under 0" \
@@ -152,6 +155,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
+  # Each round's repairs estimate the nets they change from their Steiner
+  # trees. The top's second round stopped with RSZ-0074 (top_b0_2), which the
+  # rebuffer raises only when it builds a net's tree from global routes, that
+  # is with the parasitics source off placement. The previous round's global
+  # and detailed routing and read_spef ran between the setting above and that
+  # round, so the source is set again at the start of every round.
+  est::set_parasitics_src placement
   remove_fillers
   global_route -start_incremental
 
@@ -299,6 +309,10 @@ for {set round 1} {$round <= 3} {incr round} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   read_extracted $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_extracted_$round.spef
   report_round "round $round routed"
+  # a level's own report after each round, where its script defines one
+  if { [llength [info procs b0_round_report]] } {
+    b0_round_report $round
+  }
 }
 
 # no round needed, the first round's database stands

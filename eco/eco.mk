@@ -76,7 +76,7 @@ top_b0_orfs = $(call orfs,sme,SDC_FILE=$(CURDIR)/$(TOP_SDC) PARTITION_VIEWS=$(CU
 top-b0-first: $(TOP_B0_START) partition-b0-views
 	$(RUN_STAGE) --name $@ --stamp $(TOP_B0_FIRST_RESULTS)/6_1_fill.sha256 \
 		--input $(TOP_FINAL_ODB) $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(B0_SDC) flow/sme/config.mk \
-		eco/b0_start.tcl eco/top_b0.tcl eco/b0_finish.tcl $(MACRO_LIBERTY) \
+		eco/b0_start.tcl eco/top_b0.tcl eco/top_b0_common.tcl eco/b0_finish.tcl $(MACRO_LIBERTY) \
 		$(PARTITION_B0_VIEWS)/sme_partition_slow.lib $(PARTITION_B0_VIEWS)/sme_partition_fast.lib \
 		--output $(TOP_B0_FIRST_RESULTS)/6_1_fill.odb $(TOP_B0_FIRST_RESULTS)/6_1_fill.sdc -- \
 		$(call top_b0_orfs,FLOW_VARIANT=b0_first run RUN_SCRIPT=$(CURDIR)/eco/top_b0.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -86,7 +86,7 @@ top-b0-first: $(TOP_B0_START) partition-b0-views
 top-b0-extracted: $(TOP_B0_FIRST) partition-b0-views
 	$(RUN_STAGE) --name $@ --stamp $(TOP_B0_RESULTS)/6_1_fill.sha256 \
 		--input $(TOP_B0_FIRST_RESULTS)/6_1_fill.odb $(TOP_FINAL_ODB) $(TOP_SDC) $(B0_SDC) flow/sme/config.mk \
-		eco/top_b0_extracted.tcl eco/b0_extracted.tcl flow/scripts/extract_spef.tcl $(MACRO_LIBERTY) \
+		eco/top_b0_extracted.tcl eco/top_b0_common.tcl eco/b0_extracted.tcl flow/scripts/extract_spef.tcl $(MACRO_LIBERTY) \
 		$(PARTITION_B0_VIEWS)/sme_partition_slow.lib $(PARTITION_B0_VIEWS)/sme_partition_fast.lib \
 		--output $(TOP_B0_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.sdc -- \
 		$(call top_b0_orfs,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/top_b0_extracted.tcl \

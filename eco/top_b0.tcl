@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] b0_start.tcl]
+source [file join [file dirname [info script]] top_b0_common.tcl]
+b0_report_paths a0
 
 proc buffer_port {bterm} {
   set box [$bterm getBBox]
@@ -43,6 +45,7 @@ set_case_analysis 0 [get_ports test_mode]
 # hold at both corners, then setup
 # The hold margin of 3 ps covers the same estimate on the new hold nets.
 repair_timing -hold -hold_margin 3 -verbose
+b0_hold_leftovers 1 40
 # Buffer removal is skipped: removing a buffer from a routed net stopped the
 # top's first round with GRT-0703 (no routing segment at the pin, top_b0_1).
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -50,4 +53,8 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buf
 # slew again on the nets that the hold buffers loaded
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+b0_report_paths repaired
+
 source [file join [file dirname [info script]] b0_finish.tcl]
+b0_report_paths routed
+b0_report_detours [dict values $touched] 20

@@ -3,11 +3,22 @@
 # repair: removing a buffer from a routed net stopped the top's first round
 # with GRT-0703 (no routing segment at the pin, top_b0_1). The shared script
 # stays as the partition's B0 ran it (partition_b0_4).
+#
+# Endpoints that the hold repair leaves under its margin of 1 ps get a buffer
+# of their own in front of them (b0_hold_leftovers), and each round reports
+# its worst paths after routing.
+source [file join [file dirname [info script]] top_b0_common.tcl]
 rename repair_timing b0_repair_timing
 proc repair_timing {args} {
   if { [lsearch -exact $args -setup] >= 0 && [lsearch -exact $args -skip_buffer_removal] < 0 } {
     lappend args -skip_buffer_removal
   }
   b0_repair_timing {*}$args
+  if { [lsearch -exact $args -hold] >= 0 } {
+    b0_hold_leftovers 1 40
+  }
+}
+proc b0_round_report {round} {
+  b0_report_paths "round $round routed"
 }
 source [file join [file dirname [info script]] b0_extracted.tcl]

@@ -1,0 +1,108 @@
+# procedures of the top's b0 rounds
+
+# worst paths with their nets, slews and loads
+# The log then shows where a round gains or loses slack between the
+# estimated and the extracted wires (top_b0_2 went from +0.6 ps placed to
+# -42.7 ps routed at the slow corner, with no path on record).
+proc b0_report_paths {label} {
+  puts "b0 $label: worst setup paths at slow"
+  report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
+    -fields {slew cap net fanout} -digits 1
+  puts "b0 $label: worst hold paths at fast"
+  report_checks -path_delay min -corner fast -group_path_count 3 -sort_by_slack \
+    -fields {slew cap net fanout} -digits 1
+}
+
+# routed length against the pins' bounding box for the rerouted nets
+# A net whose route is much longer than its pins' half perimeter has a
+# detour that the Steiner estimate of the placed round did not see.
+proc b0_report_detours {nets count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { $found } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { [llength $xs] < 2 } {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set hpwl [expr { double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu }]
+    set length [expr { double([$wire getLength]) / $dbu }]
+    lappend rows [list [expr { $length - $hpwl }] $length $hpwl [$net getName]]
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  puts "b0 detours: [llength $rows] routed nets, the $count longest over their pins' half perimeter"
+  foreach row [lrange $rows 0 [expr { $count - 1 }]] {
+    lassign $row excess length hpwl name
+    puts [format "b0 detour: %-40s routed %8.1f um, half perimeter %8.1f um" $name $length $hpwl]
+  }
+}
+
+# hold endpoints that repair_timing -hold leaves
+# The hold repair can leave a few endpoints in every round (RSZ-0064): both
+# top rounds of top_b0_2 ended with 2 endpoints at -1.1 ps at the fast
+# corner. Each such endpoint pin gets a buffer of its own in front of it
+# (insert_buffer -load_pins), only where the slow corner leaves that pin
+# enough setup slack for the buffer's delay. The buffers carry "hold" in
+# their names, so that the hold-buffer share counts them.
+set ::b0_hold_index 0
+proc b0_hold_leftovers {margin setup_room} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # names first: a path found before a buffer is inserted no longer stands
+  # after it (the session crashed on one)
+  set endpoints [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      set name [get_full_name [$path pin]]
+      if { ![dict exists $endpoints $name] } {
+        dict set endpoints $name [list $corner [sta::time_sta_ui [$path slack]]]
+      }
+    }
+  }
+  set added 0
+  set left 0
+  dict for {name found} $endpoints {
+    lassign $found corner hold
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" } {
+      puts [format "b0 hold leftover: %s at %.1f ps (%s) is a port, left" $name $hold $corner]
+      incr left
+      continue
+    }
+    set setup [get_property [get_pins $name] slack_max]
+    if { $setup < $setup_room } {
+      puts [format "b0 hold leftover: %s at %.1f ps (%s), setup %.1f ps under %.1f, left" \
+        $name $hold $corner $setup $setup_room]
+      incr left
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr ::b0_hold_index
+    insert_buffer -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name b0_hold_$::b0_hold_index -net_name b0_hold_net_$::b0_hold_index
+    puts [format "b0 hold leftover: %s at %.1f ps (%s), setup %.1f ps: buffer b0_hold_%d" \
+      $name $hold $corner $setup $::b0_hold_index]
+    incr added
+  }
+  puts "b0 hold leftovers: $added buffers, $left endpoints left"
+}
