@@ -3,9 +3,12 @@
 
 The digest of the input files and settings is kept beside the stage's result.
 A stage runs again when that digest differs or a result is missing, and the
-digest is written only after the command succeeds.
+digest is written only after the command succeeds. A lock beside the digest
+lets two make runs in one build folder share a stage: the second waits for
+the first and then finds the stage done.
 """
 import argparse
+import fcntl
 import hashlib
 import subprocess
 import sys
@@ -38,6 +41,17 @@ def main():
     if not command:
         sys.exit("run_stage: no command given")
 
+    arguments.stamp.parent.mkdir(parents=True, exist_ok=True)
+    with open(arguments.stamp.with_name(arguments.stamp.name + ".lock"), "w") as lock:
+        try:
+            fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            print(f"{arguments.name}: another run of this stage is going on, waiting for it", flush=True)
+            fcntl.flock(lock, fcntl.LOCK_EX)
+        return run(arguments, command)
+
+
+def run(arguments, command):
     current = digest(arguments.input, arguments.setting + [" ".join(command)])
     outputs_present = all(path.is_file() for path in arguments.output)
     if outputs_present and arguments.stamp.is_file() and arguments.stamp.read_text().strip() == current:
