@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] b0_start.tcl]
 source [file join [file dirname [info script]] top_b0_common.tcl]
-b0_report_paths a0
+b0_report_paths a0 1
 
 proc buffer_port {bterm} {
   set box [$bterm getBBox]
@@ -56,5 +56,5 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 b0_report_paths repaired
 
 source [file join [file dirname [info script]] b0_finish.tcl]
-b0_report_paths routed
+b0_report_paths routed 1
 b0_report_detours [dict values $touched] 20

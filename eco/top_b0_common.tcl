@@ -4,10 +4,28 @@
 # The log then shows where a round gains or loses slack between the
 # estimated and the extracted wires (top_b0_2 went from +0.6 ps placed to
 # -42.7 ps routed at the slow corner, with no path on record).
-proc b0_report_paths {label} {
+# With wires given, the routed length of each net of the worst setup path is
+# reported by layer, since the lower layers have three to four times the
+# resistance of M6 and M7.
+proc b0_report_paths {label {wires 0}} {
   puts "b0 $label: worst setup paths at slow"
+  utl::teeStringBegin
   report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
     -fields {slew cap net fanout} -digits 1
+  set text [utl::teeStringEnd]
+  puts $text
+  if { $wires } {
+    # the nets of the first path only
+    set first [lindex [regexp -all -inline {Startpoint:.*?slack \([A-Z]+\)} $text] 0]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s+(\S+) \(net\)$} $first] {
+      lappend names $name
+    }
+    puts "b0 $label: routed wires of the worst setup path's nets"
+    if { [llength $names] } {
+      report_wire_length -net $names -detailed_route -verbose
+    }
+  }
   puts "b0 $label: worst hold paths at fast"
   report_checks -path_delay min -corner fast -group_path_count 3 -sort_by_slack \
     -fields {slew cap net fanout} -digits 1
@@ -18,10 +36,9 @@ proc b0_report_paths {label} {
 # detour that the Steiner estimate of the placed round did not see.
 proc b0_report_detours {nets count} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set rows {}
+  set hpwls [dict create]
   foreach net $nets {
-    set wire [$net getWire]
-    if { $wire eq "NULL" } {
+    if { [$net getWire] eq "NULL" } {
       continue
     }
     set xs {}
@@ -43,9 +60,22 @@ proc b0_report_detours {nets count} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set hpwl [expr { double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu }]
-    set length [expr { double([$wire getLength]) / $dbu }]
-    lappend rows [list [expr { $length - $hpwl }] $length $hpwl [$net getName]]
+    dict set hpwls [$net getName] \
+      [expr { double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu }]
+  }
+  # the routed length from the router's own report
+  utl::teeStringBegin
+  if { [dict size $hpwls] } {
+    report_wire_length -net [dict keys $hpwls] -detailed_route
+  }
+  set text [utl::teeStringEnd]
+  set rows {}
+  foreach {line name length} [regexp -all -inline -line {Net (\S+) detailed route wire length: ([0-9.]+)um} $text] {
+    set name [string map {\\ {}} $name]
+    if { [dict exists $hpwls $name] } {
+      set hpwl [dict get $hpwls $name]
+      lappend rows [list [expr { $length - $hpwl }] $length $hpwl $name]
+    }
   }
   set rows [lsort -real -decreasing -index 0 $rows]
   puts "b0 detours: [llength $rows] routed nets, the $count longest over their pins' half perimeter"

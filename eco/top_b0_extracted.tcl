@@ -19,6 +19,6 @@ proc repair_timing {args} {
   }
 }
 proc b0_round_report {round} {
-  b0_report_paths "round $round routed"
+  b0_report_paths "round $round routed" 1
 }
 source [file join [file dirname [info script]] b0_extracted.tcl]
