@@ -37,7 +37,7 @@ check_spef = $(or $(wildcard $(subst {corner},SS,$(1))),none)
 .PHONY: checks check-selftest check-slvt_share check-slvt_share-partition check-slvt_share-top \
 	check-partition_outline check-top_channels check-insertion_delay check-insertion_delay-partition \
 	check-insertion_delay-top check-hold_buffer_share check-hold_buffer_share-partition \
-	check-hold_buffer_share-top check-b0_worklist check-b0_worklist-partition check-b0_worklist-top \
+	check-hold_buffer_share-top check-hold_buffer_share-partition-b0 check-hold_buffer_share-top-b0 check-b0_worklist check-b0_worklist-partition check-b0_worklist-top \
 	check-flat_timing check-xcheck_sim
 
 checks: check-slvt_share check-partition_outline check-top_channels check-insertion_delay \
@@ -80,8 +80,17 @@ check-insertion_delay-top: check-insertion_delay-partition
 	CHECK_PARTITION_PS="$$(cat $(CHECK_PARTITION_INSERTION))" \
 	$(CHECK_OPENROAD) $(CHECK_SCRIPTS)/insertion_delay.tcl
 
-# hold buffer share
-check-hold_buffer_share: check-hold_buffer_share-partition check-hold_buffer_share-top
+# hold buffer share, after the A0 flow and after the B0 ECO of each level
+CHECK_PARTITION_B0_ODB ?= build/sme_partition/results/asap7/sme_partition/b0/6_final.odb
+CHECK_TOP_B0_ODB ?= build/sme/results/asap7/sme/b0/6_final.odb
+check-hold_buffer_share: check-hold_buffer_share-partition check-hold_buffer_share-top \
+	check-hold_buffer_share-partition-b0 check-hold_buffer_share-top-b0
+
+check-hold_buffer_share-partition-b0:
+	$(CHECK_ODB_PYTHON) $(CHECK_SCRIPTS)/hold_buffer_share.py --odb $(CHECK_PARTITION_B0_ODB)
+
+check-hold_buffer_share-top-b0:
+	$(CHECK_ODB_PYTHON) $(CHECK_SCRIPTS)/hold_buffer_share.py --odb $(CHECK_TOP_B0_ODB)
 
 check-hold_buffer_share-partition:
 	$(CHECK_ODB_PYTHON) $(CHECK_SCRIPTS)/hold_buffer_share.py --odb $(CHECK_PARTITION_ODB)
