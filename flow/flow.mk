@@ -143,10 +143,11 @@ partition-route-only: partition-grt
 
 # hold repair on the routed database, with extracted parasitics
 ROUTED_REPAIR_SCRIPT = flow/scripts/routed_repair.tcl
-# A level's own clock edits on the extracted routing come as a fifth argument.
+# A level's own clock edits on the extracted routing come as a fifth argument,
+# and the scripts that they source as a sixth.
 routed_repair = $(RUN_STAGE) --name $(1)-route --stamp $(2)/5_route.sha256 \
 	--input $(2)/5_3_fillcell.odb $(2)/5_route.sdc $(3) $(ROUTED_REPAIR_SCRIPT) flow/scripts/extract_spef.tcl \
-	flow/scripts/macro_pin_opens.py $(5) \
+	flow/scripts/macro_pin_opens.py $(5) $(6) \
 	--output $(2)/5_route.odb -- \
 	$(call $(4),run RUN_SCRIPT=$(CURDIR)/$(ROUTED_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=5_4_repair \
 	ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_PASSES=$(ROUTED_REPAIR_PASSES) \

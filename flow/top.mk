@@ -54,7 +54,8 @@ top-route-only: top-grt
 		$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
 top-route: top-route-only
-	$(call routed_repair,top,$(TOP_RESULTS),flow/sme/config.mk,top_orfs,flow/scripts/top_routed_clock.tcl)
+	$(call routed_repair,top,$(TOP_RESULTS),flow/sme/config.mk,top_orfs,flow/scripts/top_routed_clock.tcl,\
+		flow/scripts/top_route_cleanup.tcl)
 
 # The final database does not need the partition's layout, so it can be
 # built while the partition is still being routed; the GDS merge waits for it.

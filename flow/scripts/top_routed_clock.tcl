@@ -183,3 +183,4 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival fabric_clk] -min -15 [get_ports fabric_rst_n]
 puts "routed clock: reset inputs' hold asked 15 ps tighter"
 report_checks -path_delay min -from [get_ports {rst_n fabric_rst_n}] -format end -group_path_count 4
+source [file join [file dirname [info script]] top_route_cleanup.tcl]
