@@ -1,16 +1,19 @@
-# markers that the routed repair's detailed route leaves at the top
-# The top's routed repair of this flow put three slew buffers, one of them a
-# BUFx16f with 22 loads, in the top's strip; its detailed
-# route then ended with 55 markers (20 shorts, 13 metal spacing, 22 end of
-# line) that its last eight passes did not reduce (top_route_12). They lay at
-# eight places along nets that the repair had rerouted, for example one new
-# net of 56 um on M6. Each detailed route of the routed repair is therefore
-# followed by up to two clean-ups: the data nets named in the markers, and
-# those of every cell within 0.5 um of a marker (481 nets for the 55
-# markers, 1,033 within 1 um), lose their wires and are routed again, so that
-# the router has the space around each marker free. Supply and clock nets are
-# left as they are. Sourced by the top's routed-clock hook, which the routed
-# repair runs before its route.
+# the routed repair's detailed route at the top
+# On this machine's router, a detailed route run again on the top's routed
+# database stops on a pin without an access point (DRT-1231 on
+# u_core_regs.seg_desc_b[82]/SE) even with no change made (reroute_test of
+# top_route_12), and the routed repair's route, with that cell's nets taken
+# out, ended with 55 markers (20 shorts, 13 metal spacing, 22 end of line)
+# that its last eight passes did not reduce. A clean-up that routed the 481
+# data nets in and around the markers again came back to the same 55. The
+# main route from the global route had none. The routed repair therefore
+# takes out the wires of every net but the supplies before its first
+# detailed route, and the router routes the whole top again from the guides
+# of the global route and of the repair's incremental global route, as the
+# main route did. Markers left after that get up to two clean-ups: the data
+# nets named in them, and those of every cell within 0.5 um, are routed
+# again. Sourced by the top's routed-clock hook, which the routed repair runs
+# before its route.
 
 # markers of a router report: a list of {nets layer x1 y1 x2 y2}
 proc top_route_markers {report} {
@@ -94,7 +97,19 @@ foreach net [get_nets *] {
 }
 
 rename ::detailed_route ::top_detailed_route_pass
+set ::top_route_calls 0
 proc ::detailed_route {args} {
+  incr ::top_route_calls
+  if { $::top_route_calls == 1 } {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "routed repair: the wires of all $count signal and clock nets taken out, to be routed again from their guides"
+  }
   ::top_detailed_route_pass {*}$args
   set index [lsearch -exact $args -output_drc]
   if { $index < 0 } {
