@@ -55,6 +55,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 b0_report_paths repaired
 
+b0_install_data_reroute
 source [file join [file dirname [info script]] b0_finish.tcl]
 b0_report_paths routed 1
 b0_report_detours [dict values $touched] 20

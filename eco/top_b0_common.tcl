@@ -136,3 +136,32 @@ proc b0_hold_leftovers {margin setup_room} {
   }
   puts "b0 hold leftovers: $added buffers, $left endpoints left"
 }
+
+# every data net routed again from its guide
+# On this machine's router, a detailed route run again on the routed top
+# stops on pins without access points even with no change made, and a route
+# of the touched nets alone ended with markers that no pass reduced: 55 in
+# the A0 routed repair (top_route_12), 794 in the first B0 round (top_b0_3).
+# A route of the whole top from the guides came out clean (top_route_13).
+# Each detailed route of the top's B0 rounds therefore takes out the wires of
+# every data net first, and the router routes them again from their guides;
+# the clock nets, held by the B0 rules, keep their wires. The count of nets
+# rerouted is then every data net, not the touched ones alone.
+proc b0_install_data_reroute {} {
+  rename ::detailed_route ::b0_detailed_route_pass
+  proc ::detailed_route {args} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net isSpecial] || [dict exists $::clock_net_names [$net getName]] } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "b0 route: the wires of $count data nets taken out, to be routed again from their guides;\
+      the [dict size $::clock_net_names] clock nets keep theirs"
+    ::b0_detailed_route_pass {*}$args
+  }
+}

@@ -21,4 +21,5 @@ proc repair_timing {args} {
 proc b0_round_report {round} {
   b0_report_paths "round $round routed" 1
 }
+b0_install_data_reroute
 source [file join [file dirname [info script]] b0_extracted.tcl]
