@@ -97,3 +97,10 @@ sme,top_b0_1,b0 first round (failed),-51.5,,,,,,,9125a1f,"521 pins over 100 ps; 
 sme,ci_full_5,ci (.ci/run),,,,,,,,d10e0ae,"fresh clone with an empty HOME and only PATH: make ci passes in 17 min 34 s, beside the release run"
 sme,release_1,make -j2 signoff from an empty build folder (stopped),4.5,,3.9,0,0,,30573,1e0316d,"partition A0 and B0 rebuilt with figures equal to their rows and SIGNOFF PASS both; top rebuilt to GDS (routed repair 32 added, 1 resized, 63 nets, 0 DRT violations); the top's sign-off printed PASS for 27 checks and was stopped before drc, mutants, goals, levels and record to rerun it with --record (top_signoff_8, not finished at this commit)"
 sme,top_b0_2,b0 first round and extracted rounds (failed),-42.7,,-1.1,,,,,1e0316d,"first round 824 added, 56 resized, 17 moved, 1443 nets; routed: setup -42.7 ps at SS, hold -1.1 ps at FF on 2 endpoints, 19 pins over 100 ps; extracted round 1 906 of 1239, 0 pins over; round 2 stopped by RSZ-0074 (no global route tree for net8189); setup loss not analysed"
+sme,top_signoff_8,sign-off with --record on the release_1 database,2.621,,3.888,,,135750,,da6cd3c,"SIGNOFF PASS sme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; 122.293 mW"
+sme_partition,eco_estimate_1,test: parasitics seen by the B0 repairs,,,,,,,,83b83b5,"repair_design keeps the extracted parasitics of unchanged nets (eight nets' wire capacitance unchanged) and estimates every net only where none were read"
+sme_partition,partition_signoff_3,sign-off in the make run release_2 (empty build),67.4,,8.2,0,0,13790,42374,83b83b5,"SIGNOFF PASS sme_partition: 28 passed; figures equal to the rows of partition_signoff_2"
+sme_partition,partition_b0_5,b0 ECO and sign-off in the make run release_2,54.7,,2.5,,0,13790,43045,83b83b5,"first round 665 added, 44 resized, 16 moved, 3 route attempts (DRT-1231 twice); one extracted round; 671 added, 44 resized against a cap of 1271; SIGNOFF PASS sme_partition_b0: 29 passed; hold-buffer share 4.97%"
+sme,top_route_12,top flow in the make run release_2: routed repair,7.47,,4.03,0,55,,,83b83b5,"CTS and global route as release_1; routed repair 35 added, 1 resized, 69 nets, DRT-1231 once, 55 markers left (none reduced by the last passes nor by a clean-up of 481 nets); detailed_route run again on the unchanged routed top stops on DRT-1231"
+sme,top_b0_3,b0 first round on top_route_12,-51.0,,-0.9,,794,,,83b83b5,"863 added, 54 resized, 16 moved, 1503 nets in 4 attempts; 794 markers left; worst setup read_slot[0] select tree with 10 slew buffers in series; placed +0.1 ps"
+sme,top_route_13,routed repair routes the whole top again from the guides,1.86,,4.71,0,0,,,878eab3,"35 added, 1 resized; 41683 nets routed again; markers by pass 11979 1392 965 43 6 6 0 (detailed route 12 min); no macro pin open"

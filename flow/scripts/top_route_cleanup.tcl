@@ -134,3 +134,48 @@ proc ::detailed_route {args} {
   }
   puts "routed repair: [llength [top_route_markers $report]] markers after the route"
 }
+
+# margins for a route of the whole top
+# The routed repair's margins (5% on slew, 5 ps on setup) were set for a
+# route of the touched nets alone. The route of the whole top moved setup by
+# 5.6 ps (top_route_13), and sign-off then read setup -3.6 ps on the
+# rpt_tready port path and 163 ps at the input of a hold buffer 21 um from the
+# scan flop that drives it (top_signoff_9). At the top, repair_design
+# therefore keeps 10% on slew and capacitance and the setup repair 10 ps, and
+# the nets left over 90% of the slew limit, such as those of scan flops that
+# repair_design may not resize, get the buffer beside their driver that the
+# routed repair gives the nets over the limit.
+set ::top_slew_limit 150
+rename ::repair_design ::top_repair_design_pass
+proc ::repair_design {args} {
+  foreach option {-slew_margin -cap_margin} {
+    set index [lsearch -exact $args $option]
+    if { $index >= 0 } {
+      lset args [expr { $index + 1 }] 10
+    }
+  }
+  ::top_repair_design_pass {*}$args
+}
+rename ::repair_timing ::top_repair_timing_pass
+proc ::repair_timing {args} {
+  if { [lsearch -exact $args -setup] >= 0 } {
+    set index [lsearch -exact $args -setup_margin]
+    if { $index >= 0 } {
+      lset args [expr { $index + 1 }] 10
+    }
+  }
+  ::top_repair_timing_pass {*}$args
+}
+rename ::report_check_types ::top_report_check_types_pass
+proc ::report_check_types {args} {
+  if { [lsearch -exact $args -max_slew] < 0 || [lsearch -exact $args -violators] < 0 } {
+    return [::top_report_check_types_pass {*}$args]
+  }
+  set_max_transition [expr { 0.9 * $::top_slew_limit }] [current_design]
+  set failed [catch { ::top_report_check_types_pass {*}$args } message]
+  set_max_transition $::top_slew_limit [current_design]
+  if { $failed } {
+    error $message
+  }
+  return $message
+}
