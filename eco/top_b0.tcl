@@ -45,7 +45,7 @@ set_case_analysis 0 [get_ports test_mode]
 # hold at both corners, then setup
 # The hold margin of 3 ps covers the same estimate on the new hold nets.
 repair_timing -hold -hold_margin 3 -verbose
-b0_hold_leftovers 1 40
+b0_hold_leftovers 3 40
 # Buffer removal is skipped: removing a buffer from a routed net stopped the
 # top's first round with GRT-0703 (no routing segment at the pin, top_b0_1).
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose

@@ -4,18 +4,35 @@
 # with GRT-0703 (no routing segment at the pin, top_b0_1). The shared script
 # stays as the partition's B0 ran it (partition_b0_4).
 #
-# Endpoints that the hold repair leaves under its margin of 1 ps get a buffer
+# Endpoints that the hold repair leaves under its margin get a buffer
 # of their own in front of them (b0_hold_leftovers), and each round reports
 # its worst paths after routing.
 source [file join [file dirname [info script]] top_b0_common.tcl]
+#
+# Each round routes every data net again (b0_install_data_reroute), which
+# moves slack at unchanged endpoints too: round 1 of top_b0_4 read hold
+# +1.5 ps and setup +0.2 ps placed, and -0.6 ps and -4.0 ps routed. The top's
+# rounds therefore repair hold to 3 ps and setup to 3 ps.
 rename repair_timing b0_repair_timing
 proc repair_timing {args} {
-  if { [lsearch -exact $args -setup] >= 0 && [lsearch -exact $args -skip_buffer_removal] < 0 } {
-    lappend args -skip_buffer_removal
+  if { [lsearch -exact $args -setup] >= 0 } {
+    if { [lsearch -exact $args -skip_buffer_removal] < 0 } {
+      lappend args -skip_buffer_removal
+    }
+    set index [lsearch -exact $args -setup_margin]
+    if { $index >= 0 } {
+      lset args [expr { $index + 1 }] 3
+    }
+  }
+  if { [lsearch -exact $args -hold] >= 0 } {
+    set index [lsearch -exact $args -hold_margin]
+    if { $index >= 0 } {
+      lset args [expr { $index + 1 }] 3
+    }
   }
   b0_repair_timing {*}$args
   if { [lsearch -exact $args -hold] >= 0 } {
-    b0_hold_leftovers 1 40
+    b0_hold_leftovers 3 40
   }
 }
 proc b0_round_report {round} {
