@@ -104,3 +104,7 @@ sme_partition,partition_b0_5,b0 ECO and sign-off in the make run release_2,54.7,
 sme,top_route_12,top flow in the make run release_2: routed repair,7.47,,4.03,0,55,,,83b83b5,"CTS and global route as release_1; routed repair 35 added, 1 resized, 69 nets, DRT-1231 once, 55 markers left (none reduced by the last passes nor by a clean-up of 481 nets); detailed_route run again on the unchanged routed top stops on DRT-1231"
 sme,top_b0_3,b0 first round on top_route_12,-51.0,,-0.9,,794,,,83b83b5,"863 added, 54 resized, 16 moved, 1503 nets in 4 attempts; 794 markers left; worst setup read_slot[0] select tree with 10 slew buffers in series; placed +0.1 ps"
 sme,top_route_13,routed repair routes the whole top again from the guides,1.86,,4.71,0,0,,,878eab3,"35 added, 1 resized; 41683 nets routed again; markers by pass 11979 1392 965 43 6 6 0 (detailed route 12 min); no macro pin open"
+sme,top_route_14,routed repair at 10% slew and 10 ps setup margins with the whole top routed again,8.76,,3.54,0,0,,,d54ba3a,"37 added, 3 resized; _00416_ buffered beside its scan-flop driver; 0 markers; no macro pin open"
+sme,top_b0_4,b0 first round and two extracted rounds on top_route_13 (stopped),-8.1,,-0.5,,0,,,de12621,"every data net routed again in each route; first round 840 added, 61 resized, 0 markers, setup -23.0 ps, hold -0.7 ps at FF, 28 pins over 100 ps; round 1 setup -4.0 ps, hold -0.6 ps; round 2 944 of 1239, setup -8.1 ps (read_slot[0] select tree), hold -0.5 ps at FF on one endpoint; stopped when its A0 was replaced"
+sme,ci_full_6,ci (.ci/run),,,,,,,,b7377a4,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 17 s, beside a top sign-off and a top B0 run"
+sme,top_signoff_10,sign-off with --record on top_route_14,8.762,,3.539,0,0,135750,30562,d54ba3a,"SIGNOFF PASS sme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; 122.298 mW; IR 0.90%; top_signoff_9 on top_route_13 had failed setup (-3.6 ps) and slew (163 ps) and was stopped before drc"

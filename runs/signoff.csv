@@ -1,19 +1,19 @@
 name,figure,value
 sme,bench_report_latency_cycles,598
 sme,bench_segment_cycles,4081
-sme,cell_area_um2,5602.41
+sme,cell_area_um2,5602.82
 sme,core_area_um2,134060
 sme,die_area_um2,135750
 sme,excepted_endpoints,328
 sme,exceptions,8
-sme,hold_slack_ns,0.003888
+sme,hold_slack_ns,0.003539
 sme,max_delays_ns,0.88889
 sme,period_ns,0.88889
-sme,power_mw,122.293
-sme,setup_slack_ns,0.002621
+sme,power_mw,122.298
+sme,setup_slack_ns,0.008762
 sme,synth_cells,30562
 sme,timed_endpoints,27712
-sme,wire_length_um,314198
+sme,wire_length_um,314192
 sme_partition,bench_report_latency_cycles,598
 sme_partition,bench_segment_cycles,4081
 sme_partition,cell_area_um2,6314.09

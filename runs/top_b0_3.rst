@@ -1,5 +1,5 @@
-Top B0 first round on this session's top (top_b0_3)
-===================================================
+Top B0 first round on the top of top_route_12 (top_b0_3)
+========================================================
 
 ``top-b0-first`` of the make run release_2 (commit 83b83b5's ECO scripts), on
 the top's A0 final database of top_route_12 (55 router markers, see that

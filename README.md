@@ -8,56 +8,54 @@ each user, estimates the noise from guard taps and writes one 64-bit record a us
 timing offset) to an AXI4-Stream. Software configures it over AHB-Lite on an asynchronous fabric clock.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23 SRAM macros.
 
-![sme_partition after routing, run partition_route_6: the register-file macros on the west and east edges, cells coloured by kind](runs/partition_route_6.png)
+![sme_partition after routing, run partition_route_6 (release_2 gave the same layout): the register-file macros on the west and east edges, cells coloured by kind](runs/partition_route_6.png)
 
-![sme after routing, run top_route_10: the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/top_route_10.png)
+![sme after routing, run top_route_14: the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/top_route_14.png)
 
 ## Status
 
-The block is **not signed off**: three of its four sign-off configurations pass, the top's B0 does not. The
-run release_1 (`make -j2 signoff FLOW_CORES=8 THREADS=8` from an empty build folder, commit 1e0316d) rebuilt
-both levels to GDS: `sme_partition` and `sme_partition_b0` gave SIGNOFF PASS with figures equal to their rows
-in `runs/signoff.csv`, and `sme` gave SIGNOFF PASS on that database in run top_signoff_8 with `--record`
-(setup +2.6 ps, hold +3.9 ps, 122.3 mW, die 135,750 um2; commit da6cd3c's files). The top's B0 (top_b0_2)
-used 906 of 1,239 cells, routed its first round at setup -42.7 ps (SS), hold -1.1 ps (FF) and stopped in its
-second extracted round with RSZ-0074; release 1.0 therefore has not completed. Own checks and the scan shift
-simulations have not run on the release_1 databases. Figures in the table below name their runs; rows of
-earlier runs are kept where release_1 did not measure them.
+The block is **not signed off**: the top's B0 has no SIGNOFF PASS, and release 1.0 (one `make signoff` from a
+clean checkout through A0 and B0 of both levels) has not completed. Figures below name their runs and
+commits.
+
+The make run release_2 (`make -j2 -k signoff FLOW_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` from an
+empty build folder, commit 83b83b5) rebuilt both partition levels: `sme_partition` (partition_signoff_3) and
+`sme_partition_b0` (partition_b0_5) gave SIGNOFF PASS with every figure equal to its row in `runs/signoff.csv`.
+Its top did not repeat release_1: the routed repair's incremental route left 55 router markers that no pass
+reduced, and a detailed route run again on the unchanged routed top stopped on DRT-1231 (top_route_12). The
+routed repair now routes the whole top again from the guides after its repairs (top_route_13: no marker) and,
+for that, keeps 10% on slew and 10 ps on setup at the top (top_route_14). The rebuilt top gives **SIGNOFF PASS** with `--record` (top_signoff_10: setup +8.8 ps, hold +3.5 ps, IR 0.90%, 122.3 mW, die 135,750 um2, DRC and LVS clean).
+
+The top B0 ECO: the slew repair's buffers in series on the record formatter's select tree cost 51 ps of setup
+after routing (top_b0_3), and a route of the touched nets alone ended with 794 markers. Each B0 round at the top
+now routes every data net again from its guide (clock nets keep their wires), repairs on the extracted routing,
+and mends the hold endpoints that repair_timing leaves. On the top of top_route_14 (top_b0_5) the first round used 916 of the 1,239 cells allowed and routed clean at setup -20.5 ps and hold +2.0 ps; round 1 on the extracted routing came to 970 cells, setup -0.3 ps and hold +2.9 ps at FF. Later rounds and the B0 sign-off were still running when this section was written; no B0 figure of the top is signed off.
 
 Closed:
 
 - specification, interface, integration notes and review table (`doc/`), the reference model and its vectors;
-- the RTL at full size, with the leakage correction of the PUCCH null taps, the block queue's take-over of
-  aborted entries, the sequence-number skip, the sample-ready and report-valid gating in reset, and the scan chains
-  stated in the RTL; every RTL change after the freeze (fc55890) names its failing test in its commit message;
-- the self-checking testbench (twelve runs against the model) and the function checks at both levels:
-  bench 16 of 16 items, coverage 98.84% / 98.58%, mutants 93.3% / 90% at the top (top_signoff_6); every mutant
+- the RTL at full size; every RTL change after the freeze (fc55890) names its failing test in its commit message;
+- the self-checking testbench (twelve runs against the model) and the function checks at both levels: bench 16 of
+  16 items, coverage 98.84% / 98.58% at the top, mutants 93.3% / 90% at the top (top_signoff_6); every mutant
   survivor has a reason in the specification (Verification, Mutants), argued and not proved;
-- the partition A0: synthesis to GDS and views by make at eight threads, zero routed and DRC markers, setup
-  +67.4 ps and hold +8.2 ps over SS, TT and FF in both modes, IR drop 0.30% / 0.28%, SIGNOFF PASS;
-- the partition B0: a first ECO round on the A0 database and one round on its extracted routing, 715 of 1,271
-  cells, worst slew 94.5 ps against 100 ps, setup +54.7 ps, hold +2.5 ps, SIGNOFF PASS (partition_b0_4);
-- the top's four misses of top_signoff_3, each fixed at its cause and passing in top_signoff_6: the rtl check
-  (synthesis keeps registers ahead of constant tables), the scan outputs' setup (chains end on the flop nearest
-  their output), the port-register skew (port groups set again on the extracted routing) and the die area
-  (135,750 um2 with 8.64 um edge channels); and the three new misses of top_signoff_4: func-mode setup into the
-  partitions' scan inputs (the flow now times scan data paths in one period), eight macro pins that the router
-  left open without a violation (the routed repair buffers each missed pin) and one net's slew;
-- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone with an empty home folder in 11 min 25 s
-  (ci_full_4, commit 0609c0e).
+- the partition A0 from RTL to GDS and views by make: setup +67.4 ps and hold +8.2 ps over SS, TT and FF in both
+  modes, IR drop 0.30%, SIGNOFF PASS in release_1 and again in release_2 (partition_signoff_3);
+- the partition B0: 671 cells added and 44 resized against the cap of 1,271, worst slew 94.5 ps against 100 ps,
+  setup +54.7 ps, hold +2.5 ps, hold-buffer share 4.97%, SIGNOFF PASS (partition_b0_4, again in partition_b0_5);
+  on its final netlist the gate-level workload run prints 4,081 cycles a segment and a report latency of 598
+  cycles, as the RTL run does;
+- the partition's hand-off set (A0): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode
+  built by `make handoff-partition` (`make handoff-partition-b0` builds the B0 set);
+- the top A0: SIGNOFF PASS on the rebuild of top_route_14 (top_signoff_10, figures in `runs/signoff.csv`), as on the
+  release_1 database before it (top_signoff_8);
+- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone of b7377a4 with an empty home folder in 15 min 17 s (ci_full_6).
 
 Open (each is a row of `signoff/pending`):
 
-- the top's electrical check (top_signoff_6): a hold buffer from global routing stands 21 um from the scan flop
-  that drives it, and repair_design may not resize a scan flop, so the net reads 162.4 ps at SS; commit 642d027
-  buffers such a net beside its driver in the routed repair, which was tried on the routed database with
-  estimated parasitics only and has not been run through routing and sign-off; the top's row in
-  `runs/signoff.csv` waits for a passing run;
-- flat timing of both final netlists meets setup and hold in func mode and misses hold in shift mode at SS by
-  7.0 ps on the core reset synchronizer fed from `rst_n`, which the top alone meets (top_checks_4);
-- the top's B0 (`make top-b0`, now in two stages like the partition's) has not run on the current top, and the
-  top's hand-off set is not built;
-- release 1.0 (one `make signoff` from a clean checkout through A0 and B0 of both levels) has not run;
+- the top's B0 sign-off, and with it release 1.0;
+- the top's reproducibility across machines (release_1 against release_2), not explained;
+- flat timing, the scan shift simulations and the other own checks on the top of top_route_14;
+- the hand-off sets of the top (A0, B0) are not built;
 - the partition (37,047 synthesized cells) and the top (30,573) are larger than the specification's estimates.
 
 ## Targets and measured results
@@ -89,23 +87,26 @@ Open (each is a row of `signoff/pending`):
 | B0 work list, partition | at most 3% of the instances | 101 of 1,271 | partition_checks_2 | 3114da6 |
 | B0 ECO cells added or resized, partition | at most 1,271 | 715 | partition_b0_4 | e7dcb57 |
 | data slew, partition B0 | at most 100 ps | 94.5 ps at SS | partition_b0_4 | e7dcb57 |
-| setup / hold, B0 sign-off, partition | at least 0 | +54.7 ps / +2.5 ps (FF) | partition_b0_4 | e7dcb57 |
+| setup / hold, B0 sign-off, partition | at least 0 | +54.7 ps / +2.5 ps (FF) | partition_b0_4, partition_b0_5 | e7dcb57, 83b83b5 |
+| B0 ECO cells added or resized, top | at most 1,239 | 970 after one extracted round, not signed off | top_b0_5 | ecf0285 |
+| hold-buffer area share, partition B0 (own check) | at most 10% | 4.97% | partition_b0_5 | 83b83b5 |
+| workload on the partition's B0 final netlist (gate level) | 4,096 / 700 cycles | 4,081 / 598 cycles | partition_b0_5 | 83b83b5 |
 | top insertion delay, clk pin to any register or macro | at most 595 ps | 533.0 ps (extracted) | top_checks_4 | 9aaae04 |
 | SLVT share, top | at most 25% | 8.1% | top_checks_4 | 9aaae04 |
 | hold-buffer area share, top | at most 10% after ECO | 7.64% (A0) | top_checks_4 | 9aaae04 |
 | B0 work list, top | at most 3% of the instances | 196 of 1,239 | top_checks_4 | 9aaae04 |
-| setup / hold, sign-off, both modes, SS TT FF, top | at least 0 | +4.8 ps / +3.7 ps | top_signoff_6 | 9aaae04 |
-| port-register skew, top | at most 44.4 ps | 40.3 ps at SS (slot_strobe input register) | top_signoff_6 | 9aaae04 |
-| data slew / clock slew, top | 150 ps / 60 ps | 162.4 ps on 2 pins of one net (fails) / 48.8 ps | top_signoff_6 | 9aaae04 |
-| routed markers, LVS, top | 0, pass | 0, pass (no macro pin left open) | top_signoff_6 | 9aaae04 |
-| DRC, top | clean | pass (281 of 1,404 windows drawn) | top_signoff_6 | 9aaae04 |
-| IR drop, top | at most 1.5% | VSS 0.74%, VDD 0.90% | top_signoff_6 | 9aaae04 |
-| power on the workload, top | see the specification | 122.3 mW at SS (estimate: typical-only memories) | top_signoff_6 | 9aaae04 |
-| top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | top_signoff_6 | 9aaae04 |
-| flat timing, both final netlists | at least 0 | func: setup +6.2 ps, hold +3.7 ps; shift: hold -7.0 ps at SS (core reset synchronizer) | top_checks_4 | 9aaae04 |
+| setup / hold, sign-off, both modes, SS TT FF, top | at least 0 | +8.8 ps / +3.5 ps | top_signoff_10 | d54ba3a |
+| port-register skew, top | at most 44.4 ps | 40.9 ps | top_signoff_10 | d54ba3a |
+| data slew / clock slew, top | 150 ps / 60 ps | pass (13 of 13 electrical items) / 48.9 ps | top_signoff_10 | d54ba3a |
+| routed markers, LVS, top | 0, pass | 0, pass | top_signoff_10 | d54ba3a |
+| DRC, top | clean | pass (281 of 1,404 windows drawn) | top_signoff_10 | d54ba3a |
+| IR drop, top | at most 1.5% | 0.90% (worst rail) | top_signoff_10 | d54ba3a |
+| power on the workload, top | see the specification | 122.3 mW at SS (estimate: typical-only memories) | top_signoff_10 | d54ba3a |
+| top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | top_signoff_10 | d54ba3a |
+| flat timing, both final netlists | at least 0 | func: setup +6.2 ps, hold +3.7 ps; shift: hold +11.0 ps at SS, on top_route_11 (not run on top_route_14) | top_checks_5 | 9125a1f |
 | four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | top_checks_4 | 9aaae04 |
-| gate simulation, top | all pass | 24 of 24 | top_signoff_6 | 9aaae04 |
-| whole sign-off | SIGNOFF PASS | partition A0 and B0 PASS; top FAIL (electrical only) | partition_signoff_2, partition_b0_4, top_signoff_6 | 3114da6, e7dcb57, 9aaae04 |
+| gate simulation, top | all pass | 24 of 24 | top_signoff_10 | d54ba3a |
+| whole sign-off | SIGNOFF PASS | partition A0 and B0 PASS, top A0 PASS; top B0 not signed off | partition_signoff_3, partition_b0_5, top_signoff_10 | 83b83b5, d54ba3a |
 
 ## Layout of the repository
 
@@ -140,7 +141,7 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 0609c0e with an empty home folder in 11 min 25 s (run ci_full_4);
+`.ci/run` passed on a fresh clone of commit b7377a4 with an empty home folder in 15 min 17 s (run ci_full_6);
 later commits change only records and documents.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
@@ -149,7 +150,9 @@ routed A0 database, `eco/eco.mk`), `make handoff` (GDS, LEF, Liberty at SS, TT a
 each mode, for A0 and B0 of each level, `flow/handoff.mk`), and `make signoff`, which rebuilds every level to GDS,
 runs the B0 ECO of both levels, runs the sign-off tool on the A0 and B0 configurations of both levels and then the
 scan shift simulations and the own checks. Each stage reruns only when the content of its inputs changes.
-`make signoff` has not yet completed in one run from a clean checkout.
+`make signoff` has not yet completed in one run from a clean checkout (release_2 rebuilt both partition levels to
+SIGNOFF PASS and stopped at the top's routed repair, runs/release_2.rst). Stages share work through a lock beside
+each stage's digest, so two make runs may work in one build folder.
 
 ## Own checks
 
