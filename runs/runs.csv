@@ -108,3 +108,4 @@ sme,top_route_14,routed repair at 10% slew and 10 ps setup margins with the whol
 sme,top_b0_4,b0 first round and two extracted rounds on top_route_13 (stopped),-8.1,,-0.5,,0,,,de12621,"every data net routed again in each route; first round 840 added, 61 resized, 0 markers, setup -23.0 ps, hold -0.7 ps at FF, 28 pins over 100 ps; round 1 setup -4.0 ps, hold -0.6 ps; round 2 944 of 1239, setup -8.1 ps (read_slot[0] select tree), hold -0.5 ps at FF on one endpoint; stopped when its A0 was replaced"
 sme,ci_full_6,ci (.ci/run),,,,,,,,b7377a4,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 17 s, beside a top sign-off and a top B0 run"
 sme,top_signoff_10,sign-off with --record on top_route_14,8.762,,3.539,0,0,135750,30562,d54ba3a,"SIGNOFF PASS sme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; 122.298 mW; IR 0.90%; top_signoff_9 on top_route_13 had failed setup (-3.6 ps) and slew (163 ps) and was stopped before drc"
+sme,top_checks_6,own checks and scan shift on top_route_14,8.8,,2.9,,,,,d54ba3a,"all pass but the top B0 hold-buffer share (no database yet); flat func hold +4.8 SS / +2.9 FF, shift hold +9.0 / +2.9; scan 9 of 9 and 8 of 8 chains"

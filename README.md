@@ -48,13 +48,14 @@ Closed:
   built by `make handoff-partition` (`make handoff-partition-b0` builds the B0 set);
 - the top A0: SIGNOFF PASS on the rebuild of top_route_14 (top_signoff_10, figures in `runs/signoff.csv`), as on the
   release_1 database before it (top_signoff_8);
+- own checks and scan shift on the top of top_route_14: flat timing, SLVT share, channels, insertion delay,
+  hold-buffer share, B0 work list, four-state simulation, 9 of 9 chains (top_checks_6);
 - CI (`.ci/run`, which calls `make ci`): passes on a fresh clone of b7377a4 with an empty home folder in 15 min 17 s (ci_full_6).
 
 Open (each is a row of `signoff/pending`):
 
 - the top's B0 sign-off, and with it release 1.0;
 - the top's reproducibility across machines (release_1 against release_2), not explained;
-- flat timing, the scan shift simulations and the other own checks on the top of top_route_14;
 - the hand-off sets of the top (A0, B0) are not built;
 - the partition (37,047 synthesized cells) and the top (30,573) are larger than the specification's estimates.
 
@@ -103,7 +104,7 @@ Open (each is a row of `signoff/pending`):
 | IR drop, top | at most 1.5% | 0.90% (worst rail) | top_signoff_10 | d54ba3a |
 | power on the workload, top | see the specification | 122.3 mW at SS (estimate: typical-only memories) | top_signoff_10 | d54ba3a |
 | top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | top_signoff_10 | d54ba3a |
-| flat timing, both final netlists | at least 0 | func: setup +6.2 ps, hold +3.7 ps; shift: hold +11.0 ps at SS, on top_route_11 (not run on top_route_14) | top_checks_5 | 9125a1f |
+| flat timing, both final netlists | at least 0 | func: setup +8.8 ps, hold +4.8 ps (SS) / +2.9 ps (FF); shift: hold +9.0 ps (SS) / +2.9 ps (FF) | top_checks_6 | d54ba3a |
 | four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | top_checks_4 | 9aaae04 |
 | gate simulation, top | all pass | 24 of 24 | top_signoff_10 | d54ba3a |
 | whole sign-off | SIGNOFF PASS | partition A0 and B0 PASS, top A0 PASS; top B0 not signed off | partition_signoff_3, partition_b0_5, top_signoff_10 | 83b83b5, d54ba3a |
