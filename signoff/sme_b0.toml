@@ -1,6 +1,11 @@
-include = "signoff/sme.limits.toml"
+# supply bumps: each pad as its footprint on the M9 straps (integration notes, Power)
+include = ["signoff/sme.limits.toml", "signoff/bumps/sme.toml"]
 design = "design.json"
 patience = 6
+
+# the B0 configuration of the top: the A0 configuration with the B0 eco's final
+# database, the partition's B0 views, the B-stepping constraints, the frozen A0
+# database and the eco's cell goal
 
 # the frozen netlist and the b0 eco's final database
 [files]
@@ -26,13 +31,6 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
-
-# supply bumps: assumed bump sites, one rail's bumps 43.2 um apart along the
-# M9 straps (every second strap of the rail) in rows 50 um apart, the two rails
-# staggered by one strap (integration notes, supply)
-[power]
-sources.VDD = [["M9", 8.88, 30.0], ["M9", 8.88, 80.0], ["M9", 8.88, 130.0], ["M9", 8.88, 180.0], ["M9", 52.08, 30.0], ["M9", 52.08, 80.0], ["M9", 52.08, 130.0], ["M9", 52.08, 180.0], ["M9", 95.28, 30.0], ["M9", 95.28, 80.0], ["M9", 95.28, 130.0], ["M9", 95.28, 180.0], ["M9", 138.48, 30.0], ["M9", 138.48, 80.0], ["M9", 138.48, 130.0], ["M9", 138.48, 180.0], ["M9", 181.68, 30.0], ["M9", 181.68, 80.0], ["M9", 181.68, 130.0], ["M9", 181.68, 180.0], ["M9", 224.88, 30.0], ["M9", 224.88, 80.0], ["M9", 224.88, 130.0], ["M9", 224.88, 180.0], ["M9", 268.08, 30.0], ["M9", 268.08, 80.0], ["M9", 268.08, 130.0], ["M9", 268.08, 180.0], ["M9", 311.28, 30.0], ["M9", 311.28, 80.0], ["M9", 311.28, 130.0], ["M9", 311.28, 180.0], ["M9", 354.48, 30.0], ["M9", 354.48, 80.0], ["M9", 354.48, 130.0], ["M9", 354.48, 180.0], ["M9", 397.68, 30.0], ["M9", 397.68, 80.0], ["M9", 397.68, 130.0], ["M9", 397.68, 180.0], ["M9", 440.88, 30.0], ["M9", 440.88, 80.0], ["M9", 440.88, 130.0], ["M9", 440.88, 180.0], ["M9", 484.08, 30.0], ["M9", 484.08, 80.0], ["M9", 484.08, 130.0], ["M9", 484.08, 180.0]]
-sources.VSS = [["M9", 28.08, 30.0], ["M9", 28.08, 80.0], ["M9", 28.08, 130.0], ["M9", 28.08, 180.0], ["M9", 71.28, 30.0], ["M9", 71.28, 80.0], ["M9", 71.28, 130.0], ["M9", 71.28, 180.0], ["M9", 114.48, 30.0], ["M9", 114.48, 80.0], ["M9", 114.48, 130.0], ["M9", 114.48, 180.0], ["M9", 157.68, 30.0], ["M9", 157.68, 80.0], ["M9", 157.68, 130.0], ["M9", 157.68, 180.0], ["M9", 200.88, 30.0], ["M9", 200.88, 80.0], ["M9", 200.88, 130.0], ["M9", 200.88, 180.0], ["M9", 244.08, 30.0], ["M9", 244.08, 80.0], ["M9", 244.08, 130.0], ["M9", 244.08, 180.0], ["M9", 287.28, 30.0], ["M9", 287.28, 80.0], ["M9", 287.28, 130.0], ["M9", 287.28, 180.0], ["M9", 330.48, 30.0], ["M9", 330.48, 80.0], ["M9", 330.48, 130.0], ["M9", 330.48, 180.0], ["M9", 373.68, 30.0], ["M9", 373.68, 80.0], ["M9", 373.68, 130.0], ["M9", 373.68, 180.0], ["M9", 416.88, 30.0], ["M9", 416.88, 80.0], ["M9", 416.88, 130.0], ["M9", 416.88, 180.0], ["M9", 460.08, 30.0], ["M9", 460.08, 80.0], ["M9", 460.08, 130.0], ["M9", 460.08, 180.0], ["M9", 503.28, 30.0], ["M9", 503.28, 80.0], ["M9", 503.28, 130.0], ["M9", 503.28, 180.0]]
 
 [[mode]]
 name = "func"
@@ -79,9 +77,9 @@ lib = { slow = "build/flow/liberty/fakeram7_256x32.lib", typical = "build/flow/l
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[8]", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the top's own flops are stitched into the chains after global placement, between the last partition and scan_out, and between scan_in[8] and scan_out[8]; the RTL connects the partitions' chains itself"
 
 # the AHB-Lite slave answers every burst and protection type alike
 [[allow]]
@@ -100,7 +98,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_smp0_ready.ready_q", "u_smp1_ready.ready_q", "u_smp2_ready.ready_q", "u_smp3_ready.ready_q"]
 modes = ["func"]
-reason = "the core reset clears the sample-ready port registers at once, so smpN_tready falls with rst_n; their data input is the partitions' ready, which stays low until the partitions leave their synchronized reset three or more cycles later, so the asynchronous release meets the reset value and cannot make the register metastable"
+reason = "the core reset clears the sample-ready port registers at once, so smpN_tready falls with rst_n; their data input is gated by the core synchronizer output, which rst_n clears with them and which stays low two cycles after the release, so the asynchronous release meets the reset value and cannot make the register metastable"
 
 [[crossing]]
 scheme = "reset"
@@ -126,8 +124,8 @@ reason = "four-phase acknowledge level from the core registers into fabric_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["part_rst_n[0]"]
-reason = "core reset state into fabric_clk, so that core-domain accesses end with ERROR while the core is in reset; the source is the register core_rst_n, which synthesis merged with its equal part_rst_n[0]"
+from = ["core_rst_n"]
+reason = "core reset state into fabric_clk, so that core-domain accesses end with ERROR while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,8 +142,8 @@ reason = "read data held while the acknowledge is high, captured in fabric_clk a
 start = "build/sme/results/asap7/sme/base/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
-# at most 3% of the 31,735 instances of the a0 database added or resized
+# at most 3% of the 41,324 instances of the a0 database (top_route_14) added or resized
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_resized"
-max = 952
+max = 1239
