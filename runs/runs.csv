@@ -109,3 +109,5 @@ sme,top_b0_4,b0 first round and two extracted rounds on top_route_13 (stopped),-
 sme,ci_full_6,ci (.ci/run),,,,,,,,b7377a4,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 17 s, beside a top sign-off and a top B0 run"
 sme,top_signoff_10,sign-off with --record on top_route_14,8.762,,3.539,0,0,135750,30562,d54ba3a,"SIGNOFF PASS sme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; 122.298 mW; IR 0.90%; top_signoff_9 on top_route_13 had failed setup (-3.6 ps) and slew (163 ps) and was stopped before drc"
 sme,top_checks_6,own checks and scan shift on top_route_14,8.8,,2.9,,,,,d54ba3a,"all pass but the top B0 hold-buffer share (no database yet); flat func hold +4.8 SS / +2.9 FF, shift hold +9.0 / +2.9; scan 9 of 9 and 8 of 8 chains"
+sme,top_b0_5,b0 first round and three extracted rounds on top_route_14,9.7,,3.3,,0,,,ecf0285,"every data net routed again in each route; 911 added, 74 resized, 19 moved of a cap of 1239; hold-buffer share 7.56%; one pin over 100 ps: clkbuf_far21127/A 107.4 ps on a clock net from the A0 routed-clock step"
+sme,top_b0_signoff_1,b0 sign-off of top_b0_5 (stopped),,,,,,,,ecf0285,"electrical fails on clkbuf_far21127/A (107.4 ps SS); crossings fail because the B0 configuration still named part_rst_n[0] where the A0 one names core_rst_n; slack, frozen, equiv, gatesim 24/24 pass; stopped before drc to run with the mended configuration"

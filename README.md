@@ -29,7 +29,12 @@ for that, keeps 10% on slew and 10 ps on setup at the top (top_route_14). The re
 The top B0 ECO: the slew repair's buffers in series on the record formatter's select tree cost 51 ps of setup
 after routing (top_b0_3), and a route of the touched nets alone ended with 794 markers. Each B0 round at the top
 now routes every data net again from its guide (clock nets keep their wires), repairs on the extracted routing,
-and mends the hold endpoints that repair_timing leaves. On the top of top_route_14 (top_b0_5) the first round used 916 of the 1,239 cells allowed and routed clean at setup -20.5 ps and hold +2.0 ps; round 1 on the extracted routing came to 970 cells, setup -0.3 ps and hold +2.9 ps at FF. Later rounds and the B0 sign-off were still running when this section was written; no B0 figure of the top is signed off.
+and mends the hold endpoints that repair_timing leaves. On the top of top_route_14 (top_b0_5) the first round and three rounds on the extracted routing came to 911 cells
+added and 74 resized of the 1,239 allowed, setup +9.7 ps at SS, hold +3.3 ps at FF, hold-buffer share 7.56%, and
+one pin over the 100 ps limit: `clkbuf_far21127/A` at 107.4 ps, the input of a clock buffer that the A0 routed-clock
+step puts beside a far register, on a clock net that the B0 rules keep. Its B0 sign-off fails on that pin
+(top_b0_signoff_2, see its record for the other checks). Mending it needs the A0 step to place that buffer so that
+its input wire meets 100 ps, and an A0 rebuild.
 
 Closed:
 
@@ -89,7 +94,9 @@ Open (each is a row of `signoff/pending`):
 | B0 ECO cells added or resized, partition | at most 1,271 | 715 | partition_b0_4 | e7dcb57 |
 | data slew, partition B0 | at most 100 ps | 94.5 ps at SS | partition_b0_4 | e7dcb57 |
 | setup / hold, B0 sign-off, partition | at least 0 | +54.7 ps / +2.5 ps (FF) | partition_b0_4, partition_b0_5 | e7dcb57, 83b83b5 |
-| B0 ECO cells added or resized, top | at most 1,239 | 970 after one extracted round, not signed off | top_b0_5 | ecf0285 |
+| B0 ECO cells added or resized, top | at most 1,239 | 985 (911 added, 74 resized), not signed off | top_b0_5 | ecf0285 |
+| data slew / setup / hold, top B0 | 100 ps / at least 0 | 107.4 ps on one clock-buffer input (fails) / +9.7 ps / +3.3 ps (FF) | top_b0_5 | ecf0285 |
+| hold-buffer area share, top B0 (own check) | at most 10% | 7.56% | top_b0_5 | ecf0285 |
 | hold-buffer area share, partition B0 (own check) | at most 10% | 4.97% | partition_b0_5 | 83b83b5 |
 | workload on the partition's B0 final netlist (gate level) | 4,096 / 700 cycles | 4,081 / 598 cycles | partition_b0_5 | 83b83b5 |
 | top insertion delay, clk pin to any register or macro | at most 595 ps | 533.0 ps (extracted) | top_checks_4 | 9aaae04 |
