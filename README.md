@@ -32,8 +32,10 @@ now routes every data net again from its guide (clock nets keep their wires), re
 and mends the hold endpoints that repair_timing leaves. On the top of top_route_14 (top_b0_5) the first round and three rounds on the extracted routing came to 911 cells
 added and 74 resized of the 1,239 allowed, setup +9.7 ps at SS, hold +3.3 ps at FF, hold-buffer share 7.56%, and
 one pin over the 100 ps limit: `clkbuf_far21127/A` at 107.4 ps, the input of a clock buffer that the A0 routed-clock
-step puts beside a far register, on a clock net that the B0 rules keep. Its B0 sign-off fails on that pin
-(top_b0_signoff_2, see its record for the other checks). Mending it needs the A0 step to place that buffer so that
+step puts beside a far register, on a clock net that the B0 rules keep. Its B0 sign-off fails on that pin alone
+(top_b0_signoff_2: crossings, slack, frozen, equiv, DRC, LVS, IR and the cell goal pass; the record check has no
+row for a failing run). On the B0 netlist the gate-level workload prints 4,081 cycles a segment and 598 cycles of
+report latency. Mending it needs the A0 step to place that buffer so that
 its input wire meets 100 ps, and an A0 rebuild.
 
 Closed:
