@@ -152,7 +152,7 @@ side by side, each with its own log in `build/`:
   check after a self-test that shows it failing on three damaged copies.
 
 `.ci/run` passed on a fresh clone of commit b7377a4 with an empty home folder in 15 min 17 s (run ci_full_6);
-later commits change only records and documents.
+later commits change records, documents and the top's B0 sign-off configuration, which CI does not run.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
