@@ -141,7 +141,10 @@ dict for {leaf_name members} $leaves {
 # The tree builder clustered part_rst_n[0], below partition 0, with registers
 # 93 um away, and its clock pin came out at 110.5 ps at TT against 60 ps
 # (top_signoff_5). A register more than 60 um from the buffer that clocks it
-# gets a clock buffer beside it.
+# gets a clock buffer half-way between the two. A buffer beside the register
+# left its own input at the end of the whole wire: 107.4 ps at SS against the
+# B0 transition limit of 100 ps (top_b0_signoff_2), on a clock net that the B0
+# ECO may not touch. Half-way, each of the two wires is under half as long.
 set far_sinks {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
@@ -156,18 +159,20 @@ foreach net [$block getNets] {
       continue
     }
     lassign [$inst getLocation] x y
-    if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 60.0 } {
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if { $distance > 60.0 } {
       lappend far_sinks [list [$net getName] [string cat [$inst getName] / [[$iterm getMTerm] getName]] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}] $distance]
     }
   }
 }
 foreach sink $far_sinks {
-  lassign $sink net_name pin_name x y
+  lassign $sink net_name pin_name x y distance
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net_name -load_pins [get_pins $pin_name] \
     -location [list $x $y] -buffer_name clkbuf_far -net_name clknet_far
   [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
-  puts "routed clock: $pin_name more than 60 um from its leaf, buffered beside it"
+  puts [format "routed clock: %s %.1f um from its leaf, buffered half-way at (%.1f, %.1f) um" \
+    $pin_name $distance $x $y]
 }
 
 # reset inputs' hold, asked 15 ps tighter in this repair
