@@ -112,3 +112,4 @@ sme,top_checks_6,own checks and scan shift on top_route_14,8.8,,2.9,,,,,d54ba3a,
 sme,top_b0_5,b0 first round and three extracted rounds on top_route_14,9.7,,3.3,,0,,,ecf0285,"every data net routed again in each route; 911 added, 74 resized, 19 moved of a cap of 1239; hold-buffer share 7.56%; one pin over 100 ps: clkbuf_far21127/A 107.4 ps on a clock net from the A0 routed-clock step"
 sme,top_b0_signoff_1,b0 sign-off of top_b0_5 (stopped),,,,,,,,ecf0285,"electrical fails on clkbuf_far21127/A (107.4 ps SS); crossings fail because the B0 configuration still named part_rst_n[0] where the A0 one names core_rst_n; slack, frozen, equiv, gatesim 24/24 pass; stopped before drc to run with the mended configuration"
 sme,top_b0_signoff_2,b0 sign-off of top_b0_5 with the mended configuration,9.667,,3.331,0,0,135750,,fd20ac5,"SIGNOFF FAIL sme_b0: 29 passed; failed electrical (clkbuf_far21127/A 107.4 ps against 100 ps) and record (no rows for a failing run); crossings, slack, frozen, equiv, drc, lvs, ir, goals pass; 911 added, 74 resized; B0 netlist workload 4081 / 598 cycles"
+sme,top_route_15,routed repair with the far clock buffer half-way,8.59,0,4.32,,0,,,6dd9126,"37 cells added, 3 resized; whole top routed again from the guides, markers 11800 to 0 in seven passes; clkbuf_far21127/A 32.2 ps at SS (was 107.4 ps in top_b0_signoff_2)"
