@@ -2,7 +2,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
+.PHONY: release early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
 	floorplan-check ci ci-function ci-flow signoff clean
 
 all: top-place
@@ -87,6 +87,13 @@ signoff: signoff-top signoff-top-b0
 		--chains build/sme/results/asap7/sme/base/scan_chains.txt \
 		--block-chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt
 	$(MAKE) -f scripts/checks/checks.mk checks
+
+# a release: everything that signoff runs, then the hand-off sets of both levels
+# The hand-off targets build no database, so they follow the sign-off here
+# rather than run beside it: named beside signoff on one make command line they
+# start at once and stop on the missing final databases (release_3).
+release: signoff
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf build/*

@@ -117,6 +117,32 @@ ports on the north edge, the report stream and ``slot_strobe`` on the east
 edge, and AHB-Lite, clocks, resets and test ports on the south edge. The block
 routes signals up to M7.
 
+Routed repair of the top
+------------------------
+
+After detailed routing, the top's routed repair (``flow/scripts/routed_repair.tcl``
+with the top's hook ``flow/scripts/top_routed_clock.tcl``) works on the
+extracted routing. It sets each port group's delay chain again so that the
+registers behind the report and ready ports stay within 25 ps of the mean
+clock arrival at both corners, and gives a register more than 60 um from the
+leaf buffer that clocks it a clock buffer half-way between the two. In
+top_route_15 that was ``part_rst_n[0]``, 94.3 um from its leaf; with the
+buffer half-way, the buffer's input reads 32.2 ps at SS, where a buffer beside
+the register had left its input at 107.4 ps (top_b0_signoff_2). It then
+repairs data transitions with a 10% margin, setup with a 10 ps margin and hold
+with the routed hold margin, and buffers missed macro pins.
+
+On this machine's router, a detailed route run again on the routed top stops
+on a pin without an access point even with no change made, and a route of the
+changed nets alone ended with 55 markers that no pass reduced (top_route_12).
+The top's routed repair therefore takes out the wires of every net but the
+supplies and routes the whole top again from the guides of the global route
+and of its own incremental global route. Markers left after that get up to
+two clean-ups, each routing again the data nets named in them and those of
+every cell within 0.5 um (``flow/scripts/top_route_cleanup.tcl``). In
+top_route_15 the route went from 11,800 markers in its first pass to none in
+its seventh.
+
 Hand-off set
 ------------
 
@@ -252,6 +278,16 @@ the wires that it reads and drops the router's patches. The flow's own final
 report and GDS stages finish the ``b0`` database, and the top's GDS merges the
 B0 partition. The log of the ECO (``6_0_eco.log`` of the variant) gives the
 counts and the timing before the repair, after placement and after routing.
+
+The top's ECO routes differently (``eco/top_b0_common.tcl``). For the reason
+given under Routed repair of the top, each of its detailed routes takes out
+the wires of every data net and routes them all again from their guides,
+while the clock nets keep their wires. The count of nets rerouted at the top
+is therefore every data net of the block (29,869 in the sign-off of
+top_b0_5), not the touched nets alone; the clock-tree rule of the B0 limits
+holds, since no clock net is rerouted. The top's rounds on the extracted
+routing repair hold and setup to 3 ps, and a last step puts a hold buffer in
+front of each endpoint that the repair left under its margin.
 
 The partition's routed wires can exceed the Steiner estimate that the first
 round repaired to, so ``make partition-b0-extracted`` (``eco/b0_extracted.tcl``)
