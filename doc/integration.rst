@@ -286,8 +286,9 @@ while the clock nets keep their wires. The count of nets rerouted at the top
 is therefore every data net of the block (29,869 in the sign-off of
 top_b0_5), not the touched nets alone; the clock-tree rule of the B0 limits
 holds, since no clock net is rerouted. The top's rounds on the extracted
-routing repair hold and setup to 3 ps, and a last step puts a hold buffer in
-front of each endpoint that the repair left under its margin.
+routing repair hold to 6 ps and setup to 8 ps, over the slack that a full
+reroute moved in top_b0_6, and a last step puts a hold buffer in front of each
+endpoint that the repair left under its margin.
 
 The partition's routed wires can exceed the Steiner estimate that the first
 round repaired to, so ``make partition-b0-extracted`` (``eco/b0_extracted.tcl``)

@@ -1586,4 +1586,16 @@ partition_b0_2 one round buffered 4 nets with 6 cells, rerouted 10 nets and
 left no pin over 100 ps (worst 94.5 ps at SS), with 715 of the 1,271 cells
 used, setup slack of +54.7 ps and hold slack of +2.5 ps at FF
 (partition_b0_3). The partition's B0 sign-off passes every check except the
-record, which waits for a run with ``--record``. The top's B0 has not run.
+record, which waits for a run with ``--record``.
+
+The top's B0 runs the same first round and up to three rounds on the extracted
+routing. On this machine the router does not close an incremental route on
+the routed top (*Cavaillon-SME integration notes*, Routed repair of the top),
+so each of the top's routes takes out the wires of every data net and routes
+them again from their guides, while the clock nets keep theirs. That moves the
+slack of unchanged endpoints: in top_b0_6, repaired to 3 ps, the rounds moved
+hold at FF by up to 4.4 ps and setup at SS by 3.6 to 12.2 ps between placement
+and routing, and the last round left one macro address pin at -0.4 ps of
+hold. The top's rounds therefore mend hold to 6 ps and setup to 8 ps, and a
+last step puts a hold buffer in front of each endpoint that the repair left
+under 6 ps.

@@ -11,8 +11,14 @@ source [file join [file dirname [info script]] top_b0_common.tcl]
 #
 # Each round routes every data net again (b0_install_data_reroute), which
 # moves slack at unchanged endpoints too: round 1 of top_b0_4 read hold
-# +1.5 ps and setup +0.2 ps placed, and -0.6 ps and -4.0 ps routed. The top's
-# rounds therefore repair hold to 3 ps and setup to 3 ps.
+# +1.5 ps and setup +0.2 ps placed, and -0.6 ps and -4.0 ps routed. Repaired
+# to 3 ps, the three rounds of top_b0_6 read hold at FF 3.1, (3.0) and 3.5 ps
+# placed and -1.3, -1.4 and -0.4 ps routed, moves of up to 4.4 ps, and setup
+# at SS 6.5, 4.5 and 9.1 ps placed and -5.7, -1.4 and +5.5 ps routed, moves of
+# 3.6 to 12.2 ps, the largest in the first round. Its last round ended with one
+# macro address pin at -0.4 ps of hold. The top's rounds therefore repair
+# hold to 6 ps, over the largest move seen, and setup to 8 ps, over the moves
+# of the later rounds.
 rename repair_timing b0_repair_timing
 proc repair_timing {args} {
   if { [lsearch -exact $args -setup] >= 0 } {
@@ -21,18 +27,18 @@ proc repair_timing {args} {
     }
     set index [lsearch -exact $args -setup_margin]
     if { $index >= 0 } {
-      lset args [expr { $index + 1 }] 3
+      lset args [expr { $index + 1 }] 8
     }
   }
   if { [lsearch -exact $args -hold] >= 0 } {
     set index [lsearch -exact $args -hold_margin]
     if { $index >= 0 } {
-      lset args [expr { $index + 1 }] 3
+      lset args [expr { $index + 1 }] 6
     }
   }
   b0_repair_timing {*}$args
   if { [lsearch -exact $args -hold] >= 0 } {
-    b0_hold_leftovers 3 40
+    b0_hold_leftovers 6 40
   }
 }
 proc b0_round_report {round} {
