@@ -113,3 +113,4 @@ sme,top_b0_5,b0 first round and three extracted rounds on top_route_14,9.7,,3.3,
 sme,top_b0_signoff_1,b0 sign-off of top_b0_5 (stopped),,,,,,,,ecf0285,"electrical fails on clkbuf_far21127/A (107.4 ps SS); crossings fail because the B0 configuration still named part_rst_n[0] where the A0 one names core_rst_n; slack, frozen, equiv, gatesim 24/24 pass; stopped before drc to run with the mended configuration"
 sme,top_b0_signoff_2,b0 sign-off of top_b0_5 with the mended configuration,9.667,,3.331,0,0,135750,,fd20ac5,"SIGNOFF FAIL sme_b0: 29 passed; failed electrical (clkbuf_far21127/A 107.4 ps against 100 ps) and record (no rows for a failing run); crossings, slack, frozen, equiv, drc, lvs, ir, goals pass; 911 added, 74 resized; B0 netlist workload 4081 / 598 cycles"
 sme,top_route_15,routed repair with the far clock buffer half-way,8.59,0,4.32,,0,,,6dd9126,"37 cells added, 3 resized; whole top routed again from the guides, markers 11800 to 0 in seven passes; clkbuf_far21127/A 32.2 ps at SS (was 107.4 ps in top_b0_signoff_2)"
+sme,top_b0_6,b0 first round and three extracted rounds on top_route_15 (stopped in the final report),5.5,,-0.4,,0,,,ec3f500,"911 added, 63 resized, 18 moved of 1239; round 3 left u_core_regs.u_context.u_macro/addr_in[6] at -0.4 ps of hold at FF; full reroutes moved hold by up to 4.4 ps and setup by up to 12.2 ps; margins raised to 6 / 8 ps"
