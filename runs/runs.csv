@@ -114,3 +114,5 @@ sme,top_b0_signoff_1,b0 sign-off of top_b0_5 (stopped),,,,,,,,ecf0285,"electrica
 sme,top_b0_signoff_2,b0 sign-off of top_b0_5 with the mended configuration,9.667,,3.331,0,0,135750,,fd20ac5,"SIGNOFF FAIL sme_b0: 29 passed; failed electrical (clkbuf_far21127/A 107.4 ps against 100 ps) and record (no rows for a failing run); crossings, slack, frozen, equiv, drc, lvs, ir, goals pass; 911 added, 74 resized; B0 netlist workload 4081 / 598 cycles"
 sme,top_route_15,routed repair with the far clock buffer half-way,8.59,0,4.32,,0,,,6dd9126,"37 cells added, 3 resized; whole top routed again from the guides, markers 11800 to 0 in seven passes; clkbuf_far21127/A 32.2 ps at SS (was 107.4 ps in top_b0_signoff_2)"
 sme,top_b0_6,b0 first round and three extracted rounds on top_route_15 (stopped in the final report),5.5,,-0.4,,0,,,ec3f500,"911 added, 63 resized, 18 moved of 1239; round 3 left u_core_regs.u_context.u_macro/addr_in[6] at -0.4 ps of hold at FF; full reroutes moved hold by up to 4.4 ps and setup by up to 12.2 ps; margins raised to 6 / 8 ps"
+sme,top_b0_7,b0 rounds on the extracted routing with 6 ps hold and 8 ps setup margins (first round of top_b0_6 kept),9.0,,4.5,,0,,,21efa34,"two rounds; 965 added, 64 resized, 18 moved = 1029 of 1239; worst slew slack 1.3 ps; hold-buffer share 7.62%"
+sme,top_b0_signoff_3,b0 sign-off of top_b0_7 without --record,9.02,,4.509,0,0,135750,30562,21efa34,"SIGNOFF FAIL sme_b0 on the record alone (no row without --record); 30 passed incl. electrical, slack, equiv, frozen, drc, lvs, ir, goals; eco_cells 1029; 122.89 mW"
