@@ -116,3 +116,4 @@ sme,top_route_15,routed repair with the far clock buffer half-way,8.59,0,4.32,,0
 sme,top_b0_6,b0 first round and three extracted rounds on top_route_15 (stopped in the final report),5.5,,-0.4,,0,,,ec3f500,"911 added, 63 resized, 18 moved of 1239; round 3 left u_core_regs.u_context.u_macro/addr_in[6] at -0.4 ps of hold at FF; full reroutes moved hold by up to 4.4 ps and setup by up to 12.2 ps; margins raised to 6 / 8 ps"
 sme,top_b0_7,b0 rounds on the extracted routing with 6 ps hold and 8 ps setup margins (first round of top_b0_6 kept),9.0,,4.5,,0,,,21efa34,"two rounds; 965 added, 64 resized, 18 moved = 1029 of 1239; worst slew slack 1.3 ps; hold-buffer share 7.62%"
 sme,top_b0_signoff_3,b0 sign-off of top_b0_7 without --record,9.02,,4.509,0,0,135750,30562,21efa34,"SIGNOFF FAIL sme_b0 on the record alone (no row without --record); 30 passed incl. electrical, slack, equiv, frozen, drc, lvs, ir, goals; eco_cells 1029; 122.89 mW"
+sme,top_repeat_1,comparison of the release_2 and release_3 build folders,,,,,,,,21efa34,"partition byte-equal at every stage; top synthesis byte-equal; top floorplan equal in content but 27 edge tap cells beside the context memory created in another order; placement and tree equal in content; detailed route differs"
