@@ -62,6 +62,14 @@ holds while its ``rpt_tready`` stays high. While it is low, the block holds up
 to 257 records and then refuses whole segments, counting them in
 ``RPT_DROPS``.
 
+Throughput and report latency
+-----------------------------
+
+On the workload of the sign-off bench, the RTL and the final netlists of A0
+and B0 at both levels, simulated at gate level, take 4,081 cycles from one
+segment to the next (at most 4,096) and send each record 598 cycles after the
+last subcarrier of its segment (at most 700), in run ``release_3``.
+
 AHB-Lite
 ========
 
@@ -106,13 +114,16 @@ too, so the pad feeds three straps over its 16 um length (two in the westmost
 VDD column). The top's sign-off configuration gives each pad as that
 footprint, points 1.6 um apart along the straps, as its ``power.sources``,
 which a script writes from the outline and these sites. The block's power at
-the workload's activity is 117.3 mW, with each partition at its own run's
-24.8 mW (run ``top_power_2``).
+the workload's activity is 122.3 mW in A0 and 122.9 mW in B0 at SS, with each
+partition at its own run's 25.9 mW and 26.0 mW (run ``release_3``; estimates,
+since the memories have typical-only models). The drop in the same run is 0.90%
+(A0) and 0.91% (B0) from the bump sites to the partitions' pins and 0.30%
+inside the partition, 1.21% in all against the 2% of the two shares.
 
 Physical views
 ==============
 
-The outline is 520.853 x 260.82 um (run ``top_floorplan_1``), with the sample
+The die is 518.327 x 261.9 um (run ``release_3``), with the sample
 ports on the north edge, the report stream and ``slot_strobe`` on the east
 edge, and AHB-Lite, clocks, resets and test ports on the south edge. The block
 routes signals up to M7.
@@ -405,6 +416,9 @@ both levels and their B0 sign-off configurations.
 What is built
 =============
 
+One make run from an empty build folder, ``release_3`` at commit 21efa34,
+built every item below; its record among the runs gives the course of the run.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
@@ -413,29 +427,23 @@ What is built
      - State
      - Run
    * - RTL function checks (lock, design, testbench, coverage, mutants)
-     - pass on the RTL of commit 7c96008 at both levels
-     - ``ci_function_1``, ``partition_signoff_2``
+     - pass at both levels
+     - ``release_3``
    * - Partition A0 (GDS, netlist, views, SPEF)
-     - built by ``make partition-views`` from an empty build folder, SIGNOFF
-       PASS, own checks pass
-     - ``partition_route_6``, ``partition_signoff_2``, ``partition_checks_2``
-   * - Partition hand-off set (``make handoff-partition``)
-     - built from an earlier final database of the same run; rebuilt by make
-       when its inputs change
-     -
+     - SIGNOFF PASS, databases byte-equal to those of ``release_2``
+     - ``release_3``
    * - Partition B0
-     - ECO with one round on the extracted routing (715 of 1,271 cells),
-       SIGNOFF PASS with its figures recorded
-     - ``partition_b0_3``, ``partition_b0_4``
+     - 715 of 1,271 cells, SIGNOFF PASS
+     - ``release_3``
    * - Top A0
-     - rebuilt by make on the signed-off partition; sign-off passes every
-       check but electrical, where one net from a scan flop to a hold buffer
-       reads 162.4 ps against 150 ps; flat timing misses shift-mode hold at SS
-       by 7.0 ps on the core reset synchronizer
-     - ``top_route_10``, ``top_signoff_6``, ``top_checks_4``
-   * - Top B0 and the top's hand-off set
-     - not yet built
-     -
+     - SIGNOFF PASS, setup +7.0 ps, hold +3.1 ps
+     - ``release_3``
+   * - Top B0
+     - 1,061 of 1,239 cells, SIGNOFF PASS, setup +8.9 ps, hold +5.7 ps
+     - ``release_3``
+   * - Hand-off sets of both levels, A0 and B0 (``make handoff``)
+     - built in the build folder of ``release_3`` once its databases existed
+     - ``release_3_handoff``
 
 Timing figures of paths through the macros rest on typical-only macro models
 and are estimates.
@@ -460,7 +468,11 @@ are closed:
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
 
-The block is not signed off: the partition passes in A0 and B0, and the
-top's last sign-off fails its electrical check on one net
-(``top_signoff_6``). Until a routed sign-off passes at both levels, the views
-that exist carry estimates.
+Both levels sign off in A0 and in B0 (``release_3``). The items above stay
+open, and with them these weaknesses of the flow, which the chip team should
+know: the top's B0 rounds route every data net again rather than the touched
+nets alone, and each full reroute moves slack and data slew at endpoints that a
+round did not touch (in ``release_3`` only the third and last round closed the
+slew); and two top runs at the same files differ from the detailed route on,
+because the floorplan's tap cell step orders 27 edge cells differently from run
+to run (``top_repeat_1``), so the top's figures are those of one run.

@@ -117,3 +117,8 @@ sme,top_b0_6,b0 first round and three extracted rounds on top_route_15 (stopped 
 sme,top_b0_7,b0 rounds on the extracted routing with 6 ps hold and 8 ps setup margins (first round of top_b0_6 kept),9.0,,4.5,,0,,,21efa34,"two rounds; 965 added, 64 resized, 18 moved = 1029 of 1239; worst slew slack 1.3 ps; hold-buffer share 7.62%"
 sme,top_b0_signoff_3,b0 sign-off of top_b0_7 without --record,9.02,,4.509,0,0,135750,30562,21efa34,"SIGNOFF FAIL sme_b0 on the record alone (no row without --record); 30 passed incl. electrical, slack, equiv, frozen, drc, lvs, ir, goals; eco_cells 1029; 122.89 mW"
 sme,top_repeat_1,comparison of the release_2 and release_3 build folders,,,,,,,,21efa34,"partition byte-equal at every stage; top synthesis byte-equal; top floorplan equal in content but 27 edge tap cells beside the context memory created in another order; placement and tree equal in content; detailed route differs"
+sme_partition,release_3,make signoff from an empty build folder: partition A0,67.4,,8.177,,0,13790,37047,21efa34,"SIGNOFF PASS sme_partition (--record); databases byte-equal to release_2; own checks and scan shift 8 of 8 pass"
+sme_partition_b0,release_3,make signoff from an empty build folder: partition B0,54.7,,2.547,,0,13790,37047,21efa34,"SIGNOFF PASS sme_partition_b0 (--record); 671 added, 44 resized, 16 moved of 1271; 1278 nets rerouted; worst slew 94.5 ps; hold-buffer share 4.97%"
+sme,release_3,make signoff from an empty build folder: top A0,7.009,0,3.148,,0,135750,30562,21efa34,"SIGNOFF PASS sme (--record); IR 0.90%; 122.3 mW; flat timing func setup +7.0 / hold +3.1 ps FF; scan 9 of 9; hold-buffer share 7.65%"
+sme_b0,release_3,make signoff from an empty build folder: top B0,8.894,0,5.679,,0,135750,30562,21efa34,"SIGNOFF PASS sme_b0 (--record); 1000 added, 61 resized, 19 moved of 1239; 29980 nets rerouted; worst slew 96.2 ps; three rounds; hold-buffer share 7.64%"
+sme,release_3_handoff,make handoff in the build folder of release_3,,,,,,,,21efa34,"four hand-off sets built (A0 and B0 of both levels), exit 0"

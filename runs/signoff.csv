@@ -1,19 +1,35 @@
 name,figure,value
 sme,bench_report_latency_cycles,598
 sme,bench_segment_cycles,4081
-sme,cell_area_um2,5602.82
+sme,cell_area_um2,5603.01
 sme,core_area_um2,134060
 sme,die_area_um2,135750
 sme,excepted_endpoints,328
 sme,exceptions,8
-sme,hold_slack_ns,0.003539
+sme,hold_slack_ns,0.003148
 sme,max_delays_ns,0.88889
 sme,period_ns,0.88889
-sme,power_mw,122.298
-sme,setup_slack_ns,0.008762
+sme,power_mw,122.292
+sme,setup_slack_ns,0.007009
 sme,synth_cells,30562
 sme,timed_endpoints,27712
-sme,wire_length_um,314192
+sme,wire_length_um,314156
+sme_b0,bench_report_latency_cycles,598
+sme_b0,bench_segment_cycles,4081
+sme_b0,cell_area_um2,5709.85
+sme_b0,core_area_um2,134060
+sme_b0,die_area_um2,135750
+sme_b0,eco_cells,1061
+sme_b0,excepted_endpoints,328
+sme_b0,exceptions,8
+sme_b0,hold_slack_ns,0.005679
+sme_b0,max_delays_ns,0.88889
+sme_b0,period_ns,0.88889
+sme_b0,power_mw,122.886
+sme_b0,setup_slack_ns,0.008894
+sme_b0,synth_cells,30562
+sme_b0,timed_endpoints,27712
+sme_b0,wire_length_um,314202
 sme_partition,bench_report_latency_cycles,598
 sme_partition,bench_segment_cycles,4081
 sme_partition,cell_area_um2,6314.09
