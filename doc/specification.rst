@@ -1598,4 +1598,9 @@ hold at FF by up to 4.4 ps and setup at SS by 3.6 to 12.2 ps between placement
 and routing, and the last round left one macro address pin at -0.4 ps of
 hold. The top's rounds therefore mend hold to 6 ps and setup to 8 ps, and a
 last step puts a hold buffer in front of each endpoint that the repair left
-under 6 ps.
+under 6 ps. In release_3 the top's B0 took its first round and three rounds on
+the extracted routing to 1,000 cells added and 61 resized of the 1,239 allowed,
+with setup +8.9 ps, hold +5.7 ps and the worst data slew at 96.2 ps, and its
+B0 sign-off passed. Its second round had ended with 16 pins up to 4.3 ps over
+the transition limit, which the third and last round mended: the full reroute
+also moves data slew, by up to 9.4 ps against the rounds' 5% margin.

@@ -60,7 +60,7 @@ Closed:
 
 Open (each is a row of `signoff/pending`):
 
-- the partition (37,047 synthesized cells) and the top (30,573) are larger than the specification's estimates,
+- the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
 - the mutant survivors' reasons are argued, not proved;
 - the top's B0 rounds route every data net again, not only the touched nets, because this machine's router does
@@ -70,7 +70,7 @@ Open (each is a row of `signoff/pending`):
 - the own flat timing check was run on the A0 final netlists only, not on the B0 ones;
 - two top runs at the same files differ from the detailed route on: the floorplan creates 27 edge tap cells in
   another order from run to run (top_repeat_1), so the top's figures of release_3 differ from those of
-  top_route_15 and top_b0_7 made from the same commit; the cause inside the tap cell step is not found.
+  top_route_15 and top_b0_7, made from the same files; the cause inside the tap cell step is not found.
 
 ## Targets and measured results
 
