@@ -122,3 +122,5 @@ sme_partition_b0,release_3,make signoff from an empty build folder: partition B0
 sme,release_3,make signoff from an empty build folder: top A0,7.009,0,3.148,,0,135750,30562,21efa34,"SIGNOFF PASS sme (--record); IR 0.90%; 122.3 mW; flat timing func setup +7.0 / hold +3.1 ps FF; scan 9 of 9; hold-buffer share 7.65%"
 sme_b0,release_3,make signoff from an empty build folder: top B0,8.894,0,5.679,,0,135750,30562,21efa34,"SIGNOFF PASS sme_b0 (--record); 1000 added, 61 resized, 19 moved of 1239; 29980 nets rerouted; worst slew 96.2 ps; three rounds; hold-buffer share 7.64%"
 sme,release_3_handoff,make handoff in the build folder of release_3,,,,,,,,21efa34,"four hand-off sets built (A0 and B0 of both levels), exit 0"
+sme,ci_full_7,ci (.ci/run),,,,,,,,02a31b1,"fresh clone with an empty HOME and only PATH: make ci passes in 13 min 26 s, beside the release_3 run"
+sme,ci_full_8,ci (.ci/run),,,,,,,,6d1ceb9,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 25 s"

@@ -55,8 +55,8 @@ Closed:
   corner, SDC of each mode), built by `make handoff` (release_3_handoff);
 - on the final B0 netlists the gate-level workload prints 4,081 cycles a segment and 598 cycles of report
   latency at both levels, as the RTL run does (release_3);
-- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone of 02a31b1 with an empty home folder in 13 min
-  26 s (ci_full_7).
+- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone of 6d1ceb9 with an empty home folder in 15 min
+  25 s (ci_full_8; ci_full_7 on 02a31b1 took 13 min 26 s).
 
 Open (each is a row of `signoff/pending`):
 
@@ -153,8 +153,8 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 02a31b1 with an empty home folder in 13 min 26 s (run ci_full_7);
-later commits change records and documents.
+`.ci/run` passed on a fresh clone of commit 6d1ceb9 with an empty home folder in 15 min 25 s (run ci_full_8);
+later commits change the README, documents and records.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
