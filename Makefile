@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 
 .PHONY: release early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
-	floorplan-check ci ci-function ci-flow signoff clean
+	floorplan-check ci ci-function ci-flow signoff signoff-status-clear clean
 
 all: top-place
 
@@ -65,28 +65,48 @@ ci:
 
 # whole sign-off: every level from a clean checkout to GDS, the sign-off tool on each, then the own checks
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, for a release
+# Each sign-off run keeps its exit status in a file rather than stop make, so
+# that the scan simulations and own checks run on the databases after a
+# failing run too. The last step fails if any part failed or left no status.
 SIGNOFF_FLAGS ?=
-signoff-partition: partition-views
-	$(SIGNOFF) run signoff/sme_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme_partition
+SIGNOFF_LEVELS = sme_partition sme sme_partition_b0 sme_b0
+signoff_run = rm -f build/signoff/$(1).status; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1); \
+	echo $$? > build/signoff/$(1).status
 
-signoff-top: signoff-partition top-gds
-	$(SIGNOFF) run signoff/sme.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme
+signoff-status-clear:
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_LEVELS:%=build/signoff/%.status)
 
-signoff-partition-b0: partition-b0-views
-	$(SIGNOFF) run signoff/sme_partition_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme_partition_b0
+signoff-partition: partition-views | signoff-status-clear
+	$(call signoff_run,sme_partition)
 
-signoff-top-b0: signoff-partition-b0 top-b0
-	$(SIGNOFF) run signoff/sme_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/sme_b0
+signoff-top: signoff-partition top-gds | signoff-status-clear
+	$(call signoff_run,sme)
+
+signoff-partition-b0: partition-b0-views | signoff-status-clear
+	$(call signoff_run,sme_partition_b0)
+
+signoff-top-b0: signoff-partition-b0 top-b0 | signoff-status-clear
+	$(call signoff_run,sme_b0)
 
 signoff: signoff-top signoff-top-b0
+	status=0; \
 	$(PYTHON) scripts/scan_shift_sim.py --top sme_partition --work build/scan_sim/sme_partition \
 		--netlist build/signoff/sme_partition/layout/final.v \
-		--chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt
+		--chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --top sme --work build/scan_sim/sme \
 		--netlist build/signoff/sme/layout/final.v --netlist build/signoff/sme_partition/layout/final.v \
 		--chains build/sme/results/asap7/sme/base/scan_chains.txt \
-		--block-chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt
-	$(MAKE) -f scripts/checks/checks.mk checks
+		--block-chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory -k -f scripts/checks/checks.mk checks || status=1; \
+	$(MAKE) --no-print-directory -k -f scripts/checks/checks.mk check-selftest || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+		level_status=$$(cat build/signoff/$$level.status 2>/dev/null || echo none); \
+		echo "signoff $$level exit status $$level_status"; \
+		test "$$level_status" = 0 || status=1; \
+	done; \
+	exit $$status
 
 # a release: everything that signoff runs, then the hand-off sets of both levels
 # The hand-off targets build no database, so they follow the sign-off here

@@ -38,7 +38,7 @@ check_spef = $(or $(wildcard $(subst {corner},SS,$(1))),none)
 	check-partition_outline check-top_channels check-insertion_delay check-insertion_delay-partition \
 	check-insertion_delay-top check-hold_buffer_share check-hold_buffer_share-partition \
 	check-hold_buffer_share-top check-hold_buffer_share-partition-b0 check-hold_buffer_share-top-b0 check-b0_worklist check-b0_worklist-partition check-b0_worklist-top \
-	check-flat_timing check-xcheck_sim
+	check-flat_timing check-flat_timing-a0 check-flat_timing-b0 check-xcheck_sim
 
 checks: check-slvt_share check-partition_outline check-top_channels check-insertion_delay \
 	check-hold_buffer_share check-b0_worklist check-flat_timing check-xcheck_sim
@@ -111,12 +111,25 @@ check-b0_worklist-top:
 	CHECK_FAST_LIBS="$(CHECK_MACRO_LIBS) $(CHECK_PARTITION_FAST_LIB)" CHECK_SPEF=$(call check_spef,$(CHECK_TOP_SPEF)) \
 	$(CHECK_OPENROAD) $(CHECK_SCRIPTS)/b0_worklist.tcl
 
-# flat timing
-check-flat_timing:
+# flat timing, A0 and B0
+CHECK_PARTITION_B0_SIGNOFF ?= build/signoff/sme_partition_b0
+CHECK_TOP_B0_SIGNOFF ?= build/signoff/sme_b0
+CHECK_B0_SDC ?= eco/constraints/b0.sdc
+check-flat_timing: check-flat_timing-a0 check-flat_timing-b0
+
+check-flat_timing-a0:
 	$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --top-netlist $(CHECK_TOP_FINAL_NETLIST) \
 		--partition-netlist $(CHECK_PARTITION_FINAL_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' \
 		--partition-spef '$(CHECK_PARTITION_SPEF)' --sdc $(CHECK_TOP_SDC) $(CHECK_MACRO_LIBS:%=--lib %) \
 		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing
+
+check-flat_timing-b0:
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --top-netlist $(CHECK_TOP_B0_SIGNOFF)/layout/final.v \
+		--partition-netlist $(CHECK_PARTITION_B0_SIGNOFF)/layout/final.v \
+		--top-spef '$(CHECK_TOP_B0_SIGNOFF)/parasitics/{corner}.spef' \
+		--partition-spef '$(CHECK_PARTITION_B0_SIGNOFF)/parasitics/{corner}.spef' \
+		--sdc $(CHECK_TOP_SDC) --sdc $(CHECK_B0_SDC) $(CHECK_MACRO_LIBS:%=--lib %) \
+		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing_b0
 
 # four-state simulation from reset
 check-xcheck_sim:
@@ -149,5 +162,10 @@ check-selftest:
 		--top-netlist $(CHECK_TOP_FINAL_NETLIST) --partition-netlist $(CHECK_PARTITION_FINAL_NETLIST) \
 		--top-spef '$(CHECK_TOP_SPEF)' --partition-spef '$(CHECK_PARTITION_SPEF)' --sdc $(CHECK_TOP_SDC) \
 		$(CHECK_MACRO_LIBS:%=--lib %) --threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing_selftest)
+	@$(call expect_miss,flat_timing-b0,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --selftest \
+		--top-netlist $(CHECK_TOP_B0_SIGNOFF)/layout/final.v --partition-netlist $(CHECK_PARTITION_B0_SIGNOFF)/layout/final.v \
+		--top-spef '$(CHECK_TOP_B0_SIGNOFF)/parasitics/{corner}.spef' \
+		--partition-spef '$(CHECK_PARTITION_B0_SIGNOFF)/parasitics/{corner}.spef' --sdc $(CHECK_TOP_SDC) --sdc $(CHECK_B0_SDC) \
+		$(CHECK_MACRO_LIBS:%=--lib %) --threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing_b0_selftest)
 	@$(call expect_miss,xcheck_sim,$(PYTHON) $(CHECK_SCRIPTS)/xcheck_sim.py --selftest --top sme_partition \
 		--netlist $(CHECK_PARTITION_SYNTH_NETLIST) --work $(CHECK_WORK)/xcheck_sim_selftest)

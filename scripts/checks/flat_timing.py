@@ -25,18 +25,19 @@ def session(arguments, mode, corner, work):
         "FLAT_PARTITION_NETLIST": arguments.partition_netlist,
         "FLAT_TOP_SPEF": arguments.top_spef.replace("{corner}", SPEF_CORNERS[corner]),
         "FLAT_PARTITION_SPEF": arguments.partition_spef.replace("{corner}", SPEF_CORNERS[corner]),
-        "FLAT_SDC": arguments.sdc,
+        "FLAT_SDC": " ".join(arguments.sdc),
         "FLAT_LIBS": " ".join(arguments.lib),
     })
     # A bad input for the self-test: the core period shrinks to 300 ps.
     if arguments.selftest:
-        environment["FLAT_SDC"] = str(work / "selftest.sdc")
+        environment["FLAT_SDC"] = " ".join([str(work / "selftest.sdc")] + arguments.sdc[1:])
     log = work / f"{mode}_{corner}.log"
     with open(log, "w") as handle:
         result = subprocess.run(["sta", "-no_splash", "-exit", str(SCRIPT)], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT)
     text = log.read_text()
-    lines = re.findall(r"^(flat \S+ \S+ \S+ wns \S+ ps tns \S+ ps)$", text, re.M)
+    lines = re.findall(r"^(flat \S+ \S+ (?:\S+ wns \S+ ps tns \S+ ps|slew worst \S+ ps limit \S+ ps violations \d+))$",
+                       text, re.M)
     errors = re.findall(r"^error: .*$", text, re.M)
     verdict = re.search(r"^CHECK flat_timing (PASS|FAIL)$", text, re.M)
     passed = result.returncode == 0 and verdict is not None and verdict.group(1) == "PASS"
@@ -51,7 +52,7 @@ def main():
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--top-spef", required=True, help="{corner} stands for SS or FF, the names of sign-off's parasitics")
     parser.add_argument("--partition-spef", required=True, help="{corner} stands for SS or FF, the names of sign-off's parasitics")
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", action="append", required=True, help="read in the order given")
     parser.add_argument("--lib", action="append", default=[], help="macro Liberty, one corner's view serves both")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -65,7 +66,7 @@ def main():
         print("CHECK flat_timing FAIL")
         return 1
     if arguments.selftest:
-        sdc = Path(arguments.sdc).read_text()
+        sdc = Path(arguments.sdc[0]).read_text()
         shortened = re.sub(r"(create_clock -name core_clk -period )888\.89", r"\g<1>300", sdc)
         if shortened == sdc:
             print("selftest: no 888.89 ps core_clk in the SDC")
@@ -83,9 +84,10 @@ def main():
             print(line)
         for line in errors:
             print(f"{mode} {corner} {line}")
-        if not lines:
-            print(f"{mode} {corner}: no slack reported, see {log}")
-        passed = passed and session_passed and bool(lines)
+        complete = any(" wns " in line for line in lines) and any(" slew " in line for line in lines)
+        if not complete:
+            print(f"{mode} {corner}: no slack or slew reported, see {log}")
+        passed = passed and session_passed and complete
     print(f"CHECK flat_timing {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

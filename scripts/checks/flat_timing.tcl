@@ -44,7 +44,9 @@ proc measure {} {
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  read_sdc [readable [setting FLAT_SDC]]
+  foreach sdc [setting FLAT_SDC] {
+    read_sdc [readable $sdc]
+  }
   set_propagated_clock [all_clocks]
   # The partition's constraints are not read at the top, so the doubled derate
   # of its typical-only delay-line macros is set here as in its own SDC.
@@ -70,6 +72,20 @@ proc measure {} {
       set passed 0
       report_checks -path_delay $side -format end -group_path_count 5
     }
+  }
+
+  # slew against the constraints' limit
+  set slew_slack [sta::max_slew_check_slack]
+  set slew_limit [sta::max_slew_check_limit]
+  if {![string is double -strict $slew_slack] || ![string is double -strict $slew_limit]} {
+    error "no slew check"
+  }
+  set violations [sta::max_slew_violation_count]
+  puts [format "flat %s %s slew worst %.1f ps limit %.1f ps violations %d" $mode $corner \
+    [expr {$slew_limit - $slew_slack}] $slew_limit $violations]
+  if {$violations > 0} {
+    set passed 0
+    report_check_types -max_slew -violators
   }
   return $passed
 }

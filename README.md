@@ -30,6 +30,17 @@ that run are stated plainly:
   the same build folder once the databases existed (release_3_handoff), and `make release` now runs the
   hand-off after the sign-off.
 
+**The release does not yet rebuild to the same result.** `make -j2 -k signoff` on a fresh clone of 0d54d6c with
+an empty build folder and the Makefile's thread counts (8 and 8), run rebuild_1 (4 h 35 min on this machine
+kind), gave SIGNOFF PASS for `sme_partition` (+67.4 / +8.2 ps, equal to release_3), `sme_partition_b0` (715
+cells, equal to release_3) and `sme` (+5.8 / +3.0 ps against release_3's +7.0 / +3.1 ps), and **SIGNOFF FAIL
+for `sme_b0` on the record check** alone: its ECO came to 1,028 cells (960 added, 68 resized, 22 moved) in two
+rounds, with setup +10.1 ps and hold +5.0 ps, against the 1,061 recorded. Because the recipe of `signoff`
+followed the four sign-off runs, no scan shift simulation and no own check ran in rebuild_1. The statement
+above, SIGNOFF PASS for all four, therefore holds for release_3 alone. The top differs between the two runs
+because its floorplan orders 27 edge tap cells differently from run to run (top_repeat_1), and `make signoff`
+now runs the scan simulations and own checks after a failing sign-off run too.
+
 Figures of release_3 (commit 21efa34):
 
 | level | setup / hold | ECO cells (cap) | worst data slew | IR drop | power |
