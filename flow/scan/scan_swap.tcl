@@ -85,8 +85,18 @@ foreach inst [$block getInsts] {
 }
 
 # tie cells left without a load
+# The nets are taken in name order. Sorted as objects they came in the order
+# of their addresses, which differs from run to run, and the database then
+# reused the freed places in another order: the top's later cells, 27 edge
+# tap cells among them, were created in another order and routed otherwise
+# (top_repeat_1).
+set tie_nets [dict create]
+foreach net $ties {
+  dict set tie_nets [$net getName] $net
+}
 set removed 0
-foreach net [lsort -unique $ties] {
+foreach name [lsort [dict keys $tie_nets]] {
+  set net [dict get $tie_nets $name]
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
