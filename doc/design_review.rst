@@ -104,12 +104,13 @@ the status says so.
      - Every ``core_clk`` register and macro of the top is balanced to the
        partitions' leaves.
      - top flat timing run, insertion-delay check, top whole sign-off run
-     - built: the top's registers (438 to 488 ps) and memories (465 to
-       495 ps) are balanced to the partitions' leaves at 458 ps (top_cts_7).
-       Flat timing of both final netlists meets setup at SS (+9.1 ps), and
-       the insertion-delay check reads at most 478.0 ps from the ``clk``
-       pin (top_checks_2). Hold is open: -30.6 ps flat at SS, and -4.6 ps
-       through the partition views (top_timing_3)
+     - fixed: in release_3 flat timing of both final A0 netlists with their
+       parasitics meets setup (+7.0 ps at SS) and hold in both modes (func
+       +3.1 ps and shift +3.1 ps at FF), the top sign-off passes with
+       setup +7.0 ps and hold +3.1 ps, and the insertion-delay check reads
+       533.4 ps from the ``clk`` pin against 595 ps. Whether the top would
+       fail without the balancing was shown only on the earlier trees
+       (top_timing_3, hold -30.6 ps flat at SS)
    * - R9
      - Energies rounded to 32 bits and summed over 16 antennas into a 32-bit
        half word overflow 12 dB below full scale.
@@ -139,10 +140,11 @@ the status says so.
      - Each A0 sign-off counts the B0 work list of each level against 3% of
        its instances, and the A0 repair margins are set from that count.
      - A0 sign-off, B0 ECO run
-     - open: the partition's work list is 378 against 1,192
-       (partition_checks_1) and the top's 1,179 against 952
-       (top_timing_3), so the top's A0 hold margin and the ``test_mode``
-       buffering change in the next pass
+     - fixed: the A0 repair margins bring the work lists to 101 of 1,271
+       at the partition and 198 of 1,239 at the top, and the B0 ECO closes
+       with 715 and 1,061 cells added or resized (release_3). The first
+       lists, 378 of 1,192 and 1,179 of 952 (partition_checks_1,
+       top_timing_3), show the case without the margins
    * - S1
      - Mixed SRS and PUCCH segments. An address map that only alternates
        between tap order and arrival order is wrong when the two segments
@@ -195,8 +197,9 @@ the status says so.
        (partition_signoff_1) the top draws 117.3 mW, and the drop rose to
        4.32% on VSS and 3.33% on VDD against 1.5% (top_power_2). The grid
        was changed and the bumps taken as their pads: on the routed
-       database with the new grid, 0.74% and 0.90% (top_grid_1). Open until
-       the next routed top is signed off
+       database with the new grid, 0.74% and 0.90% (top_grid_1). Fixed: the
+       signed-off top of release_3 drops 0.90% at A0 and 0.91% at B0, and
+       the partition 0.30%, within the 2% budget with the partition's share
    * - S6
      - ``rpt_`` outputs and ``smpN_tready`` launched from the late leaves that
        the top is balanced to cannot meet their output delays.
@@ -212,10 +215,11 @@ the status says so.
        the early capture cost the ``rpt_tready`` input path 25 ps.
      - top whole sign-off run top_signoff_1 (port budgets and port-register
        skew)
-     - wrong for the built constraints. In top_signoff_1 every port budget
-       is met in both modes at every corner; one of the 80 port registers is
-       46.5 ps from the mean at the fast corner against 44.4 ps (listed as
-       ``sme:clocks``)
+     - wrong for the built constraints. In release_3 every port budget is
+       met in both modes at every corner of the A0 and B0 sign-off runs, and
+       the port registers lie within 40.1 ps (A0) and 39.6 ps (B0) of the
+       mean against 44.4 ps. In top_signoff_1 one of the 80 port registers
+       had been 46.5 ps from the mean at the fast corner
    * - S7
      - The ``smpN_tready`` port register follows ``rst_n`` directly in test
        mode, but the two distribution stages still delay the partitions'
