@@ -2,7 +2,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: release early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
+.PHONY: mutant-proofs mutant-environment release early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
 	floorplan-check ci ci-function ci-flow signoff clean
 
 all: top-place
@@ -19,6 +19,30 @@ check-generated:
 # reference model
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# equivalence proofs of sign-off mutant survivors, each against the unmutated module,
+# and one known different mutant that each miter must fail on
+MUTANT_PROOFS := $(shell $(PYTHON) formal/mutants/mutants.py --list)
+
+mutant-proofs:
+	$(PYTHON) formal/mutants/mutants.py
+	for name in $(MUTANT_PROOFS); do \
+		(cd build/formal/mutants/$$name && rm -rf $$name && sby -f $$name.sby > $$name.log 2>&1); \
+	done; \
+	$(PYTHON) formal/mutants/mutants.py --check
+
+# the proofs' environment assumptions, checked by bound checkers on every bench run,
+# after a run with each checker miswired, which must fail
+ENVIRONMENT_CHECKERS := formal/mutants/icg_model.sv formal/mutants/zc_phase_environment.sv \
+	formal/mutants/noise_floor_environment.sv
+mutant-environment:
+	for bad in zc_phase noise_floor; do \
+		PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) WORK=build/formal/environment_$$bad TESTS=workload \
+			formal/mutants/check_environment.sh $(ENVIRONMENT_CHECKERS) formal/mutants/$${bad}_bind_bad.sv \
+			&& { echo "the $$bad checker missed a withheld input"; exit 1; }; \
+	done; true
+	PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) formal/mutants/check_environment.sh $(ENVIRONMENT_CHECKERS) \
+		formal/mutants/environment_bind.sv
 
 # function checks of the sign-off tool
 func:

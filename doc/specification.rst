@@ -1390,9 +1390,32 @@ Mutants
 The sign-off tool draws mutants from the RTL as Yosys reads it, separately for
 ``sme`` and for ``sme_partition``, and counts a mutant as caught when one of
 the runs fails or hangs. A mutant that survives a draw is answered by a case
-in the runs above, or it is listed below with the reason why no port of
-``sme`` can show it. These reasons are argued from the logic. They are not
-proved, because the tool's proof does not finish on a design of this size.
+in the runs above, by a proof, or it is listed below with the reason why no
+port of ``sme`` can show it. The tool's own proof does not finish on a design
+of this size.
+
+The last draws at both levels are the runs sme.mutants_0 and
+sme_partition.mutants_0 (``--only bench,mutants``, three threads, RTL of
+commit 0d54d6c):
+
+========================== ============== ==============
+Run                        all            control
+========================== ============== ==============
+sme.mutants_0              28 of 30       18 of 20
+sme_partition.mutants_0    29 of 30       17 of 20
+========================== ============== ==============
+
+A proof of a survivor is a miter of the module against a copy with the one
+change, written by ``formal/mutants/mutants.py`` under ``build/`` and proved
+by ``make mutant-proofs`` with SymbiYosys (k-induction with Yices). The miter
+starts both copies from one state (from zeros where the module has many
+registers, as the tool's own proofs do) and applies the power-on reset. A
+macro is cut out: both copies read the same word, and the miter asserts that
+they send the macro the same requests. Each assumption about the module's
+inputs is also checked by a checker bound to every instance of the module in
+all runs of the bench (``make mutant-environment``), and the same target runs
+the checker once with an input withheld, where it must report. Each miter is
+also run on a mutant that changes the ports, and must fail there.
 
 Two facts of the accumulator recur in the reasons. The block of a false
 start, or the first block of a segment aborted before that block enters the
@@ -1407,96 +1430,123 @@ only where it is never read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 24 9 49 18
 
    * - Mutant
      - Level
      - Why no port shows it
-   * - ``sme_noise_floor.sv:108``, ``read_pending`` inverted
+     - Status
+   * - ``sme_noise_floor.sv:108``, ``read_pending`` inverted (survivor 9)
      - ``sme``
-     - The noise-floor macro is then read in most free cycles instead of once
-       a region. ``read_addr_q`` still changes only on a request, so each read
-       returns the word of the region last requested, and ``floor_q`` with its
-       valid flag is used only at that region's close, before the region's own
-       write-back. No other write reaches that word between the request at the
-       region's fifth tap and the close, because a segment writes only its
-       other regions and segments do not overlap in the tracker. A PUCCH region
-       from ``N_prb`` on is never requested, and its noise goes to no record and
-       is not written back.
+     - The register's output is inverted wherever it is read, its own hold
+       included, so the macro is read in every free cycle but the one after a
+       request and after a blocked one. ``read_addr_q`` still changes only on
+       a request, so ``floor_q`` and its valid flag follow the word last
+       requested, one cycle later than without the mutant. The tracker requests
+       region p at tap 16p + 15 and uses the word 16 cycles later, at the
+       estimate (``stage_valid[1]``) and the update (``stage_valid[2]``) of the
+       region's close, 14 cycles after the read returns (measured in workload,
+       pucch16 and leakage). The next request falls in the cycle of that
+       estimate and the region's write-back two cycles later, so both uses see
+       the old word in either design. A PUCCH region from ``N_prb`` on is never
+       requested, and its noise goes to no record and is not written back.
+     - Open. Argued from the logic and the measured schedule, not proved.
    * - ``sme_noise_floor.sv:128``, ``read_addr_q`` loaded in every cycle
+       (survivor 91)
      - ``sme``
-     - The tracker holds ``floor_addr`` at ``{tag, p}`` from tap 16p to
-       16p + 15 and requests the read at tap 16p + 4. The read waits for at
-       most one write, because a region closes at most once in 16 taps, and the
-       clearing sweep runs only while the tracker refuses segments. The register
-       therefore holds the requested address when the read is issued, and in
-       other cycles its value reaches only the idle macro.
+     - The tracker holds ``floor_addr`` at ``{tag, p}`` in the two cycles
+       after the request, and the read waits for at most one write, because
+       regions close at least 16 cycles apart and the clearing sweep runs only
+       while the tracker refuses segments. The register therefore holds the
+       requested address when the read is issued, and in other cycles its value
+       reaches only the idle macro.
+     - Proved by ``noise_floor_address``, which assumes requests only after
+       the clearing sweep, the request address held in the cycle after a
+       request, and requests and region closes each at least two cycles
+       apart. The miter fails on the clearing sweep's address with bit 0
+       inverted (``noise_floor_sweep_bit``).
    * - ``sme_zc_phase.sv:134``, the wrap at m = N_zc not taken by
-       ``delta_minus_state``
+       ``delta_minus_state`` (survivor 100)
      - ``sme``
      - At the wrap, ``delta_state`` holds 2 q N_zc mod 2 N_zc, which is 0, so
        the incremental update gives ``delta_minus_state`` = step − 2 N_zc, the
        value that the wrap loads. The state is loaded at the first subcarrier
-       of every block, so no other state reaches the wrap.
+       of every block, the descriptor fields change only with a block start, and
+       after a reset no subcarrier comes before one.
+     - Open. The miter ``zc_wrap_delta_minus`` passes its base case, its
+       environment checks pass in every run, and it fails on a mutant that
+       loads ``delta_minus_state`` with the step itself
+       (``zc_start_delta_minus``). Its induction needs the invariant that delta
+       is k times the step modulo 2 N_zc, and it did not finish within 15
+       minutes, so it is not counted as a proof.
    * - ``sme_pipe_delay.sv:18``, the reset of one stage of the first-flag
-       delay line lost
+       delay line lost (survivors 20 and 107)
      - ``sme``, ``sme_partition``
      - In the netlist that the tool mutates, each stage of the correlator's
        ``u_first_delay`` has its own reset enable. The top's draw removes the
        one of stage 5 in ``u_part0``, and the partition's draw that of stage 7
-       in every partition, so a first flag in that stage is kept through a core
+       in every partition, so a first flag in that stage holds through a core
        reset. A few cycles after the release (five from stage 5) it leaves the
        line as a stale block. The correlator emits 256 points for it and pushes
        its descriptor with the sequence number, antenna and tag that the
        sideband delay line holds then. Every other register of the partition
        has been cleared, so the stale block is the first that the block queue
-       and the accumulator see after the reset, and its first flag reaches the
-       accumulator in step with its entry, like that of any other block. With
-       an antenna other than 0 it is not accepted, since no segment is active.
-       With antenna 0 it opens a segment, which writes without reading, as
-       above. No later block can continue that segment, because every segment
-       that the input framing opens after the reset begins with its own antenna
-       0 block. Nor can it count as an overtake, which needs a segment active
-       at antenna 15. The stale block does not fill the queue either. An entry
-       stays in it for about one IDFT latency (280 cycles) and the blocks of a
-       segment are 256 cycles apart, while an antenna 0 push takes over a tail
-       entry short of antenna 15. At most three entries are therefore in use:
-       the stale one, one that the false starts and the next antenna 0 block
-       take over in turn, and the following block of that segment. Each
-       partition is argued on its own, so a stale block in all four at once
-       changes no port either.
+       and the accumulator see after the reset. With an antenna other than 0
+       it is not accepted, since no segment is active. With antenna 0 it opens
+       a segment, which writes without reading, as above, and the next antenna
+       0 push takes its queue entry over. No later block can continue that
+       segment, because every segment that the input framing opens after the
+       reset begins with its own antenna 0 block, and it cannot count as an
+       overtake, which needs a segment active at antenna 15. An antenna 15
+       entry is never taken over, but it leaves the queue about 280 cycles
+       after its push, while the false starts that follow take each other's
+       entries over, so at most three entries are in use.
+     - Open. The core_reset case puts flags in stages 1, 3, 5, 7 and 9 at the
+       reset and does not catch either draw.
    * - ``sme_correlator.sv:315``, PUCCH buffer written in every cycle
+       (survivor 5)
      - ``sme_partition``
      - The write pointer then also moves on the subcarriers from 12 N_prb on,
        and write index w overwrites entry w mod 64. Product r = 12p + n is
        written r cycles and read 16p + n + 1 cycles after the block's first
        flag, and the next write to its entry, at index r + 64, comes after that
        read for every p up to 15. Both pointers restart with each block, and
-       SRS blocks do not read the buffer. A block with missing samples belongs
-       to an aborted segment, and only its first antenna is written, as above.
+       SRS blocks do not read the buffer. A block with a missing sample is
+       aborted by the input framing, and its products reach only the
+       accumulator's handling of aborted segments, as above.
+     - Open. Argued, not proved.
    * - ``sme_sdf_stage_mem.sv:183``, ``out_valid`` of the first butterfly of
-       pair 0 stuck at 1
+       pair 0 stuck at 1 (survivor 103)
      - ``sme_partition``
      - The later delay-line rings then run without stopping and pass words
        marked valid between blocks. The first flags and every word inside a
        block are unchanged, because a ring delays by exactly its depth whether
-       it runs on or stops after its flush. The extra valid energies arrive
-       between blocks without a first flag and are not written where they can
-       be read, as above.
+       it runs on or stops after its flush. Inside a segment the blocks follow
+       each other without a gap, so the extra valid energies arrive only
+       between segments or after a false start, without a first flag, and are
+       not written where they can be read, as above.
+     - Open. Argued, not proved.
+   * - ``sme_accumulator.sv:236``, the first antenna also reads (survivor 106)
+     - ``sme_partition``
+     - The extra reads use the first antenna's write location, or the read-out
+       location while the read-out runs. Their data reach no sum, because the
+       first antenna adds its energy to zero. They change only the word that
+       ``tap_tdata`` shows while ``tap_tvalid`` is low. The combiner adds the
+       four tap words in every cycle, but the tracker reads the sum only at
+       taps 0 to 255 of a segment that all four partitions mark valid. Its
+       look-ahead (``prb_after``) and look-back (``prb_before``) stay inside the
+       PRB wherever the leakage correction uses them, since a peak on one of a
+       PRB's first four taps takes its earlier energies from the PRB's last two
+       taps.
+     - Open. Not equivalent at the partition's own ports, so a proof needs the
+       top's tracker as well.
    * - ``sme_twiddle.sv:97``, ``valid_q`` of the pair 1 twiddle unit not
        reset
      - ``sme_partition``
      - Only a reset of one or two cycles leaves a valid bit in it. ``first_q``
        is cleared, so at most two valid words without a first flag leave the
        IDFT after such a reset, when no block write is open.
-   * - ``sme_accumulator.sv:236``, the first antenna also reads
-     - ``sme_partition``
-     - The extra reads use the first antenna's write location, or the read-out
-       location while the read-out runs. Their data reach no sum, because the
-       first antenna adds its energy to zero. They change only the word that
-       ``tap_tdata`` shows while ``tap_tvalid`` is low, which the interface
-       leaves open and which the top never uses: the tracker takes only the 256
-       taps of a segment that all four partitions mark valid.
+     - Not drawn by sme_partition.mutants_0.
 
 Implementation targets
 ======================
