@@ -124,3 +124,5 @@ sme_b0,release_3,make signoff from an empty build folder: top B0,8.894,0,5.679,,
 sme,release_3_handoff,make handoff in the build folder of release_3,,,,,,,,21efa34,"four hand-off sets built (A0 and B0 of both levels), exit 0"
 sme,ci_full_7,ci (.ci/run),,,,,,,,02a31b1,"fresh clone with an empty HOME and only PATH: make ci passes in 13 min 26 s, beside the release_3 run"
 sme,ci_full_8,ci (.ci/run),,,,,,,,6d1ceb9,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 25 s"
+sme,sme.mutants_0,function (bench mutants),,,,,,,,0d54d6c,bench 16 of 16; mutants 28/30 and 18/20; survivors 9 20 91 100; 91 proved equivalent by make mutant-proofs; see runs/mutant_survivors_2.rst
+sme_partition,sme_partition.mutants_0,function (bench mutants),,,,,,,,0d54d6c,bench 14 of 14; mutants 29/30 and 17/20; survivors 5 103 106 107; see runs/mutant_survivors_2.rst
