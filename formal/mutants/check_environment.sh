@@ -11,7 +11,7 @@ files=$($PYTHON -c "import json; d=json.load(open('design.json')); print(' '.joi
 tests=${TESTS:-$($PYTHON -c "import json; d=json.load(open('design.json')); print(' '.join(p.split('=')[1] for p in d['bench']['plusargs']))")}
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module sme_tb --Mdir $work/obj -o bench \
-  -j 3 -Irtl -Irtl/lib -Irtl/partition -Irtl/top tb/macros/*.v $work/fakeram*.v $files "$@" > $work/build.log 2>&1 \
+  -j 2 -Irtl -Irtl/lib -Irtl/partition -Irtl/top tb/macros/*.v $work/fakeram*.v $files "$@" > $work/build.log 2>&1 \
   || { tail -20 $work/build.log; exit 1; }
 status=0
 for test in $tests; do
