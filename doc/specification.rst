@@ -1500,7 +1500,9 @@ only where it is never read.
        overtake, which needs a segment active at antenna 15. An antenna 15
        entry is never taken over, but it leaves the queue about 280 cycles
        after its push, while the false starts that follow take each other's
-       entries over, so at most three entries are in use.
+       entries over, so at most three entries are in use. Each partition is
+       argued on its own, so a stale block in all four at once changes no port
+       either.
      - Open. The core_reset case puts flags in stages 1, 3, 5, 7 and 9 at the
        reset and does not catch either draw.
    * - ``sme_correlator.sv:315``, PUCCH buffer written in every cycle
