@@ -1477,8 +1477,9 @@ only where it is never read.
        environment checks pass in every run, and it fails on a mutant that
        loads ``delta_minus_state`` with the step itself
        (``zc_start_delta_minus``). Its induction needs the invariant that delta
-       is k times the step modulo 2 N_zc, and it did not finish within 15
-       minutes, so it is not counted as a proof.
+       is k times the step modulo 2 N_zc, a product of two variables, and it
+       did not finish in runs of 15 to 30 minutes, so it is not counted as a
+       proof.
    * - ``sme_pipe_delay.sv:18``, the reset of one stage of the first-flag
        delay line lost (survivors 20 and 107)
      - ``sme``, ``sme_partition``

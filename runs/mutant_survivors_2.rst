@@ -113,8 +113,12 @@ mutant that loads ``delta_minus_state`` with the step itself
 (``zc_start_delta_minus``, a counterexample at step 5). Its induction needs
 the invariant that delta is k times the step modulo 2 N_zc. Stated with a
 modulo it ran 15 minutes without an answer with Yices and Z3 (depth 2 and 4),
-and ABC's PDR without the invariant ran 15 minutes as well, so the proof is
-not counted, and ``make mutant-proofs`` leaves it out of its list. It runs by
+stated with a count of the wraps of delta in place of the modulo it ran 30
+minutes with Yices, and ABC's PDR without the invariant ran 15 minutes, so
+the proof is not counted, and ``make mutant-proofs`` leaves it out of its
+list. In a scratch split, the miter with the lemma "at the wrap, delta is 0"
+assumed closed by k-induction in a few seconds, so the lemma alone, a product
+of two variables, is what the solvers do not decide. It runs by
 name (``formal/mutants/mutants.py zc_wrap_delta_minus``).
 
 What was tried and is still open
