@@ -257,7 +257,8 @@ def pucch_length(shift):
 # timeline
 
 class Access:
-    def __init__(self, kind, address, data=0, mask=0xFFFFFFFF, hsize=2, caught=False, expect=None):
+    def __init__(self, kind, address, data=0, mask=0xFFFFFFFF, hsize=2, caught=False, expect=None,
+                 misuse=False):
         self.kind = kind
         self.address = address
         self.data = data
@@ -268,6 +269,7 @@ class Access:
         self.window = None
         self.resp = None
         self.after_caught = False
+        self.misuse = misuse
 
 
 BUS_START = 40
@@ -290,7 +292,8 @@ class Run:
 
     # stream thread
 
-    def segment(self, set_name, tag, at=None, fault=0, lost=False, stall_ok=False, after_reset=False):
+    def segment(self, set_name, tag, at=None, fault=0, lost=False, stall_ok=False, after_reset=False,
+                undefined=False):
         if at is None:
             first = self.last_sample + 1
             follows = True
@@ -304,7 +307,7 @@ class Run:
         self.last_sample = first + SEGMENT_CYCLES - 1
         segment = {"ordinal": ordinal, "set": set_name, "tag": tag, "fault": fault, "first": first,
                    "last": self.last_sample, "follows": follows, "lost": lost, "stall_ok": stall_ok,
-                   "after_reset": after_reset}
+                   "after_reset": after_reset, "undefined": undefined}
         self.segments.append(segment)
         self.events.append((self.last_sample + RECORDS_FROM, 1, "segment", segment))
         return segment
@@ -402,12 +405,12 @@ class Run:
         for time, _, kind, item in sorted(self.events, key=lambda e: (e[0], e[1])):
             if kind == "segment":
                 self._check_segment(item)
-                if item["lost"]:
+                if item["lost"] or item["undefined"]:
                     result = engine.lose_segment()
                 else:
                     result = engine.segment(samples[SET_INDEX[item["set"]]], item["tag"], item["fault"],
                                             item["follows"], item["ordinal"], self._refused(item))
-                item["outcome"] = result["outcome"]
+                item["outcome"] = "undefined" if item["undefined"] else result["outcome"]
                 item["records"] = len(result["records"])
                 item["users"] = engine.users(item["tag"]) if result["outcome"] in ("admitted", "refused") else []
             elif kind == "false_starts":
@@ -525,7 +528,7 @@ class Run:
                     clashes |= resources & {"SEG_DROPS"}
                 if segment["outcome"] in ("admitted", "refused") and self._overlap(access.window, counters):
                     clashes |= resources & {"RPT_DROPS"}
-                assert not clashes or access.caught, "%s: access to %#x during segment %d (%s)" % (
+                assert not clashes or access.caught or access.misuse, "%s: access to %#x during segment %d (%s)" % (
                     self.name, access.address, segment["ordinal"], clashes)
             for time, _, kind, _ in self.events:
                 if kind == "slot" and access.window[0] - 40 <= time <= access.window[1] + 40:
@@ -1150,5 +1153,18 @@ def run_leakage():
     return run
 
 
+def run_leak_misuse():
+    # Not one of the bench's runs: the bad input of the leakage range check. Descriptor A of tag 8 is
+    # rewritten from SRS to PUCCH with the leak bit 1,000 cycles into the tag's segment, which software
+    # must never do. The partitions have taken the full-scale tone as SRS, and the tracker takes it as
+    # PUCCH with the correction on, so tap energies far above 2^17 reach the correction. The records of
+    # such a segment are undefined and none are expected, so the bench stops on the first one.
+    run = Run("leak_misuse")
+    end = run.accesses_at(0, setup({8: "tone"}, ["tone"]))
+    segment = run.segment("tone", 8, at=end + 100, undefined=True)
+    run.accesses_at(segment["first"] + 1000, [write(seg_a(8), PUCCH_LEAK, misuse=True)])
+    return run
+
+
 RUNS = [run_workload, run_core_reset, run_fabric_reset, run_stall, run_framing, run_context, run_pucch16,
-        run_registers, run_tracker, run_block_queue, run_reset_pulse, run_leakage]
+        run_registers, run_tracker, run_block_queue, run_reset_pulse, run_leakage, run_leak_misuse]
