@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 
 .PHONY: release early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
-	floorplan-check ci ci-function ci-flow signoff clean
+	floorplan-check ci ci-function ci-flow signoff leak-check leak-check-rtl clean
 
 all: top-place
 
@@ -26,6 +26,24 @@ func:
 
 func-partition:
 	$(SIGNOFF) run signoff/sme_partition.toml -j $(THREADS) --only lock,design --out build/signoff/sme_partition.func
+
+# leakage range check of the window tracker, outside the sign-off bench
+# Every bench run must pass it and the leak_misuse case must fire it, on the RTL
+# and on each netlist. Netlist runs start from all ones and from random values.
+LEAK_CHECK = $(PYTHON) scripts/leak_check_sim.py -j 2 --fire-case leak_misuse
+LEAK_PARTITION_SYNTH ?= $(PARTITION_SYNTH_NETLIST)
+LEAK_PARTITION_FINAL ?= $(PARTITION_RESULTS)/6_final.v
+LEAK_TOP_SYNTH ?= $(TOP_SYNTH_NETLIST)
+LEAK_TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
+
+leak-check-rtl:
+	$(LEAK_CHECK) --work build/leak_check/rtl
+
+leak-check: leak-check-rtl
+	$(LEAK_CHECK) --work build/leak_check/partition_synth --netlist $(LEAK_PARTITION_SYNTH)
+	$(LEAK_CHECK) --work build/leak_check/partition_final --netlist $(LEAK_PARTITION_FINAL)
+	$(LEAK_CHECK) --work build/leak_check/top_synth --netlist $(LEAK_TOP_SYNTH)
+	$(LEAK_CHECK) --work build/leak_check/top_final --netlist $(LEAK_TOP_FINAL)
 
 include flow/flow.mk
 include eco/eco.mk

@@ -28,6 +28,7 @@ VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wn
 STARTS = {
     "zeros": [],
     "ones": ["+verilator+rand+reset+1"],
+    "random": ["+verilator+rand+reset+2"],
 }
 
 # registers of the check in the top's netlist, by the names that synthesis keeps
@@ -172,11 +173,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", default=[], help="gate-level Verilog of sme or sme_partition")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--case", action="append", help="a case of tests/cases, repeatable; default: the bench's runs")
+    parser.add_argument("--case", action="append", help="a case of tests/cases that must pass, repeatable; "
+                        "default: the bench's runs")
+    parser.add_argument("--fire-case", action="append", default=[],
+                        help="a case with a bad input, on which the check must fire once, repeatable")
     parser.add_argument("--start", action="append", choices=sorted(STARTS),
-                        help="register start, repeatable; default: zeros and ones")
-    parser.add_argument("--expect", choices=("pass", "fire"), default="pass",
-                        help="fire: every run must end on the check, as for a bad input")
+                        help="register start, repeatable; default: zeros and ones, on netlists ones and random")
     parser.add_argument("-j", "--threads", type=int, default=2)
     arguments = parser.parse_args()
 
@@ -186,37 +188,39 @@ def main():
         if not Path(path).is_file():
             fail(f"no netlist {path}")
     cases = arguments.case or [re.match(r"\+test=(\S+)", entry).group(1) for entry in design()["bench"]["plusargs"]]
-    starts = arguments.start or ["zeros", "ones"]
+    starts = arguments.start or (["ones", "random"] if arguments.netlist else ["zeros", "ones"])
 
     binary = build(work, arguments.netlist, arguments.threads)
-    jobs = [(case, start) for case in cases for start in starts]
+    jobs = [(case, start, "pass") for case in cases for start in starts]
+    jobs += [(case, start, "fire") for case in arguments.fire_case for start in starts]
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        results = list(pool.map(lambda job: run_case(binary, work, *job), jobs))
+        results = list(pool.map(lambda job: run_case(binary, work, job[0], job[1]) | {"expect": job[2]}, jobs))
 
     misses = 0
     checked_total = 0
     for result in results:
         name = f"test={result['case']} start={result['start']}"
-        checked_total += result["checked"] or 0
-        if result["fired"]:
-            for line in result["fired"]:
-                print(f"{name}: {line}")
-            good = arguments.expect == "fire" and len(result["fired"]) == 1
-            print(f"{name}: {'FIRED' if good else 'FAIL, the check fired'}")
-        elif arguments.expect == "fire":
+        for line in result["fired"]:
+            print(f"{name}: {line}")
+        if result["expect"] == "fire":
+            good = len(result["fired"]) == 1
+            verdict = "FIRED on the bad input" if good else "FAIL, the check did not fire on the bad input"
+        elif result["fired"]:
             good = False
-            print(f"{name}: FAIL, the check did not fire ({result['bench_fail'] or 'exit %d' % result['code']})")
+            verdict = "FAIL, the check fired"
         elif result["passed"] and result["checked"] is not None:
+            checked_total += result["checked"]
             good = True
-            print(f"{name}: PASS, {result['checked']} taps checked")
+            verdict = f"PASS, {result['checked']} taps checked"
         else:
             good = False
-            print(f"{name}: FAIL ({result['bench_fail'] or 'exit %d' % result['code']})")
+            verdict = f"FAIL ({result['bench_fail'] or 'exit %d' % result['code']})"
+        print(f"{name}: {verdict}")
         misses += 0 if good else 1
-    if arguments.expect == "pass" and checked_total == 0:
-        print("no run gave the check a tap with the leak bit set")
+    if cases and checked_total == 0:
+        print("no passing run gave the check a tap with the leak bit set")
         misses += 1
-    print(f"{len(results) - misses} of {len(results)} runs as expected, {checked_total} taps checked")
+    print(f"{len(results) - misses} of {len(results)} runs as expected, {checked_total} taps checked in passing runs")
     print(f"CHECK leak_check_sim {'PASS' if misses == 0 else 'FAIL'}")
     return 1 if misses else 0
 
