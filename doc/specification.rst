@@ -584,11 +584,30 @@ antenna and 74,048 over the 64, below 2^17. The model's test builds the worst
 case (full-scale samples whose product with the reference is real and positive
 on every used subcarrier) and reads 73,280. The RTL therefore keeps 17 bits of
 each of the five energies, and a corrected ``num`` fits 36 bits with its sign.
-The bound rests on this argument and on the model's worst-case test. The RTL
-carries no assertion of it: gate simulation starts every register at ones, and
-the tracker's first clock edge then samples that state before the reset
-synchronizer has acted, so an assertion there fails every run however it is
-qualified without a register of its own.
+The bound rests on this argument and on the model's worst-case test, and
+simulation checks it. At every clock edge at which the tracker's reset input
+(``core_rst_n``), ``acc_valid`` and ``leak`` are high, ``acc_energy`` must be
+below 2^17. The check is the testbench module ``sme_leak_check`` (assertion
+``leak_energy_range``), and the RTL carries none. It stays off until the
+tracker's reset input has been sampled low once after the simulation starts.
+Gate simulation starts every register at ones or at random values, and the
+tracker's first edges come before the reset synchronizer has acted, so an
+unqualified check fails on that state. From the first edge after the reset is
+released every cycle is checked, and a later core reset turns the check off
+only while it lasts.
+
+The sign-off bench may not reach inside the design, and its gate simulation
+renames every register, so the check runs in a simulation of its own (``make
+leak-check``). That simulation builds ``sme_tb`` with the check, bound to
+``sme_window_tracker`` where the tracker is RTL and fed from the tracker's
+flip-flops in the top's netlist. Synthesis keeps the register names, and
+``acc_valid`` is held by the flip-flop named after the tracker's
+``update_valid`` output, which it drives. Every run of the bench must pass
+the check. The case ``leak_misuse`` must fire it: descriptor A of an SRS
+segment's tag is rewritten to PUCCH with the leak bit while the segment is in
+flight, which software must never do, so the tracker corrects the taps of a
+full-scale tone. Run ``leak_assertion_1`` shows the check passing every bench
+run and firing once on ``leak_misuse``, on the RTL and on the netlists.
 
 Only the strongest user is corrected. The leakage of weaker users stays in
 the estimate, and a second user whose energy reaches the five taps around the
@@ -1265,7 +1284,9 @@ The self-checking testbench ``sme_tb`` plays vectors that the reference model
 writes for each run and compares every record with the model's. The runs are
 ``workload``, ``core_reset``, ``fabric_reset``, ``stall``, ``framing``,
 ``context``, ``pucch16``, ``registers``, ``tracker``, ``block_queue``,
-``reset_pulse`` and ``leakage``, chosen with ``+test=NAME``.
+``reset_pulse`` and ``leakage``, chosen with ``+test=NAME``. The case
+``leak_misuse`` is not one of them. It is the bad input of the leakage range
+check (see `Leakage correction`_).
 ``reset_pulse`` asserts core resets in the middle of a segment, four in
 functional mode (one that covers no clock edge, then one to three cycles) and
 two in ``test_mode`` (one and two cycles), and checks that the segment after

@@ -124,3 +124,4 @@ sme_b0,release_3,make signoff from an empty build folder: top B0,8.894,0,5.679,,
 sme,release_3_handoff,make handoff in the build folder of release_3,,,,,,,,21efa34,"four hand-off sets built (A0 and B0 of both levels), exit 0"
 sme,ci_full_7,ci (.ci/run),,,,,,,,02a31b1,"fresh clone with an empty HOME and only PATH: make ci passes in 13 min 26 s, beside the release_3 run"
 sme,ci_full_8,ci (.ci/run),,,,,,,,6d1ceb9,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 25 s"
+sme,leak_assertion_1,own check (leakage range),,,,,,,,86adae3,"make leak-check: every bench run passes and leak_misuse fires once on the RTL, the partition synthesized and final netlists and the top synthesized netlist; top final netlist not run"
