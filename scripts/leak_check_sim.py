@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from scan_shift_sim import ICG_MODEL, cell_models, used_cells  # noqa: E402
+from scan_shift_sim import cell_models, used_cells  # noqa: E402
 
 KIT_VERILOG = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog"
 KIT_MEMORIES = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
