@@ -126,3 +126,4 @@ sme,ci_full_7,ci (.ci/run),,,,,,,,02a31b1,"fresh clone with an empty HOME and on
 sme,ci_full_8,ci (.ci/run),,,,,,,,6d1ceb9,"fresh clone with an empty HOME and only PATH: make ci passes in 15 min 25 s"
 sme,sme.mutants_0,function (bench mutants),,,,,,,,0d54d6c,bench 16 of 16; mutants 28/30 and 18/20; survivors 9 20 91 100; 91 proved equivalent by make mutant-proofs; see runs/mutant_survivors_2.rst
 sme_partition,sme_partition.mutants_0,function (bench mutants),,,,,,,,0d54d6c,bench 14 of 14; mutants 29/30 and 17/20; survivors 5 103 106 107; see runs/mutant_survivors_2.rst
+sme,leak_assertion_1,own check (leakage range),,,,,,,,86adae3,"make leak-check: every bench run passes and leak_misuse fires once on the RTL, the partition synthesized and final netlists and the top synthesized netlist; top final netlist not run"
