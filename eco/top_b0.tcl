@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] b0_start.tcl]
 source [file join [file dirname [info script]] top_b0_common.tcl]
 b0_report_paths a0 1
+set a0_slacks [b0_endpoint_slacks]
 
 proc buffer_port {bterm} {
   set box [$bterm getBBox]
@@ -55,7 +56,9 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 b0_report_paths repaired
 
-b0_install_data_reroute
+b0_install_touched_reroute start_cells
 source [file join [file dirname [info script]] b0_finish.tcl]
 b0_report_paths routed 1
+b0_report_untouched_moves "first round" $a0_slacks $b0_changed_nets
+puts "b0 first round: [llength $b0_changed_nets] nets changed, [dict size $touched] rerouted"
 b0_report_detours [dict values $touched] 20

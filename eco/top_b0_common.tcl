@@ -165,3 +165,308 @@ proc b0_install_data_reroute {} {
     ::b0_detailed_route_pass {*}$args
   }
 }
+
+# markers of a detailed route, from its report
+# Each entry is {type layer x0 y0 x1 y1 sources}, in microns, with the
+# sources as the report names them (net:NAME, inst:NAME, obs, ...).
+proc b0_read_markers {path} {
+  set markers {}
+  if { ![file exists $path] } {
+    return $markers
+  }
+  set handle [open $path]
+  set type ""
+  set sources {}
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set sources {}
+    } elseif { [regexp {^\s*srcs: (.*)$} $line -> list] } {
+      set sources [string trim $list]
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer] } {
+      lappend markers [list $type $layer $x0 $y0 $x1 $y1 $sources]
+    } elseif { [string trim $line] ne "" && ![regexp {^\s*comment:} $line] } {
+      close $handle
+      error "b0: unparsed line in $path: $line"
+    }
+  }
+  close $handle
+  return $markers
+}
+
+# The report names objects as the database does, with backslashes before
+# brackets, so the sources are split as a string and not read as a Tcl list.
+proc b0_marker_sources {marker} {
+  return [lsearch -all -inline -not -exact [split [lindex $marker 6] " \t"] ""]
+}
+
+# cells binned by place, for the cells near a marker
+proc b0_bin_cells {size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { int([$box xMin] / double($dbu) / $size) }]
+    set x1 [expr { int([$box xMax] / double($dbu) / $size) }]
+    set y0 [expr { int([$box yMin] / double($dbu) / $size) }]
+    set y1 [expr { int([$box yMax] / double($dbu) / $size) }]
+    for {set x $x0} {$x <= $x1} {incr x} {
+      for {set y $y0} {$y <= $y1} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  return $bins
+}
+
+proc b0_cells_near {bins size x0 y0 x1 y1 radius} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set left [expr { $x0 - $radius }]
+  set right [expr { $x1 + $radius }]
+  set bottom [expr { $y0 - $radius }]
+  set top [expr { $y1 + $radius }]
+  set found [dict create]
+  for {set x [expr { int(floor($left / $size)) }]} {$x <= int(floor($right / $size))} {incr x} {
+    for {set y [expr { int(floor($bottom / $size)) }]} {$y <= int(floor($top / $size))} {incr y} {
+      if { ![dict exists $bins $x,$y] } {
+        continue
+      }
+      foreach inst [dict get $bins $x,$y] {
+        set box [$inst getBBox]
+        if { [$box xMax] / double($dbu) >= $left && [$box xMin] / double($dbu) <= $right &&
+             [$box yMax] / double($dbu) >= $bottom && [$box yMin] / double($dbu) <= $top } {
+          dict set found [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# what the markers are made of
+# By rule and layer, by the kind of net they name, and whether a cell that
+# the eco added, resized or moved lies under them.
+proc b0_report_markers {label markers bins reference_cells} {
+  set kinds [dict create]
+  set sides [dict create]
+  set on_changed 0
+  foreach marker $markers {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    dict incr kinds "$type on $layer"
+    set classes {}
+    foreach source [b0_marker_sources $marker] {
+      if { [regexp {^net:(.*)$} $source -> name] } {
+        if { $name in {VDD VSS} } {
+          lappend classes supply
+        } elseif { [dict exists $::clock_net_names $name] } {
+          lappend classes clock
+        } elseif { [dict exists $::touched $name] } {
+          lappend classes rerouted
+        } else {
+          lappend classes kept
+        }
+      } else {
+        lappend classes [lindex [split $source :] 0]
+      }
+    }
+    dict incr sides [join [lsort -unique $classes] +]
+    foreach inst [b0_cells_near $bins 5.0 $x0 $y0 $x1 $y1 0] {
+      set name [$inst getName]
+      if { ![dict exists $reference_cells $name] ||
+           [dict get $reference_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+        incr on_changed
+        break
+      }
+    }
+  }
+  puts "b0 markers $label: [llength $markers], $on_changed over a cell that the eco added, resized or moved"
+  foreach kind [lsort [dict keys $kinds]] {
+    puts "b0 markers $label: [dict get $kinds $kind] $kind"
+  }
+  foreach side [lsort [dict keys $sides]] {
+    puts "b0 markers $label: [dict get $sides $side] between $side nets or objects"
+  }
+}
+
+# the touched nets routed first, then the nets in the markers' way
+# After each pass the data nets that the markers name lose their wires, and
+# from the second step also every data net of a cell within a radius of a
+# marker, widened at each step. Clock nets keep their wires throughout. If
+# markers remain after the last step, every data net is routed again from
+# its guide, as b0_install_data_reroute does.
+set ::b0_reroute_radii {0 1 3}
+proc b0_install_touched_reroute {reference_cells_variable} {
+  set ::b0_reference_cells_variable $reference_cells_variable
+  rename ::detailed_route ::b0_detailed_route_pass
+  proc ::detailed_route {args} {
+    set report [lindex $args [expr { [lsearch -exact $args -output_drc] + 1 }]]
+    if { ![info exists ::b0_changed_nets] } {
+      set ::b0_changed_nets [dict keys $::touched]
+    }
+    set reference_cells [set ::$::b0_reference_cells_variable]
+    set steps [llength $::b0_reroute_radii]
+    for {set step 0} {1} {incr step} {
+      file delete -force $report
+      ::b0_detailed_route_pass {*}$args
+      if { ![file exists $report] } {
+        error "b0: the router wrote no marker report $report"
+      }
+      set markers [b0_read_markers $report]
+      set bins [b0_bin_cells 5.0]
+      b0_report_markers "step $step" $markers $bins $reference_cells
+      if { ![llength $markers] } {
+        puts "b0 route: clean after step $step, [dict size $::touched] nets rerouted"
+        return
+      }
+      # markers on clock wires
+      # A detailed route in a new session on the unchanged routed partition
+      # reads 198 markers on clock wires that its own route did not leave,
+      # 187 of them against the supply rails and 9 against data wires
+      # (route_noop_1), and sign-off does not count them. The data nets that
+      # a marker names are rerouted once. Only markers without a clock net
+      # widen the route to the cells around them.
+      set data_only {}
+      set with_clock {}
+      foreach marker $markers {
+        set data 0
+        set clock 0
+        foreach source [b0_marker_sources $marker] {
+          if { ![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS} } {
+            continue
+          }
+          if { [dict exists $::clock_net_names $name] } {
+            set clock 1
+          } else {
+            set data 1
+          }
+        }
+        if { $data && $clock } {
+          lappend with_clock $marker
+        } elseif { $data } {
+          lappend data_only $marker
+        }
+      }
+      if { ![llength $data_only] && ($step > 0 || ![llength $with_clock]) } {
+        puts "b0 route: after step $step the [llength $markers] markers left are on clock wires,\
+          [dict size $::touched] nets rerouted"
+        return
+      }
+      if { $step == $steps } {
+        break
+      }
+      set radius [lindex $::b0_reroute_radii $step]
+      set nets [dict create]
+      foreach marker [concat $data_only $with_clock] {
+        foreach source [b0_marker_sources $marker] {
+          if { [regexp {^net:(.*)$} $source -> name] } {
+            set net [[ord::get_db_block] findNet $name]
+            if { $net ne "NULL" } {
+              dict set nets $name $net
+            }
+          }
+        }
+      }
+      if { $step > 0 } {
+        foreach marker $data_only {
+          lassign $marker type layer x0 y0 x1 y1
+          foreach inst [b0_cells_near $bins 5.0 $x0 $y0 $x1 $y1 $radius] {
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if { $net ne "NULL" } {
+                dict set nets [$net getName] $net
+              }
+            }
+          }
+        }
+      }
+      set count 0
+      dict for {name net} $nets {
+        if { [$net isSpecial] || [dict exists $::clock_net_names $name] } {
+          continue
+        }
+        if { [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set ::touched $name $net
+        incr count
+      }
+      puts "b0 route step $step: $count data nets in the markers' way\
+        [expr { $step > 0 ? "(cells within $radius um)" : "(named by the markers)" }] taken out"
+      if { $count == 0 && $step > 0 } {
+        break
+      }
+    }
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net isSpecial] || [dict exists $::clock_net_names [$net getName]] } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+      dict set ::touched [$net getName] $net
+    }
+    puts "b0 route: markers remain, the wires of $count data nets taken out, to be routed again from their guides"
+    file delete -force $report
+    ::b0_detailed_route_pass {*}$args
+    b0_report_markers "full reroute" [b0_read_markers $report] [b0_bin_cells 5.0] $reference_cells
+  }
+}
+
+# endpoint slacks, to see what a round moves where it changed nothing
+# Setup at the slow corner and hold at the fast one, for every endpoint
+# within 100 ps of failing.
+proc b0_endpoint_slacks {} {
+  set slacks [dict create]
+  foreach {side corner} {max slow min fast} {
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 100] {
+      dict set slacks [get_full_name [$path pin]],$side [sta::time_sta_ui [$path slack]]
+    }
+  }
+  return $slacks
+}
+
+# largest moves at endpoints outside the fan-out of the nets that the eco changed
+proc b0_report_untouched_moves {label before changed_nets} {
+  set pins {}
+  foreach name $changed_nets {
+    set net [get_nets -quiet $name]
+    if { [llength $net] } {
+      lappend pins {*}[get_pins -quiet -of_objects $net]
+    }
+  }
+  set reached [dict create]
+  if { [llength $pins] } {
+    foreach pin [get_fanout -from $pins -endpoints_only -flat] {
+      dict set reached [get_full_name $pin] 1
+    }
+  }
+  set after [b0_endpoint_slacks]
+  foreach side {max min} {
+    set compared 0
+    set worst 0.0
+    set worst_pin ""
+    dict for {key slack} $before {
+      lassign [split $key ,] pin key_side
+      if { $key_side ne $side || [dict exists $reached $pin] || ![dict exists $after $key] } {
+        continue
+      }
+      incr compared
+      set move [expr { [dict get $after $key] - $slack }]
+      if { abs($move) > abs($worst) } {
+        set worst $move
+        set worst_pin $pin
+      }
+    }
+    puts [format "b0 %s: %s slack at %d endpoints outside the changed nets' fan-out (of %d reached)\
+      moved by at most %+.1f ps (%s)" $label [dict get {max setup min hold} $side] $compared \
+      [dict size $reached] $worst $worst_pin]
+  }
+}

@@ -44,5 +44,5 @@ proc repair_timing {args} {
 proc b0_round_report {round} {
   b0_report_paths "round $round routed" 1
 }
-b0_install_data_reroute
+b0_install_touched_reroute round_cells
 source [file join [file dirname [info script]] b0_extracted.tcl]
