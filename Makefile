@@ -143,6 +143,7 @@ signoff: signoff-top signoff-top-b0
 		--block-chains build/sme_partition/results/asap7/sme_partition/base/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory -k -f scripts/checks/checks.mk checks || status=1; \
 	$(MAKE) --no-print-directory -k -f scripts/checks/checks.mk check-selftest || status=1; \
+	$(MAKE) --no-print-directory leak-check || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 		level_status=$$(cat build/signoff/$$level.status 2>/dev/null || echo none); \
 		echo "signoff $$level exit status $$level_status"; \

@@ -880,10 +880,12 @@ The trunk's budget is derived again from the partition's stated insertion,
 because the partition's tree was built first and came out well under its
 cap. The partition's slow view states its latest leaf from the ``clk`` pin
 (257.1 ps in partition_checks_1), and the trunk may take the rest of the
-595 ps, about 338 ps. On the placement estimate the trunk reached the
-partition pins at 246.5 to 248.4 ps (top_cts_7), and the whole path from the
-``clk`` port to the last register or macro was 478.0 ps on extracted
-parasitics (top_checks_2).
+595 ps, about 338 ps. On the routed top with its extracted parasitics at SS
+the trunk reaches the four partition clock pins at 240.3 to 245.7 ps, and the
+largest insertion is 532.9 ps at a top register (top_b0_8_checks, the B0
+database of top_b0_8, whose clock nets keep the A0 wires of rebuild_2). With
+the partition's 262.1 ps inside, the partitions' leaves are reached at 502.4
+to 507.8 ps.
 
 With the floorplan below, the clock port is at the centre of the top's south
 edge and the partition clock pins are about 104 um above it. The end

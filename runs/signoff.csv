@@ -37,25 +37,25 @@ sme_partition,core_area_um2,13254.4
 sme_partition,die_area_um2,13790
 sme_partition,excepted_endpoints,0
 sme_partition,exceptions,2
-sme_partition,hold_slack_ns,0.008177
+sme_partition,hold_slack_ns,0.007187
 sme_partition,period_ns,0.88889
-sme_partition,power_mw,25.8649
-sme_partition,setup_slack_ns,0.0674
+sme_partition,power_mw,25.8658
+sme_partition,setup_slack_ns,0.06482
 sme_partition,synth_cells,37047
 sme_partition,timed_endpoints,26838
-sme_partition,wire_length_um,154567
+sme_partition,wire_length_um,154566
 sme_partition_b0,bench_report_latency_cycles,598
 sme_partition_b0,bench_segment_cycles,4081
-sme_partition_b0,cell_area_um2,6392.7
+sme_partition_b0,cell_area_um2,6394.26
 sme_partition_b0,core_area_um2,13254.4
 sme_partition_b0,die_area_um2,13790
-sme_partition_b0,eco_cells,715
+sme_partition_b0,eco_cells,717
 sme_partition_b0,excepted_endpoints,0
 sme_partition_b0,exceptions,2
-sme_partition_b0,hold_slack_ns,0.002547
+sme_partition_b0,hold_slack_ns,0.002395
 sme_partition_b0,period_ns,0.88889
-sme_partition_b0,power_mw,26.0008
-sme_partition_b0,setup_slack_ns,0.054701
+sme_partition_b0,power_mw,25.9983
+sme_partition_b0,setup_slack_ns,0.0544
 sme_partition_b0,synth_cells,37047
 sme_partition_b0,timed_endpoints,26838
-sme_partition_b0,wire_length_um,155570
+sme_partition_b0,wire_length_um,155588

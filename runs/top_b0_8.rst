@@ -78,3 +78,55 @@ first round's routed setup fell from -5.2 ps placed to -33.9 ps on a path
 through a chain of slew buffers that the round had added on one net of 49
 loads (``u_tap_path.u_record_format.read_slot[0]``), and the rounds on the
 extracted routing mended it (+9.1 ps).
+
+Sign-off and own checks of the result (top_b0_signoff_4, top_b0_8_checks)
+------------------------------------------------------------------------
+
+The database was finished by the flow's own final report and GDS steps, with
+the partition's B0 GDS of rebuild_2 merged, and ``signoff run
+signoff/sme_b0.toml`` was run on it in the same scratch folder:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  levels       0 of 1 items passed
+           fail sme_partition: no run of its own has judged this GDS
+   FAIL  record       16 of 18 items passed
+           fail eco_cells: 991, recorded as 1061 (within 21.2)
+           fail power_mw: 18.881, recorded as 122.89 (within 2.46)
+   figures: setup_slack_ns=0.009115 hold_slack_ns=0.004795 eco_cells=991
+   SIGNOFF FAIL sme_b0 (not signed off): 29 passed; failed: levels, record
+
+The two misses come from the scratch folder, not from the database: the
+partition's B0 run of rebuild_2 was stopped before it finished, so no run of
+the partition's own judged its GDS there, and without that run the top's
+power holds no partition power. The record check compares with release_3's
+row, which was made with the full data reroute. Every check of timing,
+transitions, routing, DRC and LVS passes on the touched-net route.
+
+Own checks on the same databases (top_b0_8_checks):
+
+.. code-block:: text
+
+   flat func slow setup wns 9.1 ps, hold wns 6.6 ps, slew worst 94.7 ps limit 100.0 ps violations 0
+   flat func fast hold wns 2.1 ps, slew worst 91.5 ps
+   flat shift slow hold wns 6.6 ps; flat shift fast hold wns 2.1 ps
+   CHECK flat_timing PASS
+   selftest (core_clk at 300 ps): flat func slow setup wns -579.8 ps, CHECK flat_timing FAIL
+   selftest (transition limit 50 ps): violations 22269, CHECK flat_timing FAIL
+
+   u_part0/clk 240.8 ps, with 262.1 ps inside, 502.9 ps
+   u_part1/clk 240.3 ps, with 262.1 ps inside, 502.4 ps
+   u_part2/clk 245.7 ps, with 262.1 ps inside, 507.8 ps
+   u_part3/clk 240.4 ps, with 262.1 ps inside, 502.5 ps
+   insertion delay largest 532.9 ps, limit 595 ps, CHECK insertion_delay PASS
+
+Flat timing read the top's B0 netlist and parasitics with those of the
+partition's B0 of rebuild_2, both modes, SS and FF, with the B0 SDC. The
+insertion delay is measured on the B0 database with the sign-off tool's SS
+parasitics; its clock nets are the A0 wires of rebuild_2.

@@ -162,7 +162,7 @@ check-selftest:
 		--top-netlist $(CHECK_TOP_FINAL_NETLIST) --partition-netlist $(CHECK_PARTITION_FINAL_NETLIST) \
 		--top-spef '$(CHECK_TOP_SPEF)' --partition-spef '$(CHECK_PARTITION_SPEF)' --sdc $(CHECK_TOP_SDC) \
 		$(CHECK_MACRO_LIBS:%=--lib %) --threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing_selftest)
-	@$(call expect_miss,flat_timing-b0,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --selftest \
+	@$(call expect_miss,flat_timing-b0,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --selftest slew \
 		--top-netlist $(CHECK_TOP_B0_SIGNOFF)/layout/final.v --partition-netlist $(CHECK_PARTITION_B0_SIGNOFF)/layout/final.v \
 		--top-spef '$(CHECK_TOP_B0_SIGNOFF)/parasitics/{corner}.spef' \
 		--partition-spef '$(CHECK_PARTITION_B0_SIGNOFF)/parasitics/{corner}.spef' --sdc $(CHECK_TOP_SDC) --sdc $(CHECK_B0_SDC) \

@@ -29,8 +29,10 @@ def session(arguments, mode, corner, work):
         "FLAT_LIBS": " ".join(arguments.lib),
     })
     # A bad input for the self-test: the core period shrinks to 300 ps.
-    if arguments.selftest:
+    if arguments.selftest == "period":
         environment["FLAT_SDC"] = " ".join([str(work / "selftest.sdc")] + arguments.sdc[1:])
+    elif arguments.selftest == "slew":
+        environment["FLAT_SDC"] = " ".join(arguments.sdc + [str(work / "selftest.sdc")])
     log = work / f"{mode}_{corner}.log"
     with open(log, "w") as handle:
         result = subprocess.run(["sta", "-no_splash", "-exit", str(SCRIPT)], env=environment,
@@ -56,7 +58,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="macro Liberty, one corner's view serves both")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--selftest", action="store_true", help="time the core clock at 300 ps, expect negative slack")
+    parser.add_argument("--selftest", nargs="?", const="period", choices=("period", "slew"),
+                        help="period: time the core clock at 300 ps; slew: limit transitions to 50 ps; expect a miss")
     arguments = parser.parse_args()
 
     work = Path(arguments.work).resolve()
@@ -65,7 +68,10 @@ def main():
         print("no sta")
         print("CHECK flat_timing FAIL")
         return 1
-    if arguments.selftest:
+    if arguments.selftest == "slew":
+        (work / "selftest.sdc").write_text("set_max_transition 50 [current_design]\n")
+        print("selftest: transition limit 50 ps")
+    elif arguments.selftest:
         sdc = Path(arguments.sdc[0]).read_text()
         shortened = re.sub(r"(create_clock -name core_clk -period )888\.89", r"\g<1>300", sdc)
         if shortened == sdc:

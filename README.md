@@ -53,35 +53,77 @@ Figures of release_3 (commit 21efa34):
 Setup and hold are the worst over both modes and SS, TT and FF; B0 hold counts the 10 ps hold uncertainty.
 Power and the drop rest on typical-only memory models and are estimates.
 
-Closed:
+### Since release 1.0
+
+Release 1.1 has not been made. The changes since 1.0 and what they showed:
+
+- **The top's run-to-run difference is found and fixed** (commit 15ec9fe, runs/top_repeat_2.rst). The scan swap
+  removed its unloaded tie nets in the order of their object addresses, which differ between runs, so the
+  database reused the freed places in another order and the tap cell step then created 27 edge cells in another
+  order. The nets now go in name order. Three top floorplan stages and two partition floorplan stages from the
+  same synthesized databases are byte-equal at every step. Two whole top runs have not yet been compared stage
+  by stage to the final databases and GDS.
+- **The top's B0 reroutes only what it changes** (commit e39fdab, runs/top_b0_8.rst). The rounds route the
+  touched nets, read the router's markers after each pass, reroute the data nets that a marker names and widen
+  to the cells around data markers, and fall back to every data net only if data markers remain. On the A0 top
+  of rebuild_2 the three routes took 1,505, 128 and 16 nets and each came out clean at its first step, against
+  29,980 nets a round before. The ECO closed in two extracted rounds with setup +9.1 ps, hold +6.0 ps and a worst
+  data slew of 94.7 ps, 991 of 1,239 cells (922 added, 69 resized, 21 moved). Slack outside the changed nets'
+  fan-out still moved by up to 7.0 ps of setup and 8.5 ps of hold, through the coupling of rerouted neighbours.
+  A detailed route on the unchanged routed partition in a new session reads 198 markers, all on clock wires,
+  which sign-off does not count (runs/route_noop_1.rst). The sign-off tool passes the result on slack,
+  electrical, routing, DRC, LVS and gate simulation (top_b0_signoff_4, setup +9.1 ps, hold +4.8 ps); it misses
+  only levels and record, because the scratch folder held no finished run of the partition and the recorded row
+  is release_3's. The A0 routed repair still reroutes every net.
+- **`make signoff` runs the scan shift simulations, every own check with its self-test and the leakage range
+  check after a failing sign-off run too**, and fails if any part fails or left no status.
+- **Flat timing now covers both final B0 netlists** with the B0 hold uncertainty and transition limit, and
+  checks slew in every session. On top_b0_8 with the partition B0 of rebuild_2 it passes: func setup +9.1 ps,
+  hold +6.6 ps at SS and +2.1 ps at FF, worst slew 94.7 ps of 100 ps; shift hold +6.6 / +2.1 ps.
+- **Mutant survivors**: read_addr_q loaded in every cycle is proved equivalent by `make mutant-proofs` (a miter
+  under k-induction, which fails as it should on a non-equivalent mutant); no case was found that kills the
+  other seven, which stay listed (runs/mutant_survivors_2.rst). The ZC wrap miter did not finish and is not
+  counted.
+- **The tracker's leakage range assertion is back**, qualified by the tracker's reset, in its own simulation on
+  the RTL and the netlists (`make leak-check`), because the sign-off bench may not reach inside the design. Every
+  bench run passes it, and the bad-input case leak_misuse fires it once in RTL and in gate simulation
+  (runs/leak_assertion_1.rst).
+- The review table's rows R8, R11, S5 and S6 carry the release_3 figures.
+
+rebuild_3 (`make -j2 -k signoff SIGNOFF_FLAGS=--record` on a fresh clone of 15ec9fe, empty build folder) was still
+running when this was written. With the scan swap fixed, the partition's database differs from 1.0's:
+`sme_partition` gives SIGNOFF PASS with setup +64.8 ps and hold +7.2 ps, and `sme_partition_b0` with 717 cells
+and setup +54.4 ps, hold +2.4 ps. Their rows in `runs/signoff.csv` are those of rebuild_3; the top's rows are
+still release_3's, and the top must be recorded again once it is rebuilt on this partition.
+
+### Release 1.0
+
+Closed in 1.0:
 
 - specification, interface, integration notes and review table (`doc/`), the reference model and its vectors;
 - the RTL at full size; every RTL change after the freeze (fc55890) names its failing test in its commit message;
 - the self-checking testbench (twelve runs against the model, 16 of 16 items) and the function checks at both
-  levels: coverage 98.84% / 98.58% at the top, mutants 93.3% / 90% at the top (release_3); every mutant survivor
-  has a reason in the specification (Verification, Mutants), argued and not proved;
+  levels: coverage 98.84% / 98.58% at the top, mutants 93.3% / 90% at the top (release_3);
 - A0 and B0 of both levels rebuilt from an empty build folder to SIGNOFF PASS, with the ECO counts within 3% of
   each level's A0 instances and the hold-buffer shares within 10% (release_3);
 - the hand-off sets of both levels and steppings (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each
   corner, SDC of each mode), built by `make handoff` (release_3_handoff);
 - on the final B0 netlists the gate-level workload prints 4,081 cycles a segment and 598 cycles of report
   latency at both levels, as the RTL run does (release_3);
-- CI (`.ci/run`, which calls `make ci`): passes on a fresh clone of 6d1ceb9 with an empty home folder in 15 min
-  25 s (ci_full_8; ci_full_7 on 02a31b1 took 13 min 26 s).
+- CI (`.ci/run`, which calls `make ci`): see the test command below.
 
 Open (each is a row of `signoff/pending`):
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
-- the mutant survivors' reasons are argued, not proved;
-- the top's B0 rounds route every data net again, not only the touched nets, because this machine's router does
-  not close an incremental route on the routed top; each full reroute moves slack and data slew at endpoints
-  that the round did not touch (release_3's second round ended with 16 pins up to 4.3 ps over 100 ps, which its
-  third round mended);
-- the own flat timing check was run on the A0 final netlists only, not on the B0 ones;
-- two top runs at the same files differ from the detailed route on: the floorplan creates 27 edge tap cells in
-  another order from run to run (top_repeat_1), so the top's figures of release_3 differ from those of
-  top_route_15 and top_b0_7, made from the same files; the cause inside the tap cell step is not found.
+- seven mutant survivors are neither killed by a case nor proved equivalent;
+- the touched-net B0 route has not been through a release run, and the top's A0 routed repair still takes out
+  and routes again all 41,676 nets for about 40 cells;
+- two whole top runs from empty build folders have not been compared byte for byte after the fix;
+- the leakage range check is not part of the sign-off tool's bench and gate simulation, and the top's final
+  netlist has not been through it;
+- release 1.1 (one `make release` from an empty build folder at the pinned thread counts, without `--record`,
+  against the committed `runs/signoff.csv`, and a repeat) has not been made.
 
 ## Targets and measured results
 
@@ -98,7 +140,7 @@ Open (each is a row of `signoff/pending`):
 | top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_3 | 21efa34 |
 | SLVT share, partition | at most 25% | 13.7% | release_3 | 21efa34 |
 | partition insertion delay | at most 350 ps | 262.1 ps (extracted) | release_3 | 21efa34 |
-| top trunk to the partitions' clock pins | derived in the specification | 245.8 ps (placement estimate) | top_route_9 | 7602c81 |
+| top trunk to the partitions' clock pins | derived in the specification | 240.3 to 245.7 ps (routed, extracted at SS) | top_b0_8_checks | e39fdab |
 | hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_3 | 21efa34 |
 | routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_3 | 21efa34 |
 | setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +67.4 ps / +8.2 ps | release_3 | 21efa34 |
@@ -149,8 +191,8 @@ Open (each is a row of `signoff/pending`):
 
 The project needs the machine's `signoff` command, which is the sign-off: only SIGNOFF PASS is signed off.
 It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with its built-in slang reader,
-Verilator, Icarus Verilog, KLayout and the ASAP7 platform, all as installed on the machine, and Python 3
-with NumPy and pytest.
+Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (`make mutant-proofs`) and the ASAP7 platform, all
+as installed on the machine, and Python 3 with NumPy and pytest.
 
 ## Test command
 
@@ -183,8 +225,9 @@ The sign-off tool's checks are not repeated. The project's own scripts cover wha
 was seen to fail on a damaged input: `scripts/check_generated.py` (a changed vector file),
 `scripts/check_floorplan.py` (a moved pin, a turned macro, a broken chain), `scripts/scan_shift_sim.py` (a chain
 input tied low), and the checks in `scripts/checks/` (SLVT share, partition outline, top channels, insertion delay,
-hold-buffer share, B0 work list, flat timing, four-state simulation; `make -f scripts/checks/checks.mk
-check-selftest`). `flow/scripts/macro_pin_opens.py`, which the routed repair runs to find macro pins that the
+hold-buffer share, B0 work list, flat timing of A0 and B0 with its slew limit, four-state simulation;
+`make -f scripts/checks/checks.mk check-selftest`), the leakage range check (`make leak-check`, with the bad-input
+case leak_misuse) and the mutant proof (`make mutant-proofs`, with a non-equivalent mutant as its bad input). `flow/scripts/macro_pin_opens.py`, which the routed repair runs to find macro pins that the
 router left unconnected, reported the eight open pins of the top_route_8 trial that sign-off's LVS found, and none
 on the signed-off partition. In release_3 every own check passes on the final databases of both levels and both steppings:
 SLVT share, partition outline, top channels (widest 10.44 um), insertion delay, hold-buffer share (A0 and B0 of
