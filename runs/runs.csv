@@ -128,6 +128,6 @@ sme,sme.mutants_0,function (bench mutants),,,,,,,,0d54d6c,bench 16 of 16; mutant
 sme_partition,sme_partition.mutants_0,function (bench mutants),,,,,,,,0d54d6c,bench 14 of 14; mutants 29/30 and 17/20; survivors 5 103 106 107; see runs/mutant_survivors_2.rst
 sme,leak_assertion_1,own check (leakage range),,,,,,,,86adae3,"make leak-check: every bench run passes and leak_misuse fires once on the RTL, the partition synthesized and final netlists and the top synthesized netlist; top final netlist not run"
 sme_partition,route_noop_1,detailed route of the unchanged A0 database in a new session,,,,,198,,,0d54d6c,"router markers after iterations 0 and 1, all on clock nets (187 against supply rails); no change made"
-sme,top_b0_8,"B0 ECO, first round and two rounds on the extracted routing (touched nets rerouted)",9.1,,6.0,,0,,991,(this commit),"A0 of rebuild_2 (0d54d6c); nets rerouted 1505 / 128 / 16, each route clean at its first step; 922 added, 69 resized, 21 moved of 1239"
+sme,top_b0_8,"B0 ECO, first round and two rounds on the extracted routing (touched nets rerouted)",9.1,,6.0,,0,,991,e39fdab,"A0 of rebuild_2 (0d54d6c); nets rerouted 1505 / 128 / 16, each route clean at its first step; 922 added, 69 resized, 21 moved of 1239"
 sme,top_b0_signoff_4,sign-off of top_b0_8 (scratch folder),9.1,,4.8,,0,,991,e39fdab,"29 passed; levels (partition GDS not judged in the folder) and record (release_3 row) fail; slack, electrical, routing, drc, lvs pass"
-sme,top_b0_8_checks,own checks on top_b0_8,9.1,,2.1,,,,,(this commit),"flat timing of both B0 netlists passes (FF hold +2.1 ps, slew 94.7 ps); trunk 240.3 to 245.7 ps at SS; both flat timing self-tests fail as they should"
+sme,top_b0_8_checks,own checks on top_b0_8,9.1,,2.1,,,,,cade42b,"flat timing of both B0 netlists passes (FF hold +2.1 ps, slew 94.7 ps); trunk 240.3 to 245.7 ps at SS; both flat timing self-tests fail as they should"

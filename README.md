@@ -75,6 +75,7 @@ Release 1.1 has not been made. The changes since 1.0 and what they showed:
   electrical, routing, DRC, LVS and gate simulation (top_b0_signoff_4, setup +9.1 ps, hold +4.8 ps); it misses
   only levels and record, because the scratch folder held no finished run of the partition and the recorded row
   is release_3's. The A0 routed repair still reroutes every net.
+  Its layout is runs/top_b0_8.png.
 - **`make signoff` runs the scan shift simulations, every own check with its self-test and the leakage range
   check after a failing sign-off run too**, and fails if any part fails or left no status.
 - **Flat timing now covers both final B0 netlists** with the B0 hold uncertainty and transition limit, and
