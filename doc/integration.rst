@@ -290,16 +290,20 @@ report and GDS stages finish the ``b0`` database, and the top's GDS merges the
 B0 partition. The log of the ECO (``6_0_eco.log`` of the variant) gives the
 counts and the timing before the repair, after placement and after routing.
 
-The top's ECO routes differently (``eco/top_b0_common.tcl``). For the reason
-given under Routed repair of the top, each of its detailed routes takes out
-the wires of every data net and routes them all again from their guides,
-while the clock nets keep their wires. The count of nets rerouted at the top
-is therefore every data net of the block (29,869 in the sign-off of
-top_b0_5), not the touched nets alone; the clock-tree rule of the B0 limits
-holds, since no clock net is rerouted. The top's rounds on the extracted
-routing repair hold to 6 ps and setup to 8 ps, over the slack that a full
-reroute moved in top_b0_6, and a last step puts a hold buffer in front of each
-endpoint that the repair left under its margin.
+The top's ECO routes the touched nets alone too (``eco/top_b0_common.tcl``),
+and reads the router's marker report after each pass. The data nets that a
+marker names are rerouted once. Markers that name no clock net widen the set
+to every data net of the cells within 1 um and then 3 um of them. Markers
+left only on clock wires end the route, because a new session reads such
+markers on the unchanged database too (route_noop_1) and sign-off does not
+count them. If data markers remain after the last step, every data net is
+routed again from its guide. Clock nets keep their wires throughout. In
+top_b0_8 the three routes took 1,505, 128 and 16 nets and each was clean at
+its first step. The databases of release 1.0 were made before this change,
+with every data net rerouted in each round (29,980 in release_3). The top's
+rounds on the extracted routing repair hold to 6 ps and setup to 8 ps, and a
+last step puts a hold buffer in front of each endpoint that the repair left
+under its margin.
 
 The partition's routed wires can exceed the Steiner estimate that the first
 round repaired to, so ``make partition-b0-extracted`` (``eco/b0_extracted.tcl``)
@@ -470,9 +474,12 @@ are closed:
 
 Both levels sign off in A0 and in B0 (``release_3``). The items above stay
 open, and with them these weaknesses of the flow, which the chip team should
-know: the top's B0 rounds route every data net again rather than the touched
-nets alone, and each full reroute moves slack and data slew at endpoints that a
+know: the B0 databases of release 1.0 were routed with every data net
+rerouted in each round, which moved slack and data slew at endpoints that a
 round did not touch (in ``release_3`` only the third and last round closed the
-slew); and two top runs at the same files differ from the detailed route on,
-because the floorplan's tap cell step orders 27 edge cells differently from run
-to run (``top_repeat_1``), so the top's figures are those of one run.
+slew); the touched-net route that replaces it (top_b0_8) has not yet been
+through a release run; the top's A0 routed repair still reroutes every net;
+and two top runs of release 1.0 at the same files differ from the detailed
+route on, because the scan swap freed database places in an order that
+changed from run to run (top_repeat_2, fixed since), so the top's figures of
+1.0 are those of one run.
