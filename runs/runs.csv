@@ -131,3 +131,4 @@ sme_partition,route_noop_1,detailed route of the unchanged A0 database in a new 
 sme,top_b0_8,"B0 ECO, first round and two rounds on the extracted routing (touched nets rerouted)",9.1,,6.0,,0,,991,e39fdab,"A0 of rebuild_2 (0d54d6c); nets rerouted 1505 / 128 / 16, each route clean at its first step; 922 added, 69 resized, 21 moved of 1239"
 sme,top_b0_signoff_4,sign-off of top_b0_8 (scratch folder),9.1,,4.8,,0,,991,e39fdab,"29 passed; levels (partition GDS not judged in the folder) and record (release_3 row) fail; slack, electrical, routing, drc, lvs pass"
 sme,top_b0_8_checks,own checks on top_b0_8,9.1,,2.1,,,,,cade42b,"flat timing of both B0 netlists passes (FF hold +2.1 ps, slew 94.7 ps); trunk 240.3 to 245.7 ps at SS; both flat timing self-tests fail as they should"
+sme,ci_full_9,ci (.ci/run),,,,,,,,cade42b,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 59 s, beside rebuild_3"

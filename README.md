@@ -207,8 +207,8 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 6d1ceb9 with an empty home folder in 15 min 25 s (run ci_full_8);
-later commits change the README, documents and records.
+`.ci/run` passed on a fresh clone of commit cade42b with an empty home folder in 14 min 59 s (run ci_full_9);
+later commits change the README, documents, records and a layout picture.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
