@@ -49,3 +49,8 @@ runs of the partition's floorplan stage did too (``2_floorplan.odb``
 ec7e80b5). The fix changes the partition's database from rebuild_2's
 (141bf7a3), so both levels are built again and their sign-off figures are
 recorded again.
+
+rebuild_3, a make run from an empty build folder at 15ec9fe, wrote the same
+partition ``2_floorplan.odb`` (ec7e80b5) from the same ``1_synth.odb``
+(a898e0ce) as the two test runs, in another checkout folder. Two whole top
+runs have not yet been compared stage by stage.
