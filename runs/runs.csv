@@ -132,5 +132,5 @@ sme,top_b0_8,"B0 ECO, first round and two rounds on the extracted routing (touch
 sme,top_b0_signoff_4,sign-off of top_b0_8 (scratch folder),9.1,,4.8,,0,,991,e39fdab,"29 passed; levels (partition GDS not judged in the folder) and record (release_3 row) fail; slack, electrical, routing, drc, lvs pass"
 sme,top_b0_8_checks,own checks on top_b0_8,9.1,,2.1,,,,,cade42b,"flat timing of both B0 netlists passes (FF hold +2.1 ps, slew 94.7 ps); trunk 240.3 to 245.7 ps at SS; both flat timing self-tests fail as they should"
 sme,ci_full_9,ci (.ci/run),,,,,,,,cade42b,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 59 s, beside rebuild_3"
-sme_partition,rebuild_2,"make -j2 -k signoff, fresh clone, empty build (stopped after the top A0 database)",64.8,,8.2,,0,,,0d54d6c,sme_partition SIGNOFF PASS (figures equal to release_3); the partition B0 sign-off and the top stages after 6_final were stopped to free the cores; its A0 top fed top_b0_8
+sme_partition,rebuild_2,"make -j2 -k signoff, fresh clone, empty build (stopped after the top A0 database)",67.4,,8.2,,0,,,0d54d6c,sme_partition SIGNOFF PASS (figures equal to release_3); the partition B0 sign-off and the top stages after 6_final were stopped to free the cores; its A0 top fed top_b0_8
 sme_partition,rebuild_3,"make -j2 -k signoff SIGNOFF_FLAGS=--record, fresh clone, empty build (running at this record)",64.8,,7.2,,0,,,15ec9fe,"sme_partition SIGNOFF PASS (IR 0.30%, 25.9 mW) and sme_partition_b0 SIGNOFF PASS (717 cells, +54.4 / +2.4 ps); the top had not finished when these figures were taken"
