@@ -251,7 +251,9 @@ proc b0_cells_near {bins size x0 y0 x1 y1 radius} {
 # what the markers are made of
 # By rule and layer, by the kind of net they name, and whether a cell that
 # the eco added, resized or moved lies under them.
-proc b0_report_markers {label markers bins reference_cells} {
+# The A0 routed repair of the top reads its markers with the same procedure,
+# under a prefix of its own.
+proc b0_report_markers {label markers bins reference_cells {prefix "b0 markers"}} {
   set kinds [dict create]
   set sides [dict create]
   set on_changed 0
@@ -284,12 +286,12 @@ proc b0_report_markers {label markers bins reference_cells} {
       }
     }
   }
-  puts "b0 markers $label: [llength $markers], $on_changed over a cell that the eco added, resized or moved"
+  puts "$prefix $label: [llength $markers], $on_changed over a cell that was added, resized or moved"
   foreach kind [lsort [dict keys $kinds]] {
-    puts "b0 markers $label: [dict get $kinds $kind] $kind"
+    puts "$prefix $label: [dict get $kinds $kind] $kind"
   }
   foreach side [lsort [dict keys $sides]] {
-    puts "b0 markers $label: [dict get $sides $side] between $side nets or objects"
+    puts "$prefix $label: [dict get $sides $side] between $side nets or objects"
   }
 }
 

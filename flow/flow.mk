@@ -227,7 +227,7 @@ top-place: top-floorplan
 	$(RUN_STAGE) --name $@ --stamp $(TOP_RESULTS)/3_place.sha256 \
 		--input $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 		$(TOP_SDC) flow/sme/config.mk $(PLACE_SCRIPTS) flow/scripts/top_place_repair.tcl $(SCAN_SCRIPTS) \
-		flow/scripts/top_scan_stitch.tcl \
+		flow/scripts/top_scan_stitch.tcl flow/scripts/top_global_place.tcl flow/scripts/top_report_stage.tcl \
 		--output $(TOP_PLACED_ODB) -- \
 		$(call top_orfs,do-place)
 

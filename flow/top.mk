@@ -55,7 +55,7 @@ top-route-only: top-grt
 
 top-route: top-route-only
 	$(call routed_repair,top,$(TOP_RESULTS),flow/sme/config.mk,top_orfs,flow/scripts/top_routed_clock.tcl,\
-		flow/scripts/top_route_cleanup.tcl)
+		flow/scripts/top_route_cleanup.tcl eco/top_b0_common.tcl)
 
 # The final database does not need the partition's layout, so it can be
 # built while the partition is still being routed; the GDS merge waits for it.

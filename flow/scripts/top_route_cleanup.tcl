@@ -1,19 +1,18 @@
 # the routed repair's detailed route at the top
 # On this machine's router, a detailed route run again on the top's routed
-# database stops on a pin without an access point (DRT-1231 on
+# database stopped on a pin without an access point (DRT-1231 on
 # u_core_regs.seg_desc_b[82]/SE) even with no change made (reroute_test of
 # top_route_12), and the routed repair's route, with that cell's nets taken
 # out, ended with 55 markers (20 shorts, 13 metal spacing, 22 end of line)
-# that its last eight passes did not reduce. A clean-up that routed the 481
-# data nets in and around the markers again came back to the same 55. The
-# main route from the global route had none. The routed repair therefore
-# takes out the wires of every net but the supplies before its first
-# detailed route, and the router routes the whole top again from the guides
-# of the global route and of the repair's incremental global route, as the
-# main route did. Markers left after that get up to two clean-ups: the data
-# nets named in them, and those of every cell within 0.5 um, are routed
-# again. Sourced by the top's routed-clock hook, which the routed repair runs
-# before its route.
+# that its last eight passes did not reduce. Release 1.0 therefore took out
+# the wires of every net but the supplies before the repair's first detailed
+# route and routed the whole top again from its guides. The top's B0 rounds
+# have since routed their touched nets clean, reading the router's markers
+# after each pass (top_b0_8), and the repair now does the same (below); the
+# route of the whole top, with up to two clean-ups of the data nets named in
+# the markers and those of every cell within 0.5 um, stays as its fallback.
+# Sourced by the top's routed-clock hook, which the routed repair runs before
+# its route.
 
 # markers of a router report: a list of {nets layer x1 y1 x2 y2}
 proc top_route_markers {report} {
@@ -96,11 +95,138 @@ foreach net [get_nets *] {
   }
 }
 
+# the touched nets first
+# The repair's first route takes only the nets that it changed (those of new,
+# resized or moved cells, of the missed macro pins and of the clock edits),
+# as the top's B0 rounds do (top_b0_8), and reads the router's markers after
+# each pass. The nets that the markers name are routed again, data and
+# touched clock nets alike; from the second step also the data nets of every
+# cell within 1 um, then 3 um, of a marker that names a data net. Markers
+# that name only clock nets that the repair left alone, or (from the second
+# step) a data net together with such a clock net, are left: a detailed route
+# in a new session reads markers on the clock wires of an unchanged routed
+# database (route_noop_1: 198, 187 of them against the supply rails, 9
+# against data wires), and sign-off counts none of them. If other markers
+# remain after the last step, every signal and clock net loses its wires and
+# the top is routed again from its guides with up to two clean-ups, as
+# release 1.0 did for every repair.
+source [file join $::env(PROJECT_ROOT) eco top_b0_common.tcl]
+set ::top_route_radii {0 1 3}
+set ::top_route_full 0
+
+proc top_touched_route {report pass_args} {
+  set ::clock_net_names $::top_cleanup_clock_nets
+  set block [ord::get_db_block]
+  set reference [dict create]
+  dict for {name entry} $::before {
+    lassign $entry master x y
+    dict set reference $name [list [$master getName] [list $x $y]]
+  }
+  if { ![info exists ::top_route_touched] } {
+    set ::top_route_touched [dict size $::touched]
+  }
+  set steps [llength $::top_route_radii]
+  for {set step 0} {$step <= $steps} {incr step} {
+    file delete -force $report
+    ::top_detailed_route_pass {*}$pass_args
+    if { ![file exists $report] } {
+      error "routed repair: the router wrote no marker report $report"
+    }
+    set markers [b0_read_markers $report]
+    set bins [b0_bin_cells 5.0]
+    b0_report_markers "step $step" $markers $bins $reference "routed repair markers"
+    if { ![llength $markers] } {
+      puts "routed repair: touched-net route clean after step $step, [dict size $::touched] nets routed\
+        ($::top_route_touched touched)"
+      return 1
+    }
+    set open {}
+    set with_clock {}
+    foreach marker $markers {
+      set data 0
+      set kept_clock 0
+      set touched_clock 0
+      foreach source [b0_marker_sources $marker] {
+        if { ![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS} } {
+          continue
+        }
+        if { ![dict exists $::clock_net_names $name] } {
+          set data 1
+        } elseif { [dict exists $::touched $name] } {
+          set touched_clock 1
+        } else {
+          set kept_clock 1
+        }
+      }
+      if { $touched_clock || ($data && !$kept_clock) } {
+        lappend open $marker
+      } elseif { $data } {
+        lappend with_clock $marker
+      }
+    }
+    if { ![llength $open] && ($step > 0 || ![llength $with_clock]) } {
+      puts "routed repair: after step $step the [llength $markers] markers left are on clock wires that the\
+        repair left alone, [dict size $::touched] nets routed ($::top_route_touched touched)"
+      return 1
+    }
+    if { $step == $steps } {
+      break
+    }
+    set radius [lindex $::top_route_radii $step]
+    set nets [dict create]
+    foreach marker [concat $open $with_clock] {
+      foreach source [b0_marker_sources $marker] {
+        if { [regexp {^net:(.*)$} $source -> name] } {
+          set net [$block findNet $name]
+          if { $net ne "NULL" && ![$net isSpecial] &&
+               (![dict exists $::clock_net_names $name] || [dict exists $::touched $name]) } {
+            dict set nets $name $net
+          }
+        }
+      }
+    }
+    if { $step > 0 } {
+      foreach marker $open {
+        lassign $marker type layer x0 y0 x1 y1
+        foreach inst [b0_cells_near $bins 5.0 $x0 $y0 $x1 $y1 $radius] {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { [top_cleanup_net $net] && [[$iterm getMTerm] getName] ne "CLK" } {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+    set count 0
+    dict for {name net} $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set ::touched $name $net
+      incr count
+    }
+    puts "routed repair step $step: $count nets in the markers' way\
+      [expr { $step > 0 ? "(cells within $radius um)" : "(named by the markers)" }] taken out"
+    if { $count == 0 && $step > 0 } {
+      break
+    }
+  }
+  return 0
+}
+
 rename ::detailed_route ::top_detailed_route_pass
-set ::top_route_calls 0
 proc ::detailed_route {args} {
-  incr ::top_route_calls
-  if { $::top_route_calls == 1 } {
+  set index [lsearch -exact $args -output_drc]
+  if { $index < 0 } {
+    error "routed repair: a detailed route without a marker report"
+  }
+  set report [lindex $args [expr { $index + 1 }]]
+  if { !$::top_route_full } {
+    if { [top_touched_route $report $args] } {
+      return
+    }
+    set ::top_route_full 1
     set count 0
     foreach net [[ord::get_db_block] getNets] {
       if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -108,14 +234,10 @@ proc ::detailed_route {args} {
         incr count
       }
     }
-    puts "routed repair: the wires of all $count signal and clock nets taken out, to be routed again from their guides"
+    puts "routed repair: markers remain after the touched-net route; the wires of all $count signal and clock\
+      nets taken out, to be routed again from their guides"
   }
   ::top_detailed_route_pass {*}$args
-  set index [lsearch -exact $args -output_drc]
-  if { $index < 0 } {
-    return
-  }
-  set report [lindex $args [expr { $index + 1 }]]
   for {set cleanup 1} {$cleanup <= 2} {incr cleanup} {
     set markers [top_route_markers $report]
     if { ![llength $markers] } {
@@ -156,6 +278,12 @@ proc ::repair_design {args} {
   }
   ::top_repair_design_pass {*}$args
 }
+# The setup repair removes no buffer on the routed database. A buffer that
+# repair_timing takes out joins two nets whose global routes no longer meet
+# at the pin, and the incremental global route then stopped with GRT-0703
+# ("No segment was found in the routing that connects to the pin position")
+# two iterations after the first removal (rebuild_3, whose routed top started
+# the repair at -15.2 ps).
 rename ::repair_timing ::top_repair_timing_pass
 proc ::repair_timing {args} {
   if { [lsearch -exact $args -setup] >= 0 } {
@@ -163,6 +291,7 @@ proc ::repair_timing {args} {
     if { $index >= 0 } {
       lset args [expr { $index + 1 }] 10
     }
+    lappend args -skip_buffer_removal
   }
   ::top_repair_timing_pass {*}$args
 }

@@ -55,7 +55,7 @@ export MAX_ROUTING_LAYER = M7
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_global_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
