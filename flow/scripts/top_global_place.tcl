@@ -1,2 +1,2 @@
-source $::env(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/top_report_stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl

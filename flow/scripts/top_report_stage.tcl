@@ -5,10 +5,13 @@
 # of the stage 60 to 135 um west, toward the buffer's state registers that
 # also feed them, and the tready path then missed setup by 27.0 ps after the
 # global-route repair and by 15.2 ps after routing (rebuild_3; rebuild_2,
-# placed in another order, had +1.4 ps). Each gate of the tready fan-out cone
-# that lies more than 40 um from the centre of the cone's registers is moved
-# to that centre ahead of legalization. The state registers' paths to those
-# gates start and end on registers and have the whole cycle.
+# placed in another order, had +1.4 ps). With those gates moved back alone,
+# the path ran on to skid_valid, which placement had also left west of the
+# stage, through six wire buffers (+7.3 ps at placement). Every cell of the
+# tready fan-out cone, registers included, that lies more than 40 um from the
+# median place of the cone's registers is therefore moved there ahead of the
+# scan stitch and of legalization. The state registers' paths to the stage
+# start and end on registers and have the whole cycle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_registers {}
@@ -28,25 +31,23 @@ if { [llength $stage_registers] != 66 } {
   error "report stage: [llength $stage_registers] registers behind rpt_tready, 66 expected"
 }
 
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $stage_registers {
-  lassign [$inst getLocation] x y
-  set sum_x [expr { $sum_x + $x }]
-  set sum_y [expr { $sum_y + $y }]
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr { [llength $sorted] / 2 }]]
 }
-set centre_x [expr { round($sum_x / [llength $stage_registers]) }]
-set centre_y [expr { round($sum_y / [llength $stage_registers]) }]
+set centre_x [median [lmap inst $stage_registers {lindex [$inst getLocation] 0}]]
+set centre_y [median [lmap inst $stage_registers {lindex [$inst getLocation] 1}]]
 
 set moved 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage_gates] {
+set stage_cells [concat $stage_registers $stage_gates]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage_cells] {
   lassign [$inst getLocation] x y
   set distance [expr { (abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu) }]
   if { $distance > 40.0 } {
     $inst setLocation $centre_x $centre_y
-    puts [format "report stage: %s moved %.1f um to the output registers" [$inst getName] $distance]
+    puts [format "report stage: %s moved %.1f um to the output stage" [$inst getName] $distance]
     incr moved
   }
 }
-puts [format "report stage: %d of %d gates moved, registers centred at (%.1f, %.1f) um" $moved \
-  [llength $stage_gates] [expr { $centre_x / double($dbu) }] [expr { $centre_y / double($dbu) }]]
+puts [format "report stage: %d of %d cells moved to the registers' median place (%.1f, %.1f) um" $moved \
+  [llength $stage_cells] [expr { $centre_x / double($dbu) }] [expr { $centre_y / double($dbu) }]]
