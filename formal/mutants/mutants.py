@@ -6,22 +6,23 @@ import sys
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 PROOFS = {
-    # the ZC wrap at m = N_zc not taken by delta_minus_state (sign-off survivor 100 of sme); its
-    # induction has not finished, so it is left out of the default list and run by name
-    "zc_wrap_delta_minus": {
-        "open": True,
+    # the ZC wrap at m = N_zc never taken (sign-off survivor 100 of sme): the netlist shares the
+    # stuck condition between all four state registers; one proof for each prime of the table
+    "zc_wrap_skipped": {
+        "cases": "primes",
         "miter": "formal/mutants/zc_phase_miter.sv",
         "top": "zc_phase_miter",
         "sources": ["rtl/partition/sme_zc_prime_rom.sv"],
         "module": ("rtl/partition/sme_zc_phase.sv", "sme_zc_phase"),
-        "replace": [("      delta_minus_state <= step_minus_5;\n",
-                     "      delta_minus_state <= delta_wrap >= 0 ? delta_wrap_minus : delta_wrap;\n")],
+        "replace": [("    end else if (use_5 && remaining_state == 8'd0) begin\n",
+                     "    end else if (use_5 && 1'b0) begin\n")],
         "engine": "smtbmc yices",
         "options": "depth 2",
         "expect": "pass",
     },
     # a mutant that does change the phase: the block start loads delta_minus_state with the step itself
     "zc_start_delta_minus": {
+        "cases": "primes",
         "miter": "formal/mutants/zc_phase_miter.sv",
         "top": "zc_phase_miter",
         "sources": ["rtl/partition/sme_zc_prime_rom.sv"],
@@ -67,7 +68,7 @@ timeout 1800
 {engine}
 
 [script]
-read_slang {files} --top {top}
+read_slang {files} --top {top}{parameters}
 prep -top {top}
 {script}
 [files]
@@ -86,6 +87,29 @@ def mutate(text, module, replace):
     return text
 
 
+def primes():
+    # every value of the correlator's prime table, so that the cases cover all it can give
+    with open(os.path.join(ROOT, "rtl/partition/sme_zc_prime_rom.sv")) as handle:
+        text = handle.read()
+    table = text.split("PRIME_TABLE [32] = '{", 1)[1].split("};", 1)[0]
+    values = sorted({int(word.strip().replace("8'd", "")) for word in table.split(",")})
+    if not values:
+        raise SystemExit("no primes read from sme_zc_prime_rom.sv")
+    return values
+
+
+def expand():
+    # a proof with cases runs once per prime, each under its own name
+    runs = {}
+    for name, proof in PROOFS.items():
+        if proof.get("cases") == "primes":
+            for prime in primes():
+                runs["%s_p%d" % (name, prime)] = dict(proof, parameters={"PRIME": prime})
+        else:
+            runs[name] = proof
+    return runs
+
+
 def write_proof(name, proof, out):
     folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
@@ -99,7 +123,8 @@ def write_proof(name, proof, out):
     files += [os.path.join(ROOT, source), mutant_file, os.path.join(ROOT, proof["miter"])]
     with open(os.path.join(folder, name + ".sby"), "w") as handle:
         handle.write(SBY.format(mode="prove" if proof["expect"] == "pass" else "bmc", options=proof.get("options", ""), engine=proof.get("engine", "abc pdr"),
-                                files=" ".join(os.path.basename(f) for f in files), top=proof["top"], script="".join(line + "\n" for line in proof.get("script", [])),
+                                files=" ".join(os.path.basename(f) for f in files), top=proof["top"],
+                                parameters="".join(" -G %s=%d" % item for item in proof.get("parameters", {}).items()), script="".join(line + "\n" for line in proof.get("script", [])),
                                 copies="\n".join(files)))
     with open(os.path.join(folder, "expect"), "w") as handle:
         handle.write(proof["expect"] + "\n")
@@ -124,17 +149,18 @@ def main():
     parser.add_argument("--check", action="store_true")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    runs = expand()
+    default = [name for name, proof in runs.items() if not proof.get("open")]
     if args.list:
-        print(" ".join(name for name, proof in PROOFS.items() if not proof.get("open")))
+        print(" ".join(default))
         return
     if args.check:
-        names = args.names or [name for name, proof in PROOFS.items() if not proof.get("open")]
-        results = [check(name, args.out) for name in names]
+        results = [check(name, args.out) for name in args.names or default]
         sys.exit(0 if all(results) else 1)
-    for name in args.names or [name for name, proof in PROOFS.items() if not proof.get("open")]:
-        if name not in PROOFS:
+    for name in args.names or default:
+        if name not in runs:
             sys.exit("unknown proof %s" % name)
-        write_proof(name, PROOFS[name], args.out)
+        write_proof(name, runs[name], args.out)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,9 @@
 // miter of sme_zc_phase against its mutant copy, fed as the correlator feeds it
-module zc_phase_miter (
+// The proof runs once for each prime of the table, which keeps the modulo in
+// the invariants a constant.
+module zc_phase_miter #(
+  parameter logic [7:0] PRIME = 8'd31
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              in_valid,
@@ -82,10 +86,13 @@ module zc_phase_miter (
     end
   end
 
-  // both copies start from one state, which the power-on reset then clears
+  // Both copies start from one state, which the power-on reset then clears. No
+  // subcarrier is in use or starting in that first cycle, as in the tool's own
+  // proofs from zeros, so the phase state is equal when the reset releases.
   always_comb begin
     if (initial_cycle) begin
       assume (!rst_n);
+      assume (!u_original.use_5 && !u_original.first_4);
       assume (u_original.use_2 == u_mutant.use_2);
       assume (u_original.first_2 == u_mutant.first_2);
       assume (u_original.use_3 == u_mutant.use_3);
@@ -109,6 +116,11 @@ module zc_phase_miter (
       assume (u_original.remaining_state == u_mutant.remaining_state);
       assume (u_original.out_phase == u_mutant.out_phase);
     end
+  end
+
+  // case of this run
+  always_comb begin
+    assume (prime == PRIME);
   end
 
   // Environment, as the correlator's first stage presents it after the input
@@ -151,14 +163,19 @@ module zc_phase_miter (
 
   // Invariants for the induction. After a block start the state holds step k of
   // the incremental phase, k = N_zc - remaining, so delta is k times the step
-  // modulo 2 N_zc, and the step is even.
+  // modulo 2 N_zc, and the step is even. The phase q m (m + 1) equals its
+  // mirror q r (r + 1) for r = remaining, which is 0 at the wrap. The mutant's
+  // remaining count differs once it has passed the wrap, and nothing reads it.
   logic [8:0]  length;
   logic [9:0]  period;
   logic [18:0] product;
+  logic [26:0] phase_product;
 
-  assign length = {1'b0, u_original.last_5} + 9'd1;
+  assign length = {1'b0, PRIME};
   assign period = {length, 1'b0};
   assign product = 19'(u_original.step_5) * 19'(length - {1'b0, u_original.remaining_state});
+  assign phase_product = 27'(u_original.step_5[9:1]) * 27'(u_original.remaining_state)
+                       * 27'({1'b0, u_original.remaining_state} + 9'd1);
 
   always_comb begin
     if (!initial_cycle) begin
@@ -181,7 +198,6 @@ module zc_phase_miter (
       assert (u_original.last_5 == u_mutant.last_5);
       assert (u_original.phase_state == u_mutant.phase_state);
       assert (u_original.delta_state == u_mutant.delta_state);
-      assert (u_original.remaining_state == u_mutant.remaining_state);
       assert (u_original.out_phase == u_mutant.out_phase);
       assert (started == (loaded || u_original.first_2 || u_original.first_3 || u_original.first_4));
       assert (loaded || !u_original.use_5);
@@ -195,22 +211,22 @@ module zc_phase_miter (
       assert (loaded || u_original.first_4 || u_original.first_3 || !u_original.use_3);
       assert (loaded || u_original.first_4 || u_original.first_3 || u_original.first_2 || !u_original.use_2);
       if (age >= 4'd2) begin
-        assert (u_original.prime_2 >= 8'd31 && u_original.prime_2 <= 8'd191);
+        assert (u_original.prime_2 == PRIME);
         assert (!u_original.root_2[0]);
         assert ({2'b00, u_original.root_2} < {u_original.prime_2, 4'b0000});
       end
       if (age >= 4'd3) begin
-        assert (u_original.prime_3 >= 8'd31 && u_original.prime_3 <= 8'd191);
+        assert (u_original.prime_3 == PRIME);
         assert (!u_original.root_3[0]);
         assert ({2'b00, u_original.root_3} < {1'b0, u_original.prime_3, 3'b000});
       end
       if (age >= 4'd4) begin
-        assert (u_original.prime_4 >= 8'd31 && u_original.prime_4 <= 8'd191);
+        assert (u_original.prime_4 == PRIME);
         assert (!u_original.root_4[0]);
         assert ({1'b0, u_original.root_4} < {1'b0, u_original.prime_4, 2'b00});
       end
       if (age >= 4'd5) begin
-        assert (u_original.last_5 >= 8'd30 && u_original.last_5 <= 8'd190);
+        assert (u_original.last_5 == PRIME - 8'd1);
         assert (!u_original.step_5[0]);
         assert (u_original.step_5 >= 0 && 10'(u_original.step_5) < period);
         assert (10'(u_original.step_minus_5) == 10'(u_original.step_5) - period);
@@ -244,6 +260,7 @@ module zc_phase_miter (
         assert (10'(u_original.delta_state) < period);
         assert (10'(u_original.delta_minus_state) == 10'(u_original.delta_state) - period);
         assert (19'(u_original.delta_state) == product % 19'(period));
+        assert (27'(u_original.phase_state) == phase_product % 27'(period));
       end
     end
   end
