@@ -1417,15 +1417,15 @@ in the runs above, by a proof, or it is listed below with the reason why no
 port of ``sme`` can show it. The tool's own proof does not finish on a design
 of this size.
 
-The last draws at both levels are the runs sme.mutants_0 and
-sme_partition.mutants_0 (``--only bench,mutants``, three threads, RTL of
-commit 0d54d6c):
+The last draws at both levels are the runs sme.mutants_h and
+sme_partition.mutants_h (``--only bench,mutants``, two threads, RTL and bench
+of commit 2260f60). They drew the same mutants as the runs before them:
 
 ========================== ============== ==============
 Run                        all            control
 ========================== ============== ==============
-sme.mutants_0              28 of 30       18 of 20
-sme_partition.mutants_0    29 of 30       17 of 20
+sme.mutants_h              28 of 30       18 of 20
+sme_partition.mutants_h    29 of 30       17 of 20
 ========================== ============== ==============
 
 A proof of a survivor is a miter of the module against a copy with the one
@@ -1438,7 +1438,10 @@ they send the macro the same requests. Each assumption about the module's
 inputs is also checked by a checker bound to every instance of the module in
 all runs of the bench (``make mutant-environment``), and the same target runs
 the checker once with an input withheld, where it must report. Each miter is
-also run on a mutant that changes the ports, and must fail there.
+also run on a mutant that changes the ports, and must fail there. Where an
+invariant needs a modulo by a table value, the proof is split into one run per
+value of that table, read from the table's source so that the runs cover all
+of it, and the modulo becomes a constant in each.
 
 Two facts of the accumulator recur in the reasons. The block of a false
 start, or the first block of a segment aborted before that block enters the
@@ -1488,21 +1491,23 @@ only where it is never read.
        request, and requests and region closes each at least two cycles
        apart. The miter fails on the clearing sweep's address with bit 0
        inverted (``noise_floor_sweep_bit``).
-   * - ``sme_zc_phase.sv:134``, the wrap at m = N_zc not taken by
-       ``delta_minus_state`` (survivor 100)
+   * - ``sme_zc_phase.sv:134``, the wrap at m = N_zc never taken
+       (survivor 100)
      - ``sme``
-     - At the wrap, ``delta_state`` holds 2 q N_zc mod 2 N_zc, which is 0, so
-       the incremental update gives ``delta_minus_state`` = step − 2 N_zc, the
-       value that the wrap loads. The state is loaded at the first subcarrier
-       of every block, the descriptor fields change only with a block start, and
-       after a reset no subcarrier comes before one.
-     - Open. The miter ``zc_wrap_delta_minus`` passes its base case, its
-       environment checks pass in every run, and it fails on a mutant that
-       loads ``delta_minus_state`` with the step itself
-       (``zc_start_delta_minus``). Its induction needs the invariant that delta
-       is k times the step modulo 2 N_zc, a product of two variables, and it
-       did not finish in runs of 15 to 30 minutes, so it is not counted as a
-       proof.
+     - The tool names the condition in the logic of ``delta_minus_state``,
+       but the netlist shares it with the other three state registers, so the
+       mutant takes the incremental step at the wrap in all four, and
+       ``remaining_state`` counts on from 0 through 255. The phase q m (m + 1) mod 2 N_zc
+       is periodic in m with period N_zc, because N_zc is odd. At the wrap
+       the incremental step therefore gives phase 0, delta equal to the step
+       and ``delta_minus_state`` equal to the step less 2 N_zc, which are the
+       values that the wrap loads, and nothing reads the count itself.
+     - Proved by ``zc_wrap_skipped``, one run for each of the 14 primes of
+       the correlator's table. Its invariants are that delta is k times the
+       step and the phase is q r (r + 1), with r = ``remaining_state``, both
+       modulo 2 N_zc. The miter fails on a mutant that loads
+       ``delta_minus_state`` with the step itself (``zc_start_delta_minus``)
+       for every prime.
    * - ``sme_pipe_delay.sv:18``, the reset of one stage of the first-flag
        delay line lost (survivors 20 and 107)
      - ``sme``, ``sme_partition``
@@ -1528,7 +1533,9 @@ only where it is never read.
        argued on its own, so a stale block in all four at once changes no port
        either.
      - Open. The core_reset case puts flags in stages 1, 3, 5, 7 and 9 at the
-       reset and does not catch either draw.
+       reset and does not catch either draw, and neither do resets timed to
+       hold a flag in stage 5 or 7 whose stale block takes antenna 0, 7 or 15,
+       each followed by a whole segment, tried in scratch runs.
    * - ``sme_correlator.sv:315``, PUCCH buffer written in every cycle
        (survivor 5)
      - ``sme_partition``
@@ -1540,7 +1547,9 @@ only where it is never read.
        SRS blocks do not read the buffer. A block with a missing sample is
        aborted by the input framing, and its products reach only the
        accumulator's handling of aborted segments, as above.
-     - Open. Argued, not proved.
+     - Open. Argued, not proved. PUCCH segments of 8 and 16 PRBs with an idle
+       cycle, a skipped sample or an early ``smp_tlast``, each followed at once
+       by the next segment, tried in scratch runs, do not catch it.
    * - ``sme_sdf_stage_mem.sv:183``, ``out_valid`` of the first butterfly of
        pair 0 stuck at 1 (survivor 103)
      - ``sme_partition``
@@ -1551,7 +1560,9 @@ only where it is never read.
        each other without a gap, so the extra valid energies arrive only
        between segments or after a false start, without a first flag, and are
        not written where they can be read, as above.
-     - Open. Argued, not proved.
+     - Open. Argued, not proved. A segment cut at subcarrier 3 of antenna 0,
+       before its first block is pushed, and false starts right before a
+       segment, tried in scratch runs, do not catch it.
    * - ``sme_accumulator.sv:236``, the first antenna also reads (survivor 106)
      - ``sme_partition``
      - The extra reads use the first antenna's write location, or the read-out
@@ -1572,7 +1583,7 @@ only where it is never read.
      - Only a reset of one or two cycles leaves a valid bit in it. ``first_q``
        is cleared, so at most two valid words without a first flag leave the
        IDFT after such a reset, when no block write is open.
-     - Not drawn by sme_partition.mutants_0.
+     - Not drawn by sme_partition.mutants_h.
 
 Implementation targets
 ======================

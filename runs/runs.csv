@@ -134,3 +134,5 @@ sme,top_b0_8_checks,own checks on top_b0_8,9.1,,2.1,,,,,cade42b,"flat timing of 
 sme,ci_full_9,ci (.ci/run),,,,,,,,cade42b,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 59 s, beside rebuild_3"
 sme_partition,rebuild_2,"make -j2 -k signoff, fresh clone, empty build (stopped after the top A0 database)",67.4,,8.2,,0,,,0d54d6c,sme_partition SIGNOFF PASS (figures equal to release_3); the partition B0 sign-off and the top stages after 6_final were stopped to free the cores; its A0 top fed top_b0_8
 sme_partition,rebuild_3,"make -j2 -k signoff SIGNOFF_FLAGS=--record, fresh clone, empty build (running at this record)",64.8,,7.2,,0,,,15ec9fe,"sme_partition SIGNOFF PASS (IR 0.30%, 25.9 mW) and sme_partition_b0 SIGNOFF PASS (717 cells, +54.4 / +2.4 ps); the top had not finished when these figures were taken"
+sme,sme.mutants_h,function (bench mutants),,,,,,,,2260f60,bench 16 of 16; mutants 28/30 and 18/20; survivors 9 20 91 100; 91 and 100 proved equivalent by make mutant-proofs (100 in one run per prime of the table); see runs/mutant_survivors_3.rst
+sme_partition,sme_partition.mutants_h,function (bench mutants),,,,,,,,2260f60,bench 14 of 14; mutants 29/30 and 17/20; survivors 5 103 106 107; see runs/mutant_survivors_3.rst
