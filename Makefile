@@ -151,12 +151,13 @@ signoff: signoff-top signoff-top-b0
 	done; \
 	exit $$status
 
-# a release: everything that signoff runs, then the hand-off sets of both levels
+# a release: everything that signoff runs, then the hand-off sets of both levels and the mutant proofs
 # The hand-off targets build no database, so they follow the sign-off here
 # rather than run beside it: named beside signoff on one make command line they
 # start at once and stop on the missing final databases (release_3).
 release: signoff
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory mutant-proofs
 
 clean:
 	rm -rf build/*

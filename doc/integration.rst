@@ -143,16 +143,36 @@ the register had left its input at 107.4 ps (top_b0_signoff_2). It then
 repairs data transitions with a 10% margin, setup with a 10 ps margin and hold
 with the routed hold margin, and buffers missed macro pins.
 
-On this machine's router, a detailed route run again on the routed top stops
-on a pin without an access point even with no change made, and a route of the
-changed nets alone ended with 55 markers that no pass reduced (top_route_12).
-The top's routed repair therefore takes out the wires of every net but the
-supplies and routes the whole top again from the guides of the global route
-and of its own incremental global route. Markers left after that get up to
-two clean-ups, each routing again the data nets named in them and those of
-every cell within 0.5 um (``flow/scripts/top_route_cleanup.tcl``). In
-top_route_15 the route went from 11,800 markers in its first pass to none in
-its seventh.
+The repair's route takes the nets that the repair changed first and reads the
+router's markers after each pass, in the same way as the B0 rounds below
+(``flow/scripts/top_route_cleanup.tcl``). Nets named in a marker are routed
+again, then the data nets of the cells within 1 um and 3 um of a marker on a
+data net; markers that name only clock wires that the repair left alone are
+accepted. On the routed top of rebuild_3 the repair's 101 nets routed clean at
+the first step (routed_repair_touched_1). If markers remain after the last
+step, the repair falls back to the method of release 1.0: every net but the
+supplies loses its wires, the whole top is routed again from the guides, and
+up to two clean-ups route the data nets around the markers again. That
+fallback was needed in 1.0 because a detailed route run again on the routed
+top stopped on a pin without an access point with no change made, and a route
+of the changed nets alone ended with 55 markers that no pass reduced
+(top_route_12).
+
+The routed setup repair removes no buffer (``-skip_buffer_removal``): a
+removed buffer left the incremental global route with a net whose route no
+longer met its pin, and the repair stopped with GRT-0703 (rebuild_3).
+
+Report output stage
+-------------------
+
+``rpt_tready`` arrives 445 ps into the cycle and reaches only the report
+unit's output stage. After global placement, every cell of its fan-out cone
+(243 cells, 66 of them registers) that lies more than 40 um from the median
+place of the cone's registers is moved there, ahead of the scan stitch and of
+legalization (``flow/scripts/top_report_stage.tcl``). Without it, placement
+drew part of the stage toward the report buffer's state registers, 60 to
+135 um west, and the tready path missed setup by 15.2 ps after routing
+(rebuild_3).
 
 Hand-off set
 ------------
@@ -478,7 +498,7 @@ know: the B0 databases of release 1.0 were routed with every data net
 rerouted in each round, which moved slack and data slew at endpoints that a
 round did not touch (in ``release_3`` only the third and last round closed the
 slew); the touched-net route that replaces it (top_b0_8) has not yet been
-through a release run; the top's A0 routed repair still reroutes every net;
+through a release run;
 and two top runs of release 1.0 at the same files differ from the detailed
 route on, because the scan swap freed database places in an order that
 changed from run to run (top_repeat_2, fixed since), so the top's figures of
