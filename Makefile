@@ -110,6 +110,10 @@ ci:
 # Each sign-off run keeps its exit status in a file rather than stop make, so
 # that the scan simulations and own checks run on the databases after a
 # failing run too. The last step fails if any part failed or left no status.
+# The top's flow stands first among each sign-off's prerequisites: with -j2,
+# make then gives the top's stage chain a job slot whenever it can run, and the
+# partition sign-offs take the other, rather than both partition sign-offs
+# holding the two slots while the top waits (about 40 minutes in rebuild_3).
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = sme_partition sme sme_partition_b0 sme_b0
 signoff_run = rm -f build/signoff/$(1).status; \
@@ -123,13 +127,13 @@ signoff-status-clear:
 signoff-partition: partition-views | signoff-status-clear
 	$(call signoff_run,sme_partition)
 
-signoff-top: signoff-partition top-gds | signoff-status-clear
+signoff-top: top-gds signoff-partition | signoff-status-clear
 	$(call signoff_run,sme)
 
 signoff-partition-b0: partition-b0-views | signoff-status-clear
 	$(call signoff_run,sme_partition_b0)
 
-signoff-top-b0: signoff-partition-b0 top-b0 | signoff-status-clear
+signoff-top-b0: top-b0 signoff-partition-b0 | signoff-status-clear
 	$(call signoff_run,sme_b0)
 
 signoff: signoff-top signoff-top-b0
