@@ -16,9 +16,9 @@ generated:
 check-generated:
 	$(PYTHON) scripts/check_generated.py
 
-# reference model
+# reference model, and the tests of the build comparison script
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model scripts/tests
 
 # equivalence proofs of sign-off mutant survivors, each against the unmutated module,
 # and one known different mutant that each miter must fail on
