@@ -133,6 +133,13 @@ sme,top_b0_signoff_4,sign-off of top_b0_8 (scratch folder),9.1,,4.8,,0,,991,e39f
 sme,top_b0_8_checks,own checks on top_b0_8,9.1,,2.1,,,,,cade42b,"flat timing of both B0 netlists passes (FF hold +2.1 ps, slew 94.7 ps); trunk 240.3 to 245.7 ps at SS; both flat timing self-tests fail as they should"
 sme,ci_full_9,ci (.ci/run),,,,,,,,cade42b,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 59 s, beside rebuild_3"
 sme_partition,rebuild_2,"make -j2 -k signoff, fresh clone, empty build (stopped after the top A0 database)",67.4,,8.2,,0,,,0d54d6c,sme_partition SIGNOFF PASS (figures equal to release_3); the partition B0 sign-off and the top stages after 6_final were stopped to free the cores; its A0 top fed top_b0_8
-sme_partition,rebuild_3,"make -j2 -k signoff SIGNOFF_FLAGS=--record, fresh clone, empty build (running at this record)",64.8,,7.2,,0,,,15ec9fe,"sme_partition SIGNOFF PASS (IR 0.30%, 25.9 mW) and sme_partition_b0 SIGNOFF PASS (717 cells, +54.4 / +2.4 ps); the top had not finished when these figures were taken"
+sme_partition,rebuild_3,"make -j2 -k signoff SIGNOFF_FLAGS=--record, fresh clone, empty build (stopped in the top routed repair)",64.8,,7.2,,0,,,15ec9fe,"sme_partition SIGNOFF PASS (IR 0.30%, 25.9 mW) and sme_partition_b0 SIGNOFF PASS (717 cells, +54.4 / +2.4 ps); the top stopped in its routed repair on GRT-0703 after buffer removal, nothing after it ran (runs/routed_repair_touched_1.rst)"
 sme,sme.mutants_h,function (bench mutants),,,,,,,,2260f60,bench 16 of 16; mutants 28/30 and 18/20; survivors 9 20 91 100; 91 and 100 proved equivalent by make mutant-proofs (100 in one run per prime of the table); see runs/mutant_survivors_3.rst
 sme_partition,sme_partition.mutants_h,function (bench mutants),,,,,,,,2260f60,bench 14 of 14; mutants 29/30 and 17/20; survivors 5 103 106 107; see runs/mutant_survivors_3.rst
+sme,rebuild_4,top placement (report output stage moved),0.29,,,,,,,ec89a72,"13 of 215 cone cells moved to (495.1, 42.2) um; rpt_tready paths +23.4 ps; ideal clocks"
+sme,rebuild_4,global-route repair,-42.6,,,,,,,ec89a72,"five endpoints, all u_part0/scan_in[*] (ports at the south centre, partition 0 at the north-west)"
+sme,rebuild_4,routed repair (touched-net route),2.37,,1.89,,0,,,ec89a72,"before -6.71 / -3.00 ps; 81 nets rerouted, clean at the first step; flow figures"
+sme,rebuild_4,"B0 ECO, first round and one round on the extracted routing (touched nets rerouted)",2.4,,6.0,,0,,1044,ec89a72,"1,585 and 203 nets rerouted, each clean at its first step; 937 added, 107 resized, 26 moved of 1212; untouched endpoints moved up to +10.5 ps setup and +7.4 ps hold in the first round; flow figures"
+sme,rebuild_4,"sign-off A0 (--record, did not finish)",,,,,,,,11932f0,"every finished check passed (slack, electrical, lvs, gatesim, ir, routing, function); drc, levels and record still running when the machine stopped; no verdict, no row recorded; build folder lost"
+sme,rebuild_4_r1,comparison with a second run from an empty build folder (partial),,,,,,,,ec89a72,partition A0 stages equal except 1_synth.sdc (two set_timing_derate lines in another order); top equal from 1_2_yosys.v to 4_cts.odb; stopped with the machine before the routed databases
+sme,compare_builds_tests,tests of scripts/compare_builds.py,,,,,,,,f5d738a,"6 of 6 pass; with the exit forced to 0, 4 of 6 fail; with GDS dates not blanked, 1 of 6 fails"
