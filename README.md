@@ -74,7 +74,7 @@ Release 1.1 has not been made. The changes since 1.0 and what they showed:
   which sign-off does not count (runs/route_noop_1.rst). The sign-off tool passes the result on slack,
   electrical, routing, DRC, LVS and gate simulation (top_b0_signoff_4, setup +9.1 ps, hold +4.8 ps); it misses
   only levels and record, because the scratch folder held no finished run of the partition and the recorded row
-  is release_3's. The A0 routed repair still reroutes every net.
+  is release_3's.
   Its layout is runs/top_b0_8.png.
 - **`make signoff` runs the scan shift simulations, every own check with its self-test and the leakage range
   check after a failing sign-off run too**, and fails if any part fails or left no status.
@@ -90,12 +90,28 @@ Release 1.1 has not been made. The changes since 1.0 and what they showed:
   bench run passes it, and the bad-input case leak_misuse fires it once in RTL and in gate simulation
   (runs/leak_assertion_1.rst).
 - The review table's rows R8, R11, S5 and S6 carry the release_3 figures.
+- **The top's A0 routed repair now routes the nets it changes first** (commit 11932f0,
+  runs/routed_repair_touched_1.rst): it reads the router's markers as the B0 rounds do, and falls back to the
+  route of the whole top only if markers remain. Its setup repair runs with `-skip_buffer_removal`, because
+  rebuild_3 stopped there on GRT-0703 after a removed buffer had joined two nets.
+- **The report output stage is placed as one group** (commit ec89a72): the top's placement moves every cell of
+  the rpt_tready fan-out cone that lies more than 40 um from its registers' median place to that place, before
+  the scan stitch. In rebuild_3 placement had drawn 11 of its gates up to 135 um west, and rpt_tready to
+  rpt_tdata missed by 15.2 ps after routing.
+- `scripts/compare_builds.py` compares the stage results of two build folders byte for byte, with writer dates
+  blanked; its tests (run by `make model-test`, so by CI) make it fail on a changed byte and a missing file.
+- The top's flow stands first among each sign-off's prerequisites in the Makefile, so that with `-j2` the top's
+  stages keep a job slot while the partition's sign-offs run in the other.
 
-rebuild_3 (`make -j2 -k signoff SIGNOFF_FLAGS=--record` on a fresh clone of 15ec9fe, empty build folder) was still
-running when this was written. With the scan swap fixed, the partition's database differs from 1.0's:
-`sme_partition` gives SIGNOFF PASS with setup +64.8 ps and hold +7.2 ps, and `sme_partition_b0` with 717 cells
-and setup +54.4 ps, hold +2.4 ps. Their rows in `runs/signoff.csv` are those of rebuild_3; the top's rows are
-still release_3's, and the top must be recorded again once it is rebuilt on this partition.
+rebuild_3 (`make -j2 -k signoff SIGNOFF_FLAGS=--record` on a fresh clone of 15ec9fe, empty build folder) gave
+SIGNOFF PASS for `sme_partition` (setup +64.8 ps, hold +7.2 ps) and `sme_partition_b0` (717 cells, +54.4 /
++2.4 ps); their rows in `runs/signoff.csv` are those of rebuild_3. Its top stopped in the routed repair, and
+nothing after it ran. rebuild_4 built the top again at ec89a72 in the same build folder (runs/rebuild_4.rst):
+the routed repair rerouted 81 nets, clean at the first step, and ended at +2.37 / +1.89 ps; the B0 ECO took
+1,044 cells in two rounds (1,585 and 203 nets rerouted, each clean at its first step), with setup +2.4 ps and
+hold +6.0 ps (flow figures). Its machine stopped while the top's A0 sign-off ran (every finished check had
+passed; drc, levels and record had not finished), so no top row comes from it: the top's rows in
+`runs/signoff.csv` are still release_3's.
 
 ### Release 1.0
 
