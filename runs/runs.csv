@@ -143,3 +143,4 @@ sme,rebuild_4,"B0 ECO, first round and one round on the extracted routing (touch
 sme,rebuild_4,"sign-off A0 (--record, did not finish)",,,,,,,,11932f0,"every finished check passed (slack, electrical, lvs, gatesim, ir, routing, function); drc, levels and record still running when the machine stopped; no verdict, no row recorded; build folder lost"
 sme,rebuild_4_r1,comparison with a second run from an empty build folder (partial),,,,,,,,ec89a72,partition A0 stages equal except 1_synth.sdc (two set_timing_derate lines in another order); top equal from 1_2_yosys.v to 4_cts.odb; stopped with the machine before the routed databases
 sme,compare_builds_tests,tests of scripts/compare_builds.py,,,,,,,,f5d738a,"6 of 6 pass; with the exit forced to 0, 4 of 6 fail; with GDS dates not blanked, 1 of 6 fails"
+sme,ci_full_10,ci (.ci/run),,,,,,,,dbb56aa,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 5 s, beside two top builds (release_4, top_repeat_3)"
