@@ -34,9 +34,9 @@ mutant-proofs:
 # the proofs' environment assumptions, checked by bound checkers on every bench run,
 # after a run with each checker miswired, which must fail
 ENVIRONMENT_CHECKERS := formal/mutants/icg_model.sv formal/mutants/zc_phase_environment.sv \
-	formal/mutants/noise_floor_environment.sv
+	formal/mutants/noise_floor_environment.sv formal/mutants/noise_floor_read_environment.sv
 mutant-environment:
-	for bad in zc_phase noise_floor; do \
+	for bad in zc_phase noise_floor noise_floor_read; do \
 		PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) WORK=build/formal/environment_$$bad TESTS=workload \
 			formal/mutants/check_environment.sh $(ENVIRONMENT_CHECKERS) formal/mutants/$${bad}_bind_bad.sv \
 			&& { echo "the $$bad checker missed a withheld input"; exit 1; }; \
