@@ -1434,7 +1434,13 @@ by ``make mutant-proofs`` with SymbiYosys (k-induction with Yices). The miter
 starts both copies from one state (from zeros where the module has many
 registers, as the tool's own proofs do) and applies the power-on reset. A
 macro is cut out: both copies read the same word, and the miter asserts that
-they send the macro the same requests. Each assumption about the module's
+they send the macro the same requests. Where the mutant changes only when the
+macro is read, the miter instead holds one model of the macro's contents,
+written by the original's requests, and each copy reads it at its own times.
+It then asserts the module's outputs and the macro writes alone. The free
+read word of a cut macro is declared in plain Verilog, because the
+SystemVerilog reader drives it with x, which the zero start then ties to 0.
+Each assumption about the module's
 inputs is also checked by a checker bound to every instance of the module in
 all runs of the bench (``make mutant-environment``), and the same target runs
 the checker once with an input withheld, where it must report. Each miter is
@@ -1464,19 +1470,20 @@ only where it is never read.
      - Status
    * - ``sme_noise_floor.sv:108``, ``read_pending`` inverted (survivor 9)
      - ``sme``
-     - The register's output is inverted wherever it is read, its own hold
+     - The tool inverts the register's output for every reader, its own hold
        included, so the macro is read in every free cycle but the one after a
        request and after a blocked one. ``read_addr_q`` still changes only on
-       a request, so ``floor_q`` and its valid flag follow the word last
-       requested, one cycle later than without the mutant. The tracker requests
-       region p at tap 16p + 15 and uses the word 16 cycles later, at the
-       estimate (``stage_valid[1]``) and the update (``stage_valid[2]``) of the
-       region's close, 14 cycles after the read returns (measured in workload,
-       pucch16 and leakage). The next request falls in the cycle of that
-       estimate and the region's write-back two cycles later, so both uses see
-       the old word in either design. A PUCCH region from ``N_prb`` on is never
-       requested, and its noise goes to no record and is not written back.
-     - Open. Argued from the logic and the measured schedule, not proved.
+       a request, so the floor registers reload the requested word until the
+       next request. The tracker keeps that word unwritten from its request to
+       the region's estimate and update. Regions close at least 16 cycles
+       apart, no request comes within 12 cycles after a close, a region that
+       uses the floor (``close_update`` set or no free tap) is requested after
+       the previous close and before its own, and a request within 16 cycles
+       after an updating close is for another region.
+     - Proved by ``noise_floor_read_inverted`` at the module's ports and macro
+       writes, with the macro's contents modelled. The four rules above are
+       assumed and checked on every bench run. The miter fails on a mutant
+       that reads the neighbouring word (``noise_floor_read_neighbour``).
    * - ``sme_noise_floor.sv:128``, ``read_addr_q`` loaded in every cycle
        (survivor 91)
      - ``sme``
@@ -1575,7 +1582,11 @@ only where it is never read.
        PRB wherever the leakage correction uses them, since a peak on one of a
        PRB's first four taps takes its earlier energies from the PRB's last two
        taps.
-     - Open. Not equivalent at the partition's own ports, so a proof needs the
+     - Open. Not equivalent at the accumulator's ports, and so not at the
+       partition's. ``accumulator_first_antenna_reads`` fails at step 6, where
+       the first block after reset reads the macro's power-up word and
+       ``tap_tdata`` shows it with ``tap_tvalid`` low. By the reason given, no
+       case at the ports of ``sme`` can see it, and a proof of that needs the
        top's tracker as well.
    * - ``sme_twiddle.sv:97``, ``valid_q`` of the pair 1 twiddle unit not
        reset
