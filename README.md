@@ -81,10 +81,14 @@ Release 1.1 has not been made. The changes since 1.0 and what they showed:
 - **Flat timing now covers both final B0 netlists** with the B0 hold uncertainty and transition limit, and
   checks slew in every session. On top_b0_8 with the partition B0 of rebuild_2 it passes: func setup +9.1 ps,
   hold +6.6 ps at SS and +2.1 ps at FF, worst slew 94.7 ps of 100 ps; shift hold +6.6 / +2.1 ps.
-- **Mutant survivors**: read_addr_q loaded in every cycle and the ZC wrap never taken are proved equivalent by
-  `make mutant-proofs` (miters under k-induction, each failing as it should on a non-equivalent mutant; the ZC
-  wrap proof runs once for each of the 14 primes of the table). No case was found that kills the other six,
-  which stay listed (runs/mutant_survivors_3.rst).
+- **Mutant survivors**: read_addr_q loaded in every cycle, read_pending inverted and the ZC wrap never taken are
+  proved equivalent by `make mutant-proofs` (miters under k-induction, each failing as it should on a
+  non-equivalent mutant; the ZC wrap proof runs once for each of the 14 primes of the table). The noise floor's
+  macro cut had tied its free read word to zero, and is now free in every proof (runs/mutant_survivors_4.rst).
+  The read_pending proof assumes four schedule rules on the noise floor's inputs, held by a bound checker on
+  every bench run; only one of the four has been seen to fire on a miswired run. The first antenna's extra
+  reads are not equivalent at the accumulator's ports (a bounded check fails at step 6). No case was found that
+  kills the other five survivors, which stay listed (runs/mutant_survivors_3.rst, runs/mutant_survivors_4.rst).
 - **The tracker's leakage range assertion is back**, qualified by the tracker's reset, in its own simulation on
   the RTL and the netlists (`make leak-check`), because the sign-off bench may not reach inside the design. Every
   bench run passes it, and the bad-input case leak_misuse fires it once in RTL and in gate simulation
@@ -133,7 +137,7 @@ Open (each is a row of `signoff/pending`):
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
-- six mutant survivors are neither killed by a case nor proved equivalent;
+- five mutant survivors are neither killed by a case nor proved equivalent;
 - the touched-net B0 route has not been through a release run, and the top's A0 routed repair still takes out
   and routes again all 41,676 nets for about 40 cells;
 - two whole top runs from empty build folders have not been compared byte for byte after the fix;
