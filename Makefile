@@ -32,15 +32,28 @@ mutant-proofs:
 	$(PYTHON) formal/mutants/mutants.py --check
 
 # the proofs' environment assumptions, checked by bound checkers on every bench run,
-# after a run with each checker miswired, which must fail
+# after runs with a checker miswired, each of which must stop on its own rule's message
 ENVIRONMENT_CHECKERS := formal/mutants/icg_model.sv formal/mutants/zc_phase_environment.sv \
 	formal/mutants/noise_floor_environment.sv formal/mutants/noise_floor_read_environment.sv
+
+# A bad run's log must hold the rule's message, because its exit status alone would also count a failed build.
+define environment_miswired
+	rm -f build/formal/environment_$(1)/$(2).log
+	PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) WORK=build/formal/environment_$(1) TESTS=$(2) \
+		formal/mutants/check_environment.sh $(ENVIRONMENT_CHECKERS) formal/mutants/$(1)_bind_bad.sv \
+		&& { echo "the $(1) bind was not reported"; exit 1; }; \
+	reports=$$(grep " environment: " build/formal/environment_$(1)/$(2).log); \
+	test "$$(echo "$$reports" | grep -c .)" = 1 && echo "$$reports" | grep -q "$(3)" \
+		|| { echo "the $(1) bind did not stop on: $(3)"; exit 1; }
+endef
+
 mutant-environment:
-	for bad in zc_phase noise_floor noise_floor_read; do \
-		PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) WORK=build/formal/environment_$$bad TESTS=workload \
-			formal/mutants/check_environment.sh $(ENVIRONMENT_CHECKERS) formal/mutants/$${bad}_bind_bad.sv \
-			&& { echo "the $$bad checker missed a withheld input"; exit 1; }; \
-	done; true
+	$(call environment_miswired,zc_phase,workload,zc_phase environment: subcarrier without a block start)
+	$(call environment_miswired,noise_floor,workload,noise_floor environment: read request during the clearing sweep)
+	$(call environment_miswired,noise_floor_read_close_spacing,pucch16,read environment: region closes less than 16 cycles apart)
+	$(call environment_miswired,noise_floor_read_request_gap,workload,read environment: read request within 12 cycles after a region close)
+	$(call environment_miswired,noise_floor_read,workload,read environment: region close that uses the floor without a request)
+	$(call environment_miswired,noise_floor_read_same_address,workload,read environment: read request for the address of a region closed)
 	PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) formal/mutants/check_environment.sh $(ENVIRONMENT_CHECKERS) \
 		formal/mutants/environment_bind.sv
 

@@ -1442,8 +1442,10 @@ read word of a cut macro is declared in plain Verilog, because the
 SystemVerilog reader drives it with x, which the zero start then ties to 0.
 Each assumption about the module's
 inputs is also checked by a checker bound to every instance of the module in
-all runs of the bench (``make mutant-environment``), and the same target runs
-the checker once with an input withheld, where it must report. Each miter is
+all runs of the bench (``make mutant-environment``). The same target runs each
+checker miswired, with an input withheld or taken from the wrong signal, and
+the run must stop on the message of the rule that the miswiring breaks. The
+noise floor's read checker has one such run for each of its four rules. Each miter is
 also run on a mutant that changes the ports, and must fail there. Where an
 invariant needs a modulo by a table value, the proof is split into one run per
 value of that table, read from the table's source so that the runs cover all
