@@ -125,6 +125,82 @@ expects no difference, because the tracker reads the combined taps only while
 all four streams are valid. That reason is argued, not proved, so a testbench
 case is not expected to kill the mutant, and it stays listed.
 
+The read environment's other three rules
+----------------------------------------
+
+Each of the other three rules now has its own miswired bind, which feeds the
+checker a wrong view of the real signals. ``make mutant-environment`` requires
+each miswired run to stop on the message of its own rule, and on no other
+report. The earlier target counted any failing exit as a report, a failed build
+included, so the message is now looked for in the run's log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Bind
+     - Test
+     - Wrong view
+   * - noise_floor_read_close_spacing
+     - pucch16
+     - ``close || noise_valid``, so each region's result is also taken as a close
+   * - noise_floor_read_request_gap
+     - workload
+     - ``estimate_valid`` as the close, 12 cycles late, with ``region_addr``,
+       ``region_count`` and ``region_update`` as its region
+   * - noise_floor_read_same_address
+     - workload
+     - ``read_addr_q`` as the request address, which still holds the previous
+       request's
+
+.. code-block:: text
+
+   $ make mutant-environment
+   FAIL  pucch16
+   [8388000] %Error: noise_floor_read_environment.sv:22: Assertion failed in sme_tb.dut.u_tap_path.u_noise_floor.u_read_environment:
+             noise_floor read environment: region closes less than 16 cycles apart
+   FAIL  workload
+   [9450000] %Error: noise_floor_read_environment.sv:25: Assertion failed in sme_tb.dut.u_tap_path.u_noise_floor.u_read_environment:
+             noise_floor read environment: read request within 12 cycles after a region close
+   FAIL  workload
+   [6010000] %Error: noise_floor_read_environment.sv:28: Assertion failed in sme_tb.dut.u_tap_path.u_noise_floor.u_read_environment:
+             noise_floor read environment: region close that uses the floor without a request since the last close, abort or reset
+   FAIL  workload
+   [9450000] %Error: noise_floor_read_environment.sv:31: Assertion failed in sme_tb.dut.u_tap_path.u_noise_floor.u_read_environment:
+             noise_floor read environment: read request for the address of a region closed with an update less than 17 cycles before
+   PASS  workload, core_reset, fabric_reset, stall, framing, context, pucch16,
+         registers, tracker, block_queue, reset_pulse, leakage
+
+All four rules of the read checker have now fired, each as the first and only
+report of its run, and the correct binds pass all twelve tests. The whole
+target, six miswired runs and the correct one, took 4 min 24 s at nice 10 on
+a loaded machine. Each bench build takes about 40 s and each miswired run
+under 2 s.
+
+The same binaries were run again with ``+verilator+error+limit+1000000`` to
+see every report. The second and fourth rules' binds report only their own
+rules, 36 times each over the workload. The close-spacing bind reports the
+first rule 126 times on pucch16, and the third rule 66 times. Its first
+report, at 8,388 ns, comes one cycle after the next region's request and
+stands alone. The third rule follows in the next cycle, at the real close.
+
+The first rule cannot be made to fire alone by a miswired bind. An added close
+takes the request that the next real close needs, unless a request comes
+between them. The second rule leaves room for that only when the added close
+comes in the cycle after a real one, and there the tracker's ``close_update``
+already shows the next region, which uses the floor in every SRS segment and
+in every PUCCH region below ``prb_count``. Only a region that neither updates
+nor reads could take an added close alone. The workload opens with an SRS
+segment, after whose close no request follows for about 3,850 cycles, so
+there the first and third rules fire in the same cycle (6,024 ns). The
+close-spacing bind therefore runs pucch16, whose first segment is PUCCH.
+
+Scratch binds that were tried and dropped gave the same picture. A close held
+for two cycles fired the first and third rules in one cycle, and the fourth
+later. The estimate strobe as the close, with the tracker's own
+``close_addr``, fired the second and fourth rules in one cycle, because
+``close_addr`` already shows the next region 12 cycles after the close.
+
 Not run
 -------
 

@@ -86,9 +86,11 @@ Release 1.1 has not been made. The changes since 1.0 and what they showed:
   non-equivalent mutant; the ZC wrap proof runs once for each of the 14 primes of the table). The noise floor's
   macro cut had tied its free read word to zero, and is now free in every proof (runs/mutant_survivors_4.rst).
   The read_pending proof assumes four schedule rules on the noise floor's inputs, held by a bound checker on
-  every bench run; only one of the four has been seen to fire on a miswired run. The first antenna's extra
-  reads are not equivalent at the accumulator's ports (a bounded check fails at step 6). No case was found that
-  kills the other five survivors, which stay listed (runs/mutant_survivors_3.rst, runs/mutant_survivors_4.rst).
+  every bench run; each of the four has been seen to fire on a miswired run of its own. The close spacing rule
+  is followed a cycle later by the request rule, because an added close leaves the next close without a request.
+  The first antenna's extra reads are not equivalent at the accumulator's ports (a bounded check fails at
+  step 6). No case was found that kills the other five survivors, which stay listed
+  (runs/mutant_survivors_3.rst, runs/mutant_survivors_4.rst).
 - **The tracker's leakage range assertion is back**, qualified by the tracker's reset, in its own simulation on
   the RTL and the netlists (`make leak-check`), because the sign-off bench may not reach inside the design. Every
   bench run passes it, and the bad-input case leak_misuse fires it once in RTL and in gate simulation
