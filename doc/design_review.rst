@@ -104,13 +104,16 @@ the status says so.
      - Every ``core_clk`` register and macro of the top is balanced to the
        partitions' leaves.
      - top flat timing run, insertion-delay check, top whole sign-off run
-     - fixed: in release_3 flat timing of both final A0 netlists with their
-       parasitics meets setup (+7.0 ps at SS) and hold in both modes (func
-       +3.1 ps and shift +3.1 ps at FF), the top sign-off passes with
-       setup +7.0 ps and hold +3.1 ps, and the insertion-delay check reads
-       533.4 ps from the ``clk`` pin against 595 ps. Whether the top would
-       fail without the balancing was shown only on the earlier trees
-       (top_timing_3, hold -30.6 ps flat at SS)
+     - fixed at A0, open at B0. In release_4 flat timing of both final A0
+       netlists with their parasitics meets setup (+2.4 ps at SS) and hold
+       in both modes (+2.1 ps at FF), the top sign-off passes with setup
+       +2.4 ps and hold +6.1 ps, and the insertion-delay check reads
+       519.5 ps from the ``clk`` pin against 595 ps. Flat timing of the B0
+       netlists, with 10 ps of hold uncertainty, misses hold at FF by
+       1.2 ps from partition 1's ``smp_tready`` register to
+       ``u_smp1_ready.ready_q``, which captures 49 ps after the launching
+       leaf. Whether the top would fail without the balancing was shown
+       only on the earlier trees (top_timing_3, hold -30.6 ps flat at SS)
    * - R9
      - Energies rounded to 32 bits and summed over 16 antennas into a 32-bit
        half word overflow 12 dB below full scale.
@@ -140,9 +143,10 @@ the status says so.
      - Each A0 sign-off counts the B0 work list of each level against 3% of
        its instances, and the A0 repair margins are set from that count.
      - A0 sign-off, B0 ECO run
-     - fixed: the A0 repair margins bring the work lists to 101 of 1,271
-       at the partition and 198 of 1,239 at the top, and the B0 ECO closes
-       with 715 and 1,061 cells added or resized (release_3). The first
+     - fixed: the A0 repair margins bring the work lists to 109 of 1,271
+       at the partition and 180 of 1,212 at the top, and the B0 ECO passes
+       the level sign-off runs with 717 and 1,044 cells added or resized
+       (release_4). The first
        lists, 378 of 1,192 and 1,179 of 952 (partition_checks_1,
        top_timing_3), show the case without the margins
    * - S1
@@ -198,8 +202,8 @@ the status says so.
        4.32% on VSS and 3.33% on VDD against 1.5% (top_power_2). The grid
        was changed and the bumps taken as their pads: on the routed
        database with the new grid, 0.74% and 0.90% (top_grid_1). Fixed: the
-       signed-off top of release_3 drops 0.90% at A0 and 0.91% at B0, and
-       the partition 0.30%, within the 2% budget with the partition's share
+       top of release_4 drops 0.90% at A0 and 0.91% at B0, and the
+       partition 0.30%, within the 2% budget with the partition's share
    * - S6
      - ``rpt_`` outputs and ``smpN_tready`` launched from the late leaves that
        the top is balanced to cannot meet their output delays.
@@ -215,9 +219,9 @@ the status says so.
        the early capture cost the ``rpt_tready`` input path 25 ps.
      - top whole sign-off run top_signoff_1 (port budgets and port-register
        skew)
-     - wrong for the built constraints. In release_3 every port budget is
+     - wrong for the built constraints. In release_4 every port budget is
        met in both modes at every corner of the A0 and B0 sign-off runs, and
-       the port registers lie within 40.1 ps (A0) and 39.6 ps (B0) of the
+       the port registers lie within 33.0 ps (A0) and 32.9 ps (B0) of the
        mean against 44.4 ps. In top_signoff_1 one of the 80 port registers
        had been 46.5 ps from the mean at the fast corner
    * - S7

@@ -14,7 +14,7 @@ still running and the top's B0 sign-off not started. Its build folder did
 not survive. The figures below are those that the run printed before it
 ended; the A0 sign-off's remaining checks (drc, levels, record), the B0
 sign-off, the scan shift simulations and the own checks did not run on its
-databases. Its layout picture of the top A0 is runs/rebuild_4_top.png.
+databases. Its top A0 renders byte-equal to release_4's, whose picture is runs/release_4_top.png.
 
 Partition
 ---------

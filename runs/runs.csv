@@ -144,3 +144,6 @@ sme,rebuild_4,"sign-off A0 (--record, did not finish)",,,,,,,,11932f0,"every fin
 sme,rebuild_4_r1,comparison with a second run from an empty build folder (partial),,,,,,,,ec89a72,partition A0 stages equal except 1_synth.sdc (two set_timing_derate lines in another order); top equal from 1_2_yosys.v to 4_cts.odb; stopped with the machine before the routed databases
 sme,compare_builds_tests,tests of scripts/compare_builds.py,,,,,,,,f5d738a,"6 of 6 pass; with the exit forced to 0, 4 of 6 fail; with GDS dates not blanked, 1 of 6 fails"
 sme,ci_full_10,ci (.ci/run),,,,,,,,dbb56aa,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 5 s, beside two top builds (release_4, top_repeat_3)"
+sme_partition,release_4,"make -j2 -k release, fresh clone, empty build, without --record",64.8,,7.2,,0,13790,,7b0ec2a,"SIGNOFF PASS sme_partition (29 passed, record within 2%) and sme_partition_b0 (30 passed; 717 cells, +54.4 / +2.4 ps); scan shift 8 of 8 chains"
+sme,release_4,"make -j2 -k release, fresh clone, empty build, without --record",2.4,,6.1,,0,135750,40414,7b0ec2a,"SIGNOFF PASS sme (30 passed; IR 0.90%, 122.2 mW) and sme_b0 (31 passed; 1,044 cells, +2.4 / +6.0 ps, slew 99.6 ps); own checks pass except flat timing of the B0 netlists, FF hold -1.2 ps at u_smp1_ready.ready_q; make stopped before handoff and mutant proofs"
+sme,top_repeat_3,comparison of release_4 with a second build from an empty folder,,,,,,,,7b0ec2a,"A0 databases, GDS, SPEF, netlists and partition views byte-equal at both levels; 5_1_grt.odb differs in bytes with equal instances, nets, guides and properties; SDC derate line order differs; B0 not compared when recorded"

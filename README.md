@@ -8,61 +8,54 @@ each user, estimates the noise from guard taps and writes one 64-bit record a us
 timing offset) to an AXI4-Stream. Software configures it over AHB-Lite on an asynchronous fabric clock.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23 SRAM macros.
 
-![sme after routing, run release_3 (A0): the four partitions along the north edge, the seven memories and the top logic in the strip below](runs/release_3_top.png)
+![sme after routing, run release_4 (A0): the four partitions along the north edge, the seven memories and the top logic in the strip below, the report output stage at the east edge](runs/release_4_top.png)
 
 ![sme_partition after routing, run partition_route_6 (release_2 and release_3 gave byte-equal databases): the register-file macros on the west and east edges, cells coloured by kind](runs/partition_route_6.png)
 
 ## Status
 
-**Release 1.0 is the commit 21efa34.** The make run release_3 (`make -j2 -k signoff handoff FLOW_CORES=8
-THREADS=8 SIGNOFF_FLAGS=--record`, from an empty build folder and a fresh clone) rebuilt A0 and B0 of both
-levels and gave **SIGNOFF PASS for all four configurations**: `sme_partition`, `sme_partition_b0`, `sme` and
-`sme_b0`, with `--record`; the scan shift simulations and the project's own checks then ran in the same make
-run (runs/release_3.rst). Its figures are those in `runs/signoff.csv` and in the table below. Two things about
-that run are stated plainly:
+**Release 1.0 is the commit 21efa34** (release_3). **Release 1.1 has not been declared.** The release run
+release_4 (`make -j2 -k release FLOW_CORES=8 THREADS=8` on a fresh clone of 7b0ec2a, empty build folder,
+without `--record`, runs/release_4.rst) rebuilt A0 and B0 of both levels and gave **SIGNOFF PASS for all four
+configurations**, `sme_partition`, `sme_partition_b0`, `sme` and `sme_b0`, against the committed
+`runs/signoff.csv`. The scan shift simulations and every own check but one passed in the same run. The one
+that failed decides:
 
-- it started at commit 6dd9126, and its checkout was fast-forwarded to 21efa34 at 00:15, while the top's global
-  route ran; the two commits between changed only the margins of the top's B0 rounds (a stage that had not
-  started), a make target, documents and records. Every stage's inputs at the time it ran are those of
-  21efa34, as their content digests show;
-- `handoff`, named beside `signoff` on its command line, started at once and stopped on the missing final
-  databases, because the hand-off targets build none. The four hand-off sets were built by `make handoff` in
-  the same build folder once the databases existed (release_3_handoff), and `make release` now runs the
-  hand-off after the sign-off.
+- **Flat timing of the two B0 netlists misses hold at FF by 1.2 ps** on one endpoint,
+  `u_smp1_ready.ready_q/D`, fed from partition 1's `smp_tready` register, in both modes. The level run of
+  `sme_b0` reads the partition through its FF timing view and passes, with its worst hold at +6.0 ps, but flat
+  timing decides where the two disagree. The B0 top is therefore not closed, `make signoff` exits with a
+  failure, and `make release` stopped before the hand-off sets and the mutant proofs.
 
-**The release does not yet rebuild to the same result.** `make -j2 -k signoff` on a fresh clone of 0d54d6c with
-an empty build folder and the Makefile's thread counts (8 and 8), run rebuild_1 (4 h 35 min on this machine
-kind), gave SIGNOFF PASS for `sme_partition` (+67.4 / +8.2 ps, equal to release_3), `sme_partition_b0` (715
-cells, equal to release_3) and `sme` (+5.8 / +3.0 ps against release_3's +7.0 / +3.1 ps), and **SIGNOFF FAIL
-for `sme_b0` on the record check** alone: its ECO came to 1,028 cells (960 added, 68 resized, 22 moved) in two
-rounds, with setup +10.1 ps and hold +5.0 ps, against the 1,061 recorded. Because the recipe of `signoff`
-followed the four sign-off runs, no scan shift simulation and no own check ran in rebuild_1. The statement
-above, SIGNOFF PASS for all four, therefore holds for release_3 alone. The top differs between the two runs
-because its floorplan orders 27 edge tap cells differently from run to run (top_repeat_1), and `make signoff`
-now runs the scan simulations and own checks after a failing sign-off run too.
+A second build from another empty folder at the same commit (top_repeat_3) wrote byte-equal A0 databases,
+GDS, SPEF, netlists and partition views at both levels. Its B0 stages had not finished when this was written.
+The top's A0 of release_4 is below, with the partition of partition_route_6.
 
-Figures of release_3 (commit 21efa34):
+Figures of release_4 (commit 7b0ec2a):
 
 | level | setup / hold | ECO cells (cap) | worst data slew | IR drop | power |
 |---|---|---|---|---|---|
-| `sme_partition` A0 | +67.4 / +8.2 ps | | 135.1 ps (150) | 0.30% | 25.9 mW |
-| `sme_partition` B0 | +54.7 / +2.5 ps | 715 of 1,271 (671 added, 44 resized, 16 moved) | 94.5 ps (100) | 0.30% | 26.0 mW |
-| `sme` A0 | +7.0 / +3.1 ps | | 135.6 ps (150) | 0.90% | 122.3 mW |
-| `sme` B0 | +8.9 / +5.7 ps | 1,061 of 1,239 (1,000 added, 61 resized, 19 moved) | 96.2 ps (100) | 0.91% | 122.9 mW |
+| `sme_partition` A0 | +64.8 / +7.2 ps | | 138.5 ps (150) | 0.30% | 25.9 mW |
+| `sme_partition` B0 | +54.4 / +2.4 ps | 717 of 1,271 (673 added, 44 resized, 16 moved) | 94.3 ps (100) | 0.30% | 26.0 mW |
+| `sme` A0 | +2.4 / +6.1 ps | | 133.2 ps (150) | 0.90% | 122.2 mW |
+| `sme` B0 | +2.4 / +6.0 ps (flat: -1.2 ps hold at FF) | 1,044 of 1,212 (937 added, 107 resized, 26 moved) | 99.6 ps (100) | 0.91% | 122.8 mW |
 
-Setup and hold are the worst over both modes and SS, TT and FF; B0 hold counts the 10 ps hold uncertainty.
-Power and the drop rest on typical-only memory models and are estimates.
+Setup and hold are the sign-off tool's worst over both modes and SS, TT and FF; B0 hold counts the 10 ps hold
+uncertainty. Power and the drop rest on typical-only memory models and are estimates. The top's routed repair
+rerouted 81 nets and its two B0 rounds 1,585 and 203 nets, each route clean at its first step.
 
 ### Since release 1.0
 
-Release 1.1 has not been made. The changes since 1.0 and what they showed:
+The changes since 1.0 and what they showed:
 
 - **The top's run-to-run difference is found and fixed** (commit 15ec9fe, runs/top_repeat_2.rst). The scan swap
   removed its unloaded tie nets in the order of their object addresses, which differ between runs, so the
   database reused the freed places in another order and the tap cell step then created 27 edge cells in another
   order. The nets now go in name order. Three top floorplan stages and two partition floorplan stages from the
-  same synthesized databases are byte-equal at every step. Two whole top runs have not yet been compared stage
-  by stage to the final databases and GDS.
+  same synthesized databases are byte-equal at every step. Two whole builds from empty folders at 7b0ec2a
+  (top_repeat_3) then gave byte-equal A0 databases, GDS, SPEF and netlists at both levels. Their global-route
+  databases differ in bytes but hold the same instances, nets, guides and properties, and the SDC writer orders
+  the memory macros' derate lines differently. The B0 stages were not compared.
 - **The top's B0 reroutes only what it changes** (commit e39fdab, runs/top_b0_8.rst). The rounds route the
   touched nets, read the router's markers after each pass, reroute the data nets that a marker names and widen
   to the cells around data markers, and fall back to every data net only if data markers remain. On the A0 top
@@ -95,7 +88,7 @@ Release 1.1 has not been made. The changes since 1.0 and what they showed:
   the RTL and the netlists (`make leak-check`), because the sign-off bench may not reach inside the design. Every
   bench run passes it, and the bad-input case leak_misuse fires it once in RTL and in gate simulation
   (runs/leak_assertion_1.rst).
-- The review table's rows R8, R11, S5 and S6 carry the release_3 figures.
+- The review table's rows R8, R11, S5 and S6 carry the release_4 figures.
 - **The top's A0 routed repair now routes the nets it changes first** (commit 11932f0,
   runs/routed_repair_touched_1.rst): it reads the router's markers as the B0 rounds do, and falls back to the
   route of the whole top only if markers remain. Its setup repair runs with `-skip_buffer_removal`, because
@@ -115,9 +108,14 @@ SIGNOFF PASS for `sme_partition` (setup +64.8 ps, hold +7.2 ps) and `sme_partiti
 nothing after it ran. rebuild_4 built the top again at ec89a72 in the same build folder (runs/rebuild_4.rst):
 the routed repair rerouted 81 nets, clean at the first step, and ended at +2.37 / +1.89 ps; the B0 ECO took
 1,044 cells in two rounds (1,585 and 203 nets rerouted, each clean at its first step), with setup +2.4 ps and
-hold +6.0 ps (flow figures). Its machine stopped while the top's A0 sign-off ran (every finished check had
-passed; drc, levels and record had not finished), so no top row comes from it: the top's rows in
-`runs/signoff.csv` are still release_3's.
+hold +6.0 ps (flow figures). Its machine stopped while the top's A0 sign-off ran, and its build folder was lost.
+release_4 then rebuilt everything at 7b0ec2a with the same flow figures, and passed the record check against
+the top's rows of release_3, which therefore stay in `runs/signoff.csv`.
+
+Before that, rebuild_1 (`make -j2 -k signoff` on a fresh clone of 0d54d6c, 4 h 35 min) had given SIGNOFF PASS
+for three configurations and SIGNOFF FAIL for `sme_b0` on the record check alone (1,028 ECO cells against the
+1,061 recorded), because the top's floorplan then ordered 27 edge tap cells differently from run to run. Release
+1.0's SIGNOFF PASS for all four held for release_3 alone until release_4.
 
 ### Release 1.0
 
@@ -135,66 +133,68 @@ Closed in 1.0:
   latency at both levels, as the RTL run does (release_3);
 - CI (`.ci/run`, which calls `make ci`): see the test command below.
 
-Open (each is a row of `signoff/pending`):
+Open after release_4 (each is a row of `signoff/pending`, except the last):
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
 - five mutant survivors are neither killed by a case nor proved equivalent;
-- the touched-net B0 route has not been through a release run, and the top's A0 routed repair still takes out
-  and routes again all 41,676 nets for about 40 cells;
-- two whole top runs from empty build folders have not been compared byte for byte after the fix;
-- the leakage range check is not part of the sign-off tool's bench and gate simulation, and the top's final
-  netlist has not been through it;
-- release 1.1 (one `make release` from an empty build folder at the pinned thread counts, without `--record`,
-  against the committed `runs/signoff.csv`, and a repeat) has not been made.
+- flat timing of the B0 netlists misses hold at FF by 1.2 ps on `u_smp1_ready.ready_q` (release_4), so the B0 top
+  is not closed and release 1.1 is not declared;
+- the touched-net routes of the top have only met routes that were clean at their first step, so their widening
+  steps and fallback have not run on the top, and slack outside the changed nets still moves by up to 10.5 ps;
+- the B0 databases of two builds from empty folders have not been compared, and the A0 global-route databases
+  differ in bytes with equal content;
+- the leakage range check is not part of the sign-off tool's bench and gate simulation;
+- the hand-off sets and the mutant proofs were not run in release_4, because its sign-off step failed.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_3 | 21efa34 |
-| report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_3 | 21efa34 |
-| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | release_3 | 21efa34 |
-| line / branch coverage, top / partition | 90% / 90% | 98.84% / 98.58%; 99.89% / 99.66% | release_3 | 21efa34 |
-| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_3 | 21efa34 |
-| partition cells (estimate) | about 27,000 | 37,047 synthesized | release_3 | 21efa34 |
-| top cells (estimate) | about 16,000 | 30,562 synthesized | release_3 | 21efa34 |
-| partition utilization and outline | 53%, about square | 54.8%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | release_3 | 21efa34 |
-| top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_3 | 21efa34 |
-| SLVT share, partition | at most 25% | 13.7% | release_3 | 21efa34 |
-| partition insertion delay | at most 350 ps | 262.1 ps (extracted) | release_3 | 21efa34 |
-| top trunk to the partitions' clock pins | derived in the specification | 240.3 to 245.7 ps (routed, extracted at SS) | top_b0_8_checks | e39fdab |
-| hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_3 | 21efa34 |
-| routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_3 | 21efa34 |
-| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +67.4 ps / +8.2 ps | release_3 | 21efa34 |
-| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 36.6 ps / 19.0 ps | release_3 | 21efa34 |
-| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | release_3 | 21efa34 |
-| scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_3 | 21efa34 |
-| DRC and LVS, partition | clean, pass | pass, pass | release_3 | 21efa34 |
-| power on the workload, partition | see the specification | 25.9 mW at SS (estimate: typical-only register files) | release_3 | 21efa34 |
-| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_3 | 21efa34 |
-| B0 work list, partition | at most 3% of the instances | 101 of 1,271 | release_3 | 21efa34 |
-| B0 ECO cells added or resized, partition | at most 1,271 | 715 (671 added, 44 resized; 16 moved; 1,278 nets rerouted) | release_3 | 21efa34 |
-| data slew, partition B0 | at most 100 ps | 94.5 ps at SS | release_3 | 21efa34 |
-| setup / hold, B0 sign-off, partition | at least 0 | +54.7 ps / +2.5 ps | release_3 | 21efa34 |
-| B0 ECO cells added or resized, top | at most 1,239 | 1,061 (1,000 added, 61 resized; 19 moved; 29,980 nets rerouted, every data net) | release_3 | 21efa34 |
-| data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 96.2 ps / +8.9 ps / +5.7 ps | release_3 | 21efa34 |
-| top insertion delay, clk pin to any register or macro | at most 595 ps | 533.4 ps (extracted) | release_3 | 21efa34 |
-| SLVT share, top | at most 25% | 8.1% | release_3 | 21efa34 |
-| hold-buffer area share, top A0 / B0 (own check) | at most 10% after ECO | 7.65% / 7.64% | release_3 | 21efa34 |
-| B0 work list, top | at most 3% of the instances | 198 of 1,239 | release_3 | 21efa34 |
-| setup / hold, sign-off, both modes, SS TT FF, top A0 | at least 0 | +7.0 ps / +3.1 ps | release_3 | 21efa34 |
-| port-register skew, top A0 / B0 | at most 44.4 ps | 40.1 ps / 39.6 ps | release_3 | 21efa34 |
-| data slew / clock slew, top A0 | 150 ps / 60 ps | 135.6 ps / 49.6 ps | release_3 | 21efa34 |
-| routed markers, LVS, top A0 / B0 | 0, pass | 0, pass / 0, pass | release_3 | 21efa34 |
-| DRC, top A0 / B0 | clean | pass / pass (281 of 1,404 windows drawn) | release_3 | 21efa34 |
-| IR drop, top A0 / B0 | at most 1.5% | 0.90% / 0.91% (worst rail) | release_3 | 21efa34 |
-| power on the workload, top A0 / B0 | see the specification | 122.3 mW / 122.9 mW at SS (estimate: typical-only memories) | release_3 | 21efa34 |
-| top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | release_3 | 21efa34 |
-| flat timing, both final A0 netlists (own check) | at least 0 | func: setup +7.0 ps, hold +6.6 ps (SS) / +3.1 ps (FF); shift: hold +10.0 ps (SS) / +3.1 ps (FF) | release_3 | 21efa34 |
-| four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | release_3 | 21efa34 |
-| gate simulation, top A0 / B0 | all pass | 24 of 24 / 24 of 24 | release_3 | 21efa34 |
-| whole sign-off | SIGNOFF PASS | PASS: sme_partition, sme_partition_b0, sme, sme_b0 | release_3 | 21efa34 |
+| throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_4 | 7b0ec2a |
+| report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_4 | 7b0ec2a |
+| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | release_4 | 7b0ec2a |
+| line / branch coverage, top / partition | 90% / 90% | 98.84% / 98.58%; 99.89% / 99.66% | release_4 | 7b0ec2a |
+| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_4 | 7b0ec2a |
+| partition cells (estimate) | about 27,000 | 37,047 synthesized | release_4 | 7b0ec2a |
+| top cells (estimate) | about 16,000 | 30,562 synthesized | release_4 | 7b0ec2a |
+| partition utilization and outline | 53%, about square | 54.8%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | release_4 | 7b0ec2a |
+| top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_4 | 7b0ec2a |
+| SLVT share, partition | at most 25% | 13.7% | release_4 | 7b0ec2a |
+| partition insertion delay | at most 350 ps | 263.0 ps (extracted) | release_4 | 7b0ec2a |
+| top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_4 | 7b0ec2a |
+| hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_4 | 7b0ec2a |
+| routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_4 | 7b0ec2a |
+| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +64.8 ps / +7.2 ps | release_4 | 7b0ec2a |
+| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 37.1 ps / 18.8 ps | release_4 | 7b0ec2a |
+| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | release_4 | 7b0ec2a |
+| scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_4 | 7b0ec2a |
+| DRC and LVS, partition | clean, pass | pass, pass | release_4 | 7b0ec2a |
+| power on the workload, partition | see the specification | 25.9 mW at SS (estimate: typical-only register files) | release_4 | 7b0ec2a |
+| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_4 | 7b0ec2a |
+| B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_4 | 7b0ec2a |
+| B0 ECO cells added or resized, partition | at most 1,271 | 717 (673 added, 44 resized; 16 moved; 1,087 and 11 nets rerouted) | release_4 | 7b0ec2a |
+| data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_4 | 7b0ec2a |
+| setup / hold, B0 sign-off, partition | at least 0 | +54.4 ps / +2.4 ps | release_4 | 7b0ec2a |
+| B0 ECO cells added or resized, top | at most 1,212 | 1,044 (937 added, 107 resized; 26 moved; 1,585 and 203 nets rerouted) | release_4 | 7b0ec2a |
+| data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +2.4 ps / +6.0 ps | release_4 | 7b0ec2a |
+| top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_4 | 7b0ec2a |
+| SLVT share, top | at most 25% | 7.9% | release_4 | 7b0ec2a |
+| hold-buffer area share, top A0 / B0 (own check) | at most 10% after ECO | 6.82% / 6.76% | release_4 | 7b0ec2a |
+| B0 work list, top | at most 3% of the instances | 180 of 1,212 | release_4 | 7b0ec2a |
+| setup / hold, sign-off, both modes, SS TT FF, top A0 | at least 0 | +2.4 ps / +6.1 ps | release_4 | 7b0ec2a |
+| port-register skew, top A0 / B0 | at most 44.4 ps | 33.0 ps / 32.9 ps | release_4 | 7b0ec2a |
+| data slew / clock slew, top A0 | 150 ps / 60 ps | 133.2 ps / 53.8 ps | release_4 | 7b0ec2a |
+| routed markers, LVS, top A0 / B0 | 0, pass | 0, pass / 0, pass | release_4 | 7b0ec2a |
+| DRC, top A0 / B0 | clean | pass / pass (281 of 1,404 windows drawn) | release_4 | 7b0ec2a |
+| IR drop, top A0 / B0 | at most 1.5% | 0.90% / 0.91% (worst rail) | release_4 | 7b0ec2a |
+| power on the workload, top A0 / B0 | see the specification | 122.2 mW / 122.8 mW at SS (estimate: typical-only memories) | release_4 | 7b0ec2a |
+| top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | release_4 | 7b0ec2a |
+| flat timing, both final A0 netlists (own check) | at least 0 | func: setup +2.4 ps, hold +11.9 ps (SS) / +2.1 ps (FF); shift: hold +11.9 ps (SS) / +2.1 ps (FF) | release_4 | 7b0ec2a |
+| flat timing, both final B0 netlists (own check) | at least 0, 100 ps slew | **missed**: func setup +2.4 ps, hold +12.4 ps (SS) / **-1.2 ps (FF)**; shift hold +8.5 ps (SS) / **-1.2 ps (FF)**; slew 99.6 ps | release_4 | 7b0ec2a |
+| four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | release_4 | 7b0ec2a |
+| gate simulation, top A0 / B0 | all pass | 24 of 24 / 24 of 24 | release_4 | 7b0ec2a |
+| whole sign-off | SIGNOFF PASS | PASS: sme_partition, sme_partition_b0, sme, sme_b0 (without --record, against the recorded rows) | release_4 | 7b0ec2a |
 
 ## Layout of the repository
 
