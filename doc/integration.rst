@@ -491,15 +491,21 @@ are closed:
      - The locked limits plan 54,000 cells for ``sme_partition`` and 32,000
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
+   * - B0 flat hold
+     - Flat timing of the two B0 netlists misses hold at FF by 1.2 ps on
+       ``u_smp1_ready.ready_q``, fed from partition 1's ``smp_tready``
+       register (run ``release_4``). The level runs pass, so the B0 top is
+       not closed.
 
-Both levels sign off in A0 and in B0 (``release_3``). The items above stay
-open, and with them these weaknesses of the flow, which the chip team should
-know: the B0 databases of release 1.0 were routed with every data net
-rerouted in each round, which moved slack and data slew at endpoints that a
-round did not touch (in ``release_3`` only the third and last round closed the
-slew); the touched-net route that replaces it (top_b0_8) has not yet been
-through a release run;
-and two top runs of release 1.0 at the same files differ from the detailed
-route on, because the scan swap freed database places in an order that
-changed from run to run (top_repeat_2, fixed since), so the top's figures of
-1.0 are those of one run.
+Release 1.0 signed off both levels in A0 and in B0 (``release_3``). In
+``release_4`` every level passes its sign-off run again from an empty build
+folder, and the B0 flat hold miss above remains. The chip team should also
+know these weaknesses of the flow: the B0 databases of release 1.0 were
+routed with every data net rerouted in each round, which moved slack and data
+slew at endpoints that a round did not touch; the touched-net route that
+replaces it has run in ``release_4`` only on routes that came out clean at
+their first step, so its widening steps and fallback are untried on the top,
+and endpoints outside the changed nets still move by up to 10.5 ps of setup
+in the first B0 round. Two builds from empty folders give byte-equal A0
+databases and GDS at both levels (``top_repeat_3``), and their B0 databases
+have not been compared.
