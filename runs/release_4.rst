@@ -50,6 +50,8 @@ Own checks
    flat (B0) func: setup +2.4, hold +12.4 (SS) / -1.2 ps (FF); shift hold +8.5 / -1.2 ps
    CHECK flat_timing FAIL
    every self-test: failed as it should
+   leakage range check, RTL and the synthesized and final netlists of both
+   levels: 26 of 26 runs as expected each, CHECK leak_check_sim PASS (5 of 5)
 
 The partition clock pins' arrivals are the trunk's insertion delay on the
 routed A0 top with the sign-off tool's extracted SS parasitics.
@@ -87,10 +89,15 @@ endpoints that covers the difference between the partition's FF view and
 flat timing, so that the B0 rounds add a delay cell ahead of each. It was
 not run.
 
-Not run
--------
+Hand-off and mutant proofs
+--------------------------
 
-Because ``signoff`` failed on the flat timing check, make ran neither
-the hand-off sets nor the mutant proofs that the ``release`` target runs
-after it. The mutant proofs were run on their own at the later commit that
-holds the corrected macro cuts (mutant_survivors_4).
+Because ``signoff`` failed on the flat timing check, make ran neither the
+hand-off sets nor the mutant proofs that the ``release`` target runs after
+it (make exit status 2 at 00:38, 4 h 59 min after the start). ``make
+handoff`` was then run in the same build folder on the same databases
+(release_4_handoff, 13 min, exit 0) and wrote the four sets, A0 and B0 of
+both levels, each with GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
+and the SDC of both modes. The mutant proofs were run on their own at
+b2e0608, which holds the corrected macro cuts (mutant_proofs_5, every run
+with its expected result).

@@ -25,7 +25,8 @@ that failed decides:
   `u_smp1_ready.ready_q/D`, fed from partition 1's `smp_tready` register, in both modes. The level run of
   `sme_b0` reads the partition through its FF timing view and passes, with its worst hold at +6.0 ps, but flat
   timing decides where the two disagree. The B0 top is therefore not closed, `make signoff` exits with a
-  failure, and `make release` stopped before the hand-off sets and the mutant proofs.
+  failure, and `make release` stopped before the hand-off sets and the mutant proofs. `make handoff` built the
+  four hand-off sets in the same build folder afterwards (release_4_handoff).
 
 A second build from another empty folder at the same commit (top_repeat_3) wrote byte-equal A0 databases,
 GDS, SPEF, netlists and partition views at both levels. Its B0 stages had not finished when this was written.
@@ -144,8 +145,11 @@ Open after release_4 (each is a row of `signoff/pending`, except the last):
   steps and fallback have not run on the top, and slack outside the changed nets still moves by up to 10.5 ps;
 - the B0 databases of two builds from empty folders have not been compared, and the A0 global-route databases
   differ in bytes with equal content;
-- the leakage range check is not part of the sign-off tool's bench and gate simulation;
-- the hand-off sets and the mutant proofs were not run in release_4, because its sign-off step failed.
+- the leakage range check is not part of the sign-off tool's bench and gate simulation (it passes in its own
+  simulation on the RTL and on the synthesized and final netlists of both levels, release_4);
+- `make release` stopped in release_4 before the hand-off sets and the mutant proofs, because its sign-off step
+  failed; `make handoff` then built the four sets in the same build folder (release_4_handoff), and the mutant
+  proofs ran on their own at b2e0608 (mutant_proofs_5).
 
 ## Targets and measured results
 
