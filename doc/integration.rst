@@ -506,6 +506,5 @@ slew at endpoints that a round did not touch; the touched-net route that
 replaces it has run in ``release_4`` only on routes that came out clean at
 their first step, so its widening steps and fallback are untried on the top,
 and endpoints outside the changed nets still move by up to 10.5 ps of setup
-in the first B0 round. Two builds from empty folders give byte-equal A0
-databases and GDS at both levels (``top_repeat_3``), and their B0 databases
-have not been compared.
+in the first B0 round. Two builds from empty folders give byte-equal A0 and
+B0 databases and GDS at both levels (``top_repeat_3``).

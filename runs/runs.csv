@@ -146,7 +146,7 @@ sme,compare_builds_tests,tests of scripts/compare_builds.py,,,,,,,,f5d738a,"6 of
 sme,ci_full_10,ci (.ci/run),,,,,,,,dbb56aa,"fresh clone with an empty HOME and only PATH: make ci passes in 14 min 5 s, beside two top builds (release_4, top_repeat_3)"
 sme_partition,release_4,"make -j2 -k release, fresh clone, empty build, without --record",64.8,,7.2,,0,13790,,7b0ec2a,"SIGNOFF PASS sme_partition (29 passed, record within 2%) and sme_partition_b0 (30 passed; 717 cells, +54.4 / +2.4 ps); scan shift 8 of 8 chains"
 sme,release_4,"make -j2 -k release, fresh clone, empty build, without --record",2.4,,6.1,,0,135750,40414,7b0ec2a,"SIGNOFF PASS sme (30 passed; IR 0.90%, 122.2 mW) and sme_b0 (31 passed; 1,044 cells, +2.4 / +6.0 ps, slew 99.6 ps); own checks pass except flat timing of the B0 netlists, FF hold -1.2 ps at u_smp1_ready.ready_q; make stopped before handoff and mutant proofs"
-sme,top_repeat_3,comparison of release_4 with a second build from an empty folder,,,,,,,,7b0ec2a,"A0 databases, GDS, SPEF, netlists and partition views byte-equal at both levels; 5_1_grt.odb differs in bytes with equal instances, nets, guides and properties; SDC derate line order differs; B0 not compared when recorded"
+sme,top_repeat_3,comparison of release_4 with a second build from an empty folder,,,,,,,,7b0ec2a,"A0 databases, GDS, SPEF, netlists and partition views byte-equal at both levels; 5_1_grt.odb differs in bytes with equal instances, nets, guides and properties; SDC derate line order differs; B0 databases, GDS, SPEF and netlists byte-equal at both levels too (114 files, 10 differ: two grt databases and eight SDC files with the same lines)"
 sme,mutant_proofs_5,make mutant-proofs,,,,,,,,b2e0608,"32 runs, each with its expected result: zc_wrap_skipped (14 primes), noise_floor_address and noise_floor_read_inverted proved; zc_start_delta_minus (14), noise_floor_sweep_bit and noise_floor_read_neighbour fail as they should; exit 0"
 sme,release_4_handoff,make handoff in the build folder of release_4,,,,,,,,7b0ec2a,"four hand-off sets built (A0 and B0 of both levels), 13 min, exit 0"
 sme,ci_full_11,ci (.ci/run),,,,,,,,b3b67b1,"fresh clone with an empty HOME and only PATH: make ci passes in 11 min 10 s"

@@ -49,5 +49,24 @@ with two exceptions that do not reach a later stage:
 B0
 --
 
-The second run's B0 stages had not finished when this was written, so the
-B0 databases and GDS of the two runs have not been compared.
+The second run finished its B0 stages at 01:12, and the comparison was made
+again on the whole folders (114 files, exit status 1 for the ten below):
+
+.. code-block:: text
+
+   SAME  86c86491  sme_partition/.../b0/6_final.odb
+   SAME  2a09dc64  sme_partition/.../b0/6_final.gds  (198 dates blanked)
+   SAME  e631e1cd  sme_partition/.../b0/6_final.spef  (1 dates blanked)
+   SAME  26c69efe  sme/.../b0_first/6_0_eco_placed.odb
+   SAME  b3b5c20a  sme/.../b0_first/6_1_fill.odb
+   SAME  5eb59822  sme/.../b0/6_final.odb
+   SAME  ce19c49e  sme/.../b0/6_final.gds  (257 dates blanked)
+   SAME  7cd0b921  sme/.../b0/6_final.spef  (1 dates blanked)
+   SAME  515e4be5  sme/.../b0/6_final.v
+   compare: 114 files, 10 differ or are missing
+
+Every B0 database, GDS, SPEF and netlist of both levels is byte-equal too.
+The ten files that differ are the two global-route databases above and
+eight SDC files. Sorted, with their comment lines left out, each pair of SDC
+files holds the same lines: the B0 SDCs carry the writer's date in a
+comment, and all eight list the macros' derate lines in another order.

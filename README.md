@@ -28,8 +28,9 @@ that failed decides:
   failure, and `make release` stopped before the hand-off sets and the mutant proofs. `make handoff` built the
   four hand-off sets in the same build folder afterwards (release_4_handoff).
 
-A second build from another empty folder at the same commit (top_repeat_3) wrote byte-equal A0 databases,
-GDS, SPEF, netlists and partition views at both levels. Its B0 stages had not finished when this was written.
+A second build from another empty folder at the same commit (top_repeat_3) wrote byte-equal A0 and B0
+databases, GDS, SPEF, netlists and partition views at both levels. Only the global-route databases (equal in
+content when read back) and the SDC files (the same lines in another order) differ.
 The top's A0 of release_4 is below, with the partition of partition_route_6.
 
 Figures of release_4 (commit 7b0ec2a):
@@ -54,9 +55,9 @@ The changes since 1.0 and what they showed:
   database reused the freed places in another order and the tap cell step then created 27 edge cells in another
   order. The nets now go in name order. Three top floorplan stages and two partition floorplan stages from the
   same synthesized databases are byte-equal at every step. Two whole builds from empty folders at 7b0ec2a
-  (top_repeat_3) then gave byte-equal A0 databases, GDS, SPEF and netlists at both levels. Their global-route
-  databases differ in bytes but hold the same instances, nets, guides and properties, and the SDC writer orders
-  the memory macros' derate lines differently. The B0 stages were not compared.
+  (top_repeat_3) then gave byte-equal A0 and B0 databases, GDS, SPEF and netlists at both levels. Their
+  global-route databases differ in bytes but hold the same instances, nets, guides and properties, and the SDC
+  writer orders the memory macros' derate lines differently.
 - **The top's B0 reroutes only what it changes** (commit e39fdab, runs/top_b0_8.rst). The rounds route the
   touched nets, read the router's markers after each pass, reroute the data nets that a marker names and widen
   to the cells around data markers, and fall back to every data net only if data markers remain. On the A0 top
@@ -143,8 +144,8 @@ Open after release_4 (each is a row of `signoff/pending`, except the last):
   is not closed and release 1.1 is not declared;
 - the touched-net routes of the top have only met routes that were clean at their first step, so their widening
   steps and fallback have not run on the top, and slack outside the changed nets still moves by up to 10.5 ps;
-- the B0 databases of two builds from empty folders have not been compared, and the A0 global-route databases
-  differ in bytes with equal content;
+- the global-route databases of two builds from empty folders differ in bytes with equal content, and their SDC
+  files list the same lines in another order;
 - the leakage range check is not part of the sign-off tool's bench and gate simulation (it passes in its own
   simulation on the RTL and on the synthesized and final netlists of both levels, release_4);
 - `make release` stopped in release_4 before the hand-off sets and the mutant proofs, because its sign-off step
