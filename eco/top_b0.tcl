@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] b0_start.tcl]
 source [file join [file dirname [info script]] top_b0_common.tcl]
+b0_partition_view_derate
 b0_report_paths a0 1
 set a0_slacks [b0_endpoint_slacks]
 

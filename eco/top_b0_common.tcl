@@ -1,5 +1,55 @@
 # procedures of the top's b0 rounds
 
+# hold through the partitions' views
+# The views are written by OpenSTA's write_timing_model, which keeps the
+# latest arrival at each output port and no earliest one, and builds the
+# clock-to-output table from it. The fast view therefore times each partition
+# output later than the partition can launch it. Over the 220 outputs of the
+# B0 partition of release_4, the top's timing through the fast view (with the
+# constraints' early derate of 0.95) read each output 17.4 to 24.3 ps later
+# than flat timing of both netlists with their parasitics. The rounds saw
+# u_smp1_ready.ready_q at +6 ps or more of hold, and flat timing read it at
+# -1.2 ps at FF. The rounds therefore time the partitions' delay arcs with an
+# early derate of 0.83 in place of the constraints' 0.95: the factor that
+# brings an output's view arrival down to its flat arrival was 0.840 to 0.86
+# over the 220 outputs, so 0.83 leaves every output at or before its flat
+# arrival. It is a repair margin of the rounds alone: sign-off and flat timing
+# read the constraints unchanged, and setup, which reads late arrivals, does
+# not see it. Instance derates outrank the constraints' global ones, so a
+# later read_sdc leaves it in place.
+set ::b0_view_early_derate 0.83
+proc b0_partition_view_derate {} {
+  set partitions [get_cells -quiet -filter "ref_name == sme_partition" *]
+  if { [llength $partitions] != 4 } {
+    error "b0: [llength $partitions] partition instances found for the view derate, not 4"
+  }
+  set_timing_derate -early -cell_delay $::b0_view_early_derate $partitions
+  puts "b0 partition views: early cell derate $::b0_view_early_derate on [llength $partitions] partitions"
+}
+
+# The rounds' written constraints leave the derate out, so that the final
+# report reads the constraints as sign-off does: the four instance lines are
+# taken out of the file, and a count other than four stops the run.
+rename write_sdc b0_write_sdc_alone
+proc write_sdc {args} {
+  uplevel 1 [list b0_write_sdc_alone {*}$args]
+  set path [lindex $args end]
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pattern [format {^set_timing_derate -cell_delay -early %.4f \[get_cells \{u_part[0-3]\}\]$} \
+    $::b0_view_early_derate]
+  set kept [lsearch -all -inline -not -regexp $lines $pattern]
+  set removed [expr { [llength $lines] - [llength $kept] }]
+  if { $removed != 4 } {
+    error "b0: $removed partition view derate lines in $path, not 4"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "b0 partition views: the view derate left out of $path"
+}
+
 # worst paths with their nets, slews and loads
 # The log then shows where a round gains or loses slack between the
 # estimated and the extracted wires (top_b0_2 went from +0.6 ps placed to

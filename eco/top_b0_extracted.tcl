@@ -8,6 +8,13 @@
 # of their own in front of them (b0_hold_leftovers), and each round reports
 # its worst paths after routing.
 source [file join [file dirname [info script]] top_b0_common.tcl]
+# The constraints are read inside the shared script, so the partitions' view
+# derate follows each read of them.
+rename read_sdc b0_read_sdc_alone
+proc read_sdc {args} {
+  uplevel 1 [list b0_read_sdc_alone {*}$args]
+  b0_partition_view_derate
+}
 #
 # Each round routes every data net again (b0_install_data_reroute), which
 # moves slack at unchanged endpoints too: round 1 of top_b0_4 read hold
