@@ -238,6 +238,18 @@ and writes them again otherwise, and then copies them. The top's models are
 written by the hand-off targets in the same way, from the parasitics of the
 final report, with the partitions timed by their models of the same stepping.
 
+Each model states a clocked output at its latest arrival only, because
+``write_timing_model`` keeps no earliest one, and the timer then applies its
+early derate to that late figure. On the partition's B0 models of
+``release_4`` the top read every partition output 17.4 to 24.3 ps later at FF
+than flat timing of both netlists read its earliest arrival (run
+``partition_view_hold``). A hold check through a model is therefore optimistic
+by about that much on a path that leaves the block. The top's B0 rounds time
+the partitions' delay arcs with an early derate of 0.83 for that reason. The
+top's A0 flow and the level sign-off runs read the models without it, and
+flat timing decides. The chip should leave the same margin on paths from the
+block's outputs, or check them flat.
+
 ASAP7 has one extraction rule set, so the corners share one extraction and the
 three SPEF files of a folder are copies of the final report's. The corner
 differs only in the cell libraries.

@@ -40,7 +40,8 @@ with two exceptions that do not reach a later stage:
   their pins, the same route guides and the same properties, in the same
   order: 44,085 instances, 42,255 nets and 388,706 guides in the partition,
   52,740, 40,936 and 394,933 at the top. The detailed route that reads them writes
-  byte-equal databases. Where the bytes differ was not found.
+  byte-equal databases. Where the bytes differ was not found in this run;
+  see the addendum below.
 * Four of the top's SDC files (``2_1_floorplan`` to ``4_cts``) list the
   ``set_timing_derate`` lines of the memory macros in another order. The SDC
   writer orders them by library cell as it finds them, and the lines are the
@@ -70,3 +71,26 @@ The ten files that differ are the two global-route databases above and
 eight SDC files. Sorted, with their comment lines left out, each pair of SDC
 files holds the same lines: the B0 SDCs carry the writer's date in a
 comment, and all eight list the macros' derate lines in another order.
+
+Addendum: where the global-route databases differ
+------------------------------------------------
+
+Read afterwards from the two build folders (the same files as above), with
+an OpenROAD session on each copy that lists every instance pin's preferred
+access points in database order, and every net's route guides:
+
+* Top: 131,297 preferred access points and all guides agree except one
+  instance, ``_37926_``: its pins ``A2`` and ``Y`` have their preferred access
+  point at another point of the same pin (27,117 against 27,81 and 405,81
+  against 405,45, in the cell's units), with the access point numbers after
+  them shifted by one. The global router's pin access chose a different
+  access pattern for that one cell.
+* Partition: the preferred access points and the guides agree. The first
+  differing bytes are the length of a stored list of object numbers, 2,123
+  entries in one copy and 2,124 in the other; that file is 8 bytes longer
+  and 8,742 bytes differ in all. The object that holds the list was not
+  identified.
+
+The detailed route writes byte-equal databases from either copy (above), so
+the difference ends at global routing.
+
