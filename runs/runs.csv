@@ -150,3 +150,5 @@ sme,top_repeat_3,comparison of release_4 with a second build from an empty folde
 sme,mutant_proofs_5,make mutant-proofs,,,,,,,,b2e0608,"32 runs, each with its expected result: zc_wrap_skipped (14 primes), noise_floor_address and noise_floor_read_inverted proved; zc_start_delta_minus (14), noise_floor_sweep_bit and noise_floor_read_neighbour fail as they should; exit 0"
 sme,release_4_handoff,make handoff in the build folder of release_4,,,,,,,,7b0ec2a,"four hand-off sets built (A0 and B0 of both levels), 13 min, exit 0"
 sme,ci_full_11,ci (.ci/run),,,,,,,,b3b67b1,"fresh clone with an empty HOME and only PATH: make ci passes in 11 min 10 s"
+sme,partition_view_hold,"timing of release_4's B0 top through the partition's fast view against flat timing, FF, func",,,,,,,,7b0ec2a,"every partition output (220) arrives 17.4 to 24.3 ps later through the view than flat; the factor that matches flat is 0.840 to 0.867 in place of the early derate 0.95; the view's clock-to-output for smp_tready is 180 ps against 158.9 ps earliest and 166.9 ps latest in the partition alone"
+sme,top_b0_9,"top B0 stages of 9595be0 (view derate 0.83) on release_4's A0 top and B0 partition, FLOW_CORES=8, then signoff --only parasitics,slack,electrical,frozen,goals and flat timing B0",1.9,,6.0,,,,,9595be0,"1,050 ECO cells (942 added, 108 resized, 26 moved), first round 1,591 nets and one extracted round 209 nets, each clean at step 0; slack, electrical, parasitics, frozen pass; flat timing B0 passes all four sessions: FF hold +3.7 ps (u_smp1_ready +10.7 ps), SS setup +1.9 ps, slew 99.6 ps"
