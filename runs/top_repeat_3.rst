@@ -91,6 +91,14 @@ access points in database order, and every net's route guides:
   and 8,742 bytes differ in all. The object that holds the list was not
   identified.
 
+The pin access step that the global-route stage starts with was then run
+alone (``pin_access``, no options, as the stage calls it on this kit) on the
+top's ``4_cts.odb`` of the first build, twice at 4 threads and twice at 8:
+all four gave the same 124,753 preferred access points, with ``_37926_`` at
+the second build's points. The first build's points therefore changed later
+in the stage, after the first global route, where the repairs reroute
+incrementally; where exactly was not found.
+
 The detailed route writes byte-equal databases from either copy (above), so
 the difference ends at global routing.
 
