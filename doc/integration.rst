@@ -305,6 +305,14 @@ the first transition repair with the case analysis on ``test_mode`` lifted,
 because the flow holds ``test_mode`` at 0 and its net repair never sees that
 net.
 
+The top's rounds time the partitions' delay arcs with an early derate of 0.83
+in place of the constraints' 0.95, set on the four partition instances after
+every read of the constraints and left out of the constraints that the rounds
+write. The partition's fast view states each output at its latest arrival, and
+without the derate the rounds left ``u_smp1_ready.ready_q`` 1.2 ps short of
+hold in flat timing (``release_4``). With it the rounds repair that path,
+and flat timing of the B0 netlists passes (``top_b0_9``).
+
 The finish (``eco/b0_finish.tcl``) locks every A0 cell that kept its cell type,
 so the detailed placement legalizes only the new and resized cells. It counts
 the added, resized and moved cells and stops with an error when the added and
