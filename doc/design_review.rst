@@ -104,16 +104,19 @@ the status says so.
      - Every ``core_clk`` register and macro of the top is balanced to the
        partitions' leaves.
      - top flat timing run, insertion-delay check, top whole sign-off run
-     - fixed at A0, open at B0. In release_4 flat timing of both final A0
+     - fixed. In release_5 (release 1.1) flat timing of both final A0
        netlists with their parasitics meets setup (+2.4 ps at SS) and hold
-       in both modes (+2.1 ps at FF), the top sign-off passes with setup
-       +2.4 ps and hold +6.1 ps, and the insertion-delay check reads
-       519.5 ps from the ``clk`` pin against 595 ps. Flat timing of the B0
-       netlists, with 10 ps of hold uncertainty, misses hold at FF by
-       1.2 ps from partition 1's ``smp_tready`` register to
-       ``u_smp1_ready.ready_q``, which captures 49 ps after the launching
-       leaf. Whether the top would fail without the balancing was shown
-       only on the earlier trees (top_timing_3, hold -30.6 ps flat at SS)
+       in both modes (+2.1 ps at FF), and of both final B0 netlists, with
+       10 ps of hold uncertainty, setup +1.9 ps and hold +3.7 ps at FF. The
+       top sign-off passes with setup +2.4 ps and hold +6.1 ps (A0) and
+       +1.9 ps and +6.0 ps (B0), and the insertion-delay check reads
+       519.5 ps from the ``clk`` pin against 595 ps. In release_4 the B0
+       flat hold had missed by 1.2 ps on ``u_smp1_ready.ready_q``, because
+       the B0 rounds read the partition's output through its fast view,
+       which states the latest arrival; the rounds now derate the view
+       (partition_view_hold, top_b0_9). Whether the top would fail without
+       the balancing was shown only on the earlier trees (top_timing_3,
+       hold -30.6 ps flat at SS)
    * - R9
      - Energies rounded to 32 bits and summed over 16 antennas into a 32-bit
        half word overflow 12 dB below full scale.
@@ -145,8 +148,8 @@ the status says so.
      - A0 sign-off, B0 ECO run
      - fixed: the A0 repair margins bring the work lists to 109 of 1,271
        at the partition and 180 of 1,212 at the top, and the B0 ECO passes
-       the level sign-off runs with 717 and 1,044 cells added or resized
-       (release_4). The first
+       the level sign-off runs with 717 and 1,050 cells added or resized
+       (release_5). The first
        lists, 378 of 1,192 and 1,179 of 952 (partition_checks_1,
        top_timing_3), show the case without the margins
    * - S1
@@ -202,7 +205,7 @@ the status says so.
        4.32% on VSS and 3.33% on VDD against 1.5% (top_power_2). The grid
        was changed and the bumps taken as their pads: on the routed
        database with the new grid, 0.74% and 0.90% (top_grid_1). Fixed: the
-       top of release_4 drops 0.90% at A0 and 0.91% at B0, and the
+       top of release_5 drops 0.90% at A0 and 0.91% at B0, and the
        partition 0.30%, within the 2% budget with the partition's share
    * - S6
      - ``rpt_`` outputs and ``smpN_tready`` launched from the late leaves that
@@ -219,7 +222,7 @@ the status says so.
        the early capture cost the ``rpt_tready`` input path 25 ps.
      - top whole sign-off run top_signoff_1 (port budgets and port-register
        skew)
-     - wrong for the built constraints. In release_4 every port budget is
+     - wrong for the built constraints. In release_5 every port budget is
        met in both modes at every corner of the A0 and B0 sign-off runs, and
        the port registers lie within 33.0 ps (A0) and 32.9 ps (B0) of the
        mean against 44.4 ps. In top_signoff_1 one of the 80 port registers

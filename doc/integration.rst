@@ -511,19 +511,20 @@ are closed:
      - The locked limits plan 54,000 cells for ``sme_partition`` and 32,000
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
-   * - B0 flat hold
-     - Flat timing of the two B0 netlists misses hold at FF by 1.2 ps on
-       ``u_smp1_ready.ready_q``, fed from partition 1's ``smp_tready``
-       register (run ``release_4``). The level runs pass, so the B0 top is
-       not closed.
+   * - Hold through the partition's views
+     - The partition's timing views state each output at its latest
+       arrival, so the top's A0 flow and the level sign-off runs read hold
+       on paths from partition outputs 17.4 to 24.3 ps optimistically (run
+       ``partition_view_hold``); the top's B0 rounds derate for it, and flat
+       timing of A0 and B0 passes.
 
-Release 1.0 signed off both levels in A0 and in B0 (``release_3``). In
-``release_4`` every level passes its sign-off run again from an empty build
-folder, and the B0 flat hold miss above remains. The chip team should also
+Release 1.0 signed off both levels in A0 and in B0 (``release_3``). Release
+1.1 (``release_5``) signs them off again from an empty build folder, with
+flat timing of the A0 and B0 netlists passing. The chip team should also
 know these weaknesses of the flow: the B0 databases of release 1.0 were
 routed with every data net rerouted in each round, which moved slack and data
 slew at endpoints that a round did not touch; the touched-net route that
-replaces it has run in ``release_4`` only on routes that came out clean at
+replaces it has run in ``release_4`` and ``release_5`` only on routes that came out clean at
 their first step, so its widening steps and fallback are untried on the top,
 and endpoints outside the changed nets still move by up to 10.5 ps of setup
 in the first B0 round. Two builds from empty folders give byte-equal A0 and

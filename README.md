@@ -8,48 +8,63 @@ each user, estimates the noise from guard taps and writes one 64-bit record a us
 timing offset) to an AXI4-Stream. Software configures it over AHB-Lite on an asynchronous fabric clock.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23 SRAM macros.
 
-![sme after routing, run release_4 (A0): the four partitions along the north edge, the seven memories and the top logic in the strip below, the report output stage at the east edge](runs/release_4_top.png)
+![sme after routing, run release_4 (A0, byte-equal to release_5's A0): the four partitions along the north edge, the seven memories and the top logic in the strip below, the report output stage at the east edge](runs/release_4_top.png)
+
+![sme after the B0 ECO, run release_5, drawn by flow/scripts/render_layout.py from the final B0 database: cells by kind, 1,050 cells added or resized against A0](runs/release_5_top_b0.png)
 
 ![sme_partition after routing, run partition_route_6 (release_2 and release_3 gave byte-equal databases): the register-file macros on the west and east edges, cells coloured by kind](runs/partition_route_6.png)
 
 ## Status
 
-**Release 1.0 is the commit 21efa34** (release_3). **Release 1.1 has not been declared.** The release run
-release_4 (`make -j2 -k release FLOW_CORES=8 THREADS=8` on a fresh clone of 7b0ec2a, empty build folder,
-without `--record`, runs/release_4.rst) rebuilt A0 and B0 of both levels and gave **SIGNOFF PASS for all four
-configurations**, `sme_partition`, `sme_partition_b0`, `sme` and `sme_b0`, against the committed
-`runs/signoff.csv`. The scan shift simulations and every own check but one passed in the same run. The one
-that failed decides:
+**Release 1.1 is the commit 9595be0** (release_5). **Release 1.0 was the commit 21efa34** (release_3).
 
-- **Flat timing of the two B0 netlists misses hold at FF by 1.2 ps** on one endpoint,
-  `u_smp1_ready.ready_q/D`, fed from partition 1's `smp_tready` register, in both modes. The level run of
-  `sme_b0` reads the partition through its FF timing view and passes, with its worst hold at +6.0 ps, but flat
-  timing decides where the two disagree. The B0 top is therefore not closed, `make signoff` exits with a
-  failure, and `make release` stopped before the hand-off sets and the mutant proofs. `make handoff` built the
-  four hand-off sets in the same build folder afterwards (release_4_handoff).
+release_5 ran `make -j2 -k release FLOW_CORES=8 THREADS=8` on a fresh clone of 9595be0 with an empty build
+folder and without `--record` (runs/release_5.rst). It rebuilt A0 and B0 of both levels and gave **SIGNOFF PASS
+for all four configurations**, `sme_partition`, `sme_partition_b0`, `sme` and `sme_b0`, against the committed
+`runs/signoff.csv`. The scan shift simulations, every own check with its self-test (flat timing of the A0 and
+B0 netlists among them) and the leakage range check passed in the same run, and make went on to build the
+hand-off sets of A0 and B0 at both levels and to run the mutant proofs (32 of 32 runs with their expected
+result). make exited 0 after 5 h 25 min.
 
-A second build from another empty folder at the same commit (top_repeat_3) wrote byte-equal A0 and B0
-databases, GDS, SPEF, netlists and partition views at both levels. Only the global-route databases (equal in
-content when read back) and the SDC files (the same lines in another order) differ.
-The top's A0 of release_4 is below, with the partition of partition_route_6.
+What changed from 1.0 to 1.1 is listed below. The change that closed the B0 top is the last one: release_4
+(7b0ec2a) had passed all four sign-off runs, but flat timing of the B0 netlists read -1.2 ps of hold at FF on
+`u_smp1_ready.ready_q`. The partition's fast timing view states each output at its latest arrival, 17.4 to
+24.3 ps later than flat timing reads its earliest (runs/partition_view_hold.rst), so the top's B0 rounds did not
+see the miss. The rounds now time the partitions' delay arcs with an early derate of 0.83. The sign-off
+constraints are unchanged.
 
-Figures of release_4 (commit 7b0ec2a):
+The A0 databases of both levels and the B0 partition of release_5 are byte-equal to release_4's, and its B0 top
+is byte-equal to top_b0_9's, which ran the same B0 stages on release_4's databases (release_5_compare: 106 of
+114 stage results byte-equal with writer dates blanked; the two global-route databases and six SDC files with the
+same lines differ).
+top_repeat_3 had shown the same for two builds from empty folders at 7b0ec2a.
+
+Figures of release_5 (commit 9595be0):
 
 | level | setup / hold | ECO cells (cap) | worst data slew | IR drop | power |
 |---|---|---|---|---|---|
 | `sme_partition` A0 | +64.8 / +7.2 ps | | 138.5 ps (150) | 0.30% | 25.9 mW |
 | `sme_partition` B0 | +54.4 / +2.4 ps | 717 of 1,271 (673 added, 44 resized, 16 moved) | 94.3 ps (100) | 0.30% | 26.0 mW |
 | `sme` A0 | +2.4 / +6.1 ps | | 133.2 ps (150) | 0.90% | 122.2 mW |
-| `sme` B0 | +2.4 / +6.0 ps (flat: -1.2 ps hold at FF) | 1,044 of 1,212 (937 added, 107 resized, 26 moved) | 99.6 ps (100) | 0.91% | 122.8 mW |
+| `sme` B0 | +1.9 / +6.0 ps (flat: +1.9 / +3.7 ps) | 1,050 of 1,212 (942 added, 108 resized, 26 moved) | 99.6 ps (100) | 0.91% | 122.8 mW |
 
 Setup and hold are the sign-off tool's worst over both modes and SS, TT and FF; B0 hold counts the 10 ps hold
 uncertainty. Power and the drop rest on typical-only memory models and are estimates. The top's routed repair
-rerouted 81 nets and its two B0 rounds 1,585 and 203 nets, each route clean at its first step.
+rerouted 81 nets and its B0 1,591 nets in the first round and 209 in its one extracted round, each route clean
+at its first step.
 
 ### Since release 1.0
 
 The changes since 1.0 and what they showed:
 
+- **The top's B0 rounds time the partitions' views with an early derate of 0.83** (commit 9595be0,
+  runs/partition_view_hold.rst, runs/top_b0_9.rst). `write_timing_model` keeps only the latest arrival at each
+  output, so through the partition's fast view the top read every partition output 17.4 to 24.3 ps later than
+  flat timing does, and release_4's rounds left `u_smp1_ready.ready_q` at -1.2 ps of flat hold while they saw
+  it above their margin. With the derate on the four partition instances the rounds add a hold buffer there;
+  flat timing of the B0 netlists passes with +3.7 ps of hold at FF (`u_smp1_ready` +10.7 ps) and +1.9 ps of
+  setup, at 1,050 ECO cells. The sign-off constraints are unchanged, and the rounds' written constraints leave
+  the derate out. The top's A0 flow and the level sign-off runs still read the views as written.
 - **The top's run-to-run difference is found and fixed** (commit 15ec9fe, runs/top_repeat_2.rst). The scan swap
   removed its unloaded tie nets in the order of their object addresses, which differ between runs, so the
   database reused the freed places in another order and the tap cell step then created 27 edge cells in another
@@ -135,71 +150,70 @@ Closed in 1.0:
   latency at both levels, as the RTL run does (release_3);
 - CI (`.ci/run`, which calls `make ci`): see the test command below.
 
-Open after release_4 (each is a row of `signoff/pending`, except the last):
+Open after release_5 (each is a row of `signoff/pending`):
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
 - five mutant survivors are neither killed by a case nor proved equivalent;
-- flat timing of the B0 netlists misses hold at FF by 1.2 ps on `u_smp1_ready.ready_q` (release_4), so the B0 top
-  is not closed and release 1.1 is not declared;
+- the partition's timing views state each output at its latest arrival, so the top's A0 flow, the level sign-off
+  runs of `sme` and `sme_b0` and the hand-off views read hold on paths from partition outputs 17.4 to 24.3 ps
+  optimistically; only the top's B0 rounds derate for it, and flat timing decides;
 - the touched-net routes of the top have only met routes that were clean at their first step, so their widening
   steps and fallback have not run on the top, and slack outside the changed nets still moves by up to 10.5 ps;
-- the global-route databases of two builds from empty folders differ in bytes with equal content, and their SDC
-  files list the same lines in another order;
+- the global-route databases of two builds from empty folders differ in bytes with equal instances, nets and
+  guides (at the top, one instance's preferred access points; the cause inside the stage was not found), and
+  their SDC files list the same lines in another order;
 - the leakage range check is not part of the sign-off tool's bench and gate simulation (it passes in its own
-  simulation on the RTL and on the synthesized and final netlists of both levels, release_4);
-- `make release` stopped in release_4 before the hand-off sets and the mutant proofs, because its sign-off step
-  failed; `make handoff` then built the four sets in the same build folder (release_4_handoff), and the mutant
-  proofs ran on their own at b2e0608 (mutant_proofs_5).
+  simulation on the RTL and on the synthesized and final netlists of both levels, release_5).
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_4 | 7b0ec2a |
-| report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_4 | 7b0ec2a |
-| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | release_4 | 7b0ec2a |
-| line / branch coverage, top / partition | 90% / 90% | 98.84% / 98.58%; 99.89% / 99.66% | release_4 | 7b0ec2a |
-| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_4 | 7b0ec2a |
-| partition cells (estimate) | about 27,000 | 37,047 synthesized | release_4 | 7b0ec2a |
-| top cells (estimate) | about 16,000 | 30,562 synthesized | release_4 | 7b0ec2a |
-| partition utilization and outline | 53%, about square | 54.8%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | release_4 | 7b0ec2a |
-| top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_4 | 7b0ec2a |
-| SLVT share, partition | at most 25% | 13.7% | release_4 | 7b0ec2a |
-| partition insertion delay | at most 350 ps | 263.0 ps (extracted) | release_4 | 7b0ec2a |
-| top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_4 | 7b0ec2a |
-| hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_4 | 7b0ec2a |
-| routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_4 | 7b0ec2a |
-| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +64.8 ps / +7.2 ps | release_4 | 7b0ec2a |
-| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 37.1 ps / 18.8 ps | release_4 | 7b0ec2a |
-| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | release_4 | 7b0ec2a |
-| scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_4 | 7b0ec2a |
-| DRC and LVS, partition | clean, pass | pass, pass | release_4 | 7b0ec2a |
-| power on the workload, partition | see the specification | 25.9 mW at SS (estimate: typical-only register files) | release_4 | 7b0ec2a |
-| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_4 | 7b0ec2a |
-| B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_4 | 7b0ec2a |
-| B0 ECO cells added or resized, partition | at most 1,271 | 717 (673 added, 44 resized; 16 moved; 1,087 and 11 nets rerouted) | release_4 | 7b0ec2a |
-| data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_4 | 7b0ec2a |
-| setup / hold, B0 sign-off, partition | at least 0 | +54.4 ps / +2.4 ps | release_4 | 7b0ec2a |
-| B0 ECO cells added or resized, top | at most 1,212 | 1,044 (937 added, 107 resized; 26 moved; 1,585 and 203 nets rerouted) | release_4 | 7b0ec2a |
-| data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +2.4 ps / +6.0 ps | release_4 | 7b0ec2a |
-| top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_4 | 7b0ec2a |
-| SLVT share, top | at most 25% | 7.9% | release_4 | 7b0ec2a |
-| hold-buffer area share, top A0 / B0 (own check) | at most 10% after ECO | 6.82% / 6.76% | release_4 | 7b0ec2a |
-| B0 work list, top | at most 3% of the instances | 180 of 1,212 | release_4 | 7b0ec2a |
-| setup / hold, sign-off, both modes, SS TT FF, top A0 | at least 0 | +2.4 ps / +6.1 ps | release_4 | 7b0ec2a |
-| port-register skew, top A0 / B0 | at most 44.4 ps | 33.0 ps / 32.9 ps | release_4 | 7b0ec2a |
-| data slew / clock slew, top A0 | 150 ps / 60 ps | 133.2 ps / 53.8 ps | release_4 | 7b0ec2a |
-| routed markers, LVS, top A0 / B0 | 0, pass | 0, pass / 0, pass | release_4 | 7b0ec2a |
-| DRC, top A0 / B0 | clean | pass / pass (281 of 1,404 windows drawn) | release_4 | 7b0ec2a |
-| IR drop, top A0 / B0 | at most 1.5% | 0.90% / 0.91% (worst rail) | release_4 | 7b0ec2a |
-| power on the workload, top A0 / B0 | see the specification | 122.2 mW / 122.8 mW at SS (estimate: typical-only memories) | release_4 | 7b0ec2a |
-| top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | release_4 | 7b0ec2a |
-| flat timing, both final A0 netlists (own check) | at least 0 | func: setup +2.4 ps, hold +11.9 ps (SS) / +2.1 ps (FF); shift: hold +11.9 ps (SS) / +2.1 ps (FF) | release_4 | 7b0ec2a |
-| flat timing, both final B0 netlists (own check) | at least 0, 100 ps slew | **missed**: func setup +2.4 ps, hold +12.4 ps (SS) / **-1.2 ps (FF)**; shift hold +8.5 ps (SS) / **-1.2 ps (FF)**; slew 99.6 ps | release_4 | 7b0ec2a |
-| four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | release_4 | 7b0ec2a |
-| gate simulation, top A0 / B0 | all pass | 24 of 24 / 24 of 24 | release_4 | 7b0ec2a |
-| whole sign-off | SIGNOFF PASS | PASS: sme_partition, sme_partition_b0, sme, sme_b0 (without --record, against the recorded rows) | release_4 | 7b0ec2a |
+| throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_5 | 9595be0 |
+| report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_5 | 9595be0 |
+| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | release_5 | 9595be0 |
+| line / branch coverage, top / partition | 90% / 90% | 98.84% / 98.58%; 99.89% / 99.66% | release_5 | 9595be0 |
+| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_5 | 9595be0 |
+| partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
+| top cells (estimate) | about 16,000 | 30,562 synthesized | release_5 | 9595be0 |
+| partition utilization and outline | 53%, about square | 54.8%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | release_5 | 9595be0 |
+| top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_5 | 9595be0 |
+| SLVT share, partition | at most 25% | 13.7% | release_5 | 9595be0 |
+| partition insertion delay | at most 350 ps | 263.0 ps (extracted) | release_5 | 9595be0 |
+| top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_5 | 9595be0 |
+| hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_5 | 9595be0 |
+| routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_5 | 9595be0 |
+| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +64.8 ps / +7.2 ps | release_5 | 9595be0 |
+| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 37.1 ps / 18.8 ps | release_5 | 9595be0 |
+| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | release_5 | 9595be0 |
+| scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_5 | 9595be0 |
+| DRC and LVS, partition | clean, pass | pass, pass | release_5 | 9595be0 |
+| power on the workload, partition | see the specification | 25.9 mW at SS (estimate: typical-only register files) | release_5 | 9595be0 |
+| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_5 | 9595be0 |
+| B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_5 | 9595be0 |
+| B0 ECO cells added or resized, partition | at most 1,271 | 717 (673 added, 44 resized; 16 moved; 1,087 and 11 nets rerouted) | release_5 | 9595be0 |
+| data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_5 | 9595be0 |
+| setup / hold, B0 sign-off, partition | at least 0 | +54.4 ps / +2.4 ps | release_5 | 9595be0 |
+| B0 ECO cells added or resized, top | at most 1,212 | 1,050 (942 added, 108 resized; 26 moved; 1,591 and 209 nets rerouted) | release_5 | 9595be0 |
+| data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +1.9 ps / +6.0 ps | release_5 | 9595be0 |
+| top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_5 | 9595be0 |
+| SLVT share, top | at most 25% | 7.9% | release_5 | 9595be0 |
+| hold-buffer area share, top A0 / B0 (own check) | at most 10% after ECO | 6.82% / 6.77% | release_5 | 9595be0 |
+| B0 work list, top | at most 3% of the instances | 180 of 1,212 | release_5 | 9595be0 |
+| setup / hold, sign-off, both modes, SS TT FF, top A0 | at least 0 | +2.4 ps / +6.1 ps | release_5 | 9595be0 |
+| port-register skew, top A0 / B0 | at most 44.4 ps | 33.0 ps / 32.9 ps | release_5 | 9595be0 |
+| data slew / clock slew, top A0 | 150 ps / 60 ps | 133.2 ps / 53.8 ps | release_5 | 9595be0 |
+| routed markers, LVS, top A0 / B0 | 0, pass | 0, pass / 0, pass | release_5 | 9595be0 |
+| DRC, top A0 / B0 | clean | pass / pass (281 of 1,404 windows drawn) | release_5 | 9595be0 |
+| IR drop, top A0 / B0 | at most 1.5% | 0.90% / 0.91% (worst rail) | release_5 | 9595be0 |
+| power on the workload, top A0 / B0 | see the specification | 122.2 mW / 122.8 mW at SS (estimate: typical-only memories) | release_5 | 9595be0 |
+| top die area | at most 136,000 um2 | 135,750 um2 (518.327 x 261.9 um) | release_5 | 9595be0 |
+| flat timing, both final A0 netlists (own check) | at least 0 | func: setup +2.4 ps, hold +11.9 ps (SS) / +2.1 ps (FF); shift: hold +11.9 ps (SS) / +2.1 ps (FF) | release_5 | 9595be0 |
+| flat timing, both final B0 netlists (own check) | at least 0, 100 ps slew | func setup +1.9 ps, hold +12.4 ps (SS) / +3.7 ps (FF); shift hold +9.0 ps (SS) / +3.7 ps (FF); slew 99.6 ps | release_5 | 9595be0 |
+| four-state simulation from reset | no unknown control output | 20 outputs, 0 unknown | release_5 | 9595be0 |
+| gate simulation, top A0 / B0 | all pass | 24 of 24 / 24 of 24 | release_5 | 9595be0 |
+| whole sign-off | SIGNOFF PASS | PASS: sme_partition, sme_partition_b0, sme, sme_b0 (without --record, against the recorded rows) | release_5 | 9595be0 |
 
 ## Layout of the repository
 
@@ -234,8 +248,9 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit cade42b with an empty home folder in 14 min 59 s (run ci_full_9);
-later commits change the README, documents, records and a layout picture.
+`.ci/run` passed on a fresh clone of commit 72d6b51 with an empty home folder and only PATH in 16 min 10 s, at the
+lowest priority beside a release run (run ci_full_12); later commits change the README, documents, records and
+layout pictures.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
@@ -243,8 +258,9 @@ routed A0 database, `eco/eco.mk`), `make handoff` (GDS, LEF, Liberty at SS, TT a
 each mode, for A0 and B0 of each level, `flow/handoff.mk`), and `make signoff`, which rebuilds every level to GDS,
 runs the B0 ECO of both levels, runs the sign-off tool on the A0 and B0 configurations of both levels and then the
 scan shift simulations and the own checks. Each stage reruns only when the content of its inputs changes.
-`make release` runs `signoff` and then `make handoff`. `make signoff` completed in one run from an empty build
-folder and a fresh clone in release_3 (runs/release_3.rst), in 5 h 36 min at `-j2`, eight threads a stage. Stages share work through a lock beside
+`make release` runs `signoff`, then `make handoff` and `make mutant-proofs`. `make release` completed in one run
+from an empty build folder and a fresh clone in release_5 (runs/release_5.rst), in 5 h 25 min at `-j2`, eight
+threads a stage, with every part passing. Stages share work through a lock beside
 each stage's digest, so two make runs may work in one build folder.
 
 ## Own checks
