@@ -26,7 +26,7 @@ B0 netlists among them) and the leakage range check passed in the same run, and 
 hand-off sets of A0 and B0 at both levels and to run the mutant proofs (32 of 32 runs with their expected
 result). make exited 0 after 5 h 25 min.
 
-What changed from 1.0 to 1.1 is listed below. The change that closed the B0 top is the last one: release_4
+What changed from 1.0 to 1.1 is listed below. The change that closed the B0 top is the first one: release_4
 (7b0ec2a) had passed all four sign-off runs, but flat timing of the B0 netlists read -1.2 ps of hold at FF on
 `u_smp1_ready.ready_q`. The partition's fast timing view states each output at its latest arrival, 17.4 to
 24.3 ps later than flat timing reads its earliest (runs/partition_view_hold.rst), so the top's B0 rounds did not
