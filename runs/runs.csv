@@ -155,3 +155,4 @@ sme,top_b0_9,"top B0 stages of 9595be0 (view derate 0.83) on release_4's A0 top 
 sme,ci_full_12,ci (.ci/run),,,,,,,,72d6b51,"fresh clone with an empty HOME and only PATH, at the lowest priority beside release_5: make ci passes in 16 min 10 s"
 sme,release_5_compare,compare_builds.py between release_4's build folder (with top_b0_9's B0 stages) and release_5's,,,,,,,,9595be0,"114 files, 106 byte-equal with writer dates blanked, among them every A0 and B0 database, GDS, SPEF, netlist and partition view of both levels; 8 differ: the two global-route databases and six SDC files with the same lines (macro derate order, writer dates)"
 sme,release_5,"make -j2 -k release, fresh clone, empty build, without --record",1.9,,6.0,,0,135750,41356,9595be0,"release 1.1: SIGNOFF PASS sme_partition (+64.8 / +7.2 ps), sme_partition_b0 (717 cells), sme (+2.4 / +6.1 ps, IR 0.90%, 122.2 mW) and sme_b0 (1,050 cells, +1.9 / +6.0 ps, slew 99.6 ps, IR 0.91%); scan 8/8 and 9/9; every own check passes, flat timing B0 func setup +1.9 ps, FF hold +3.7 ps; leak check 5 of 5; hand-off sets of A0 and B0 at both levels; mutant proofs 32 of 32 as expected; make exit 0 in 5 h 25 min"
+sme,ci_full_13,ci (.ci/run),,,,,,,,22cb249,"fresh clone with an empty HOME and only PATH: make ci passes in 12 min 8 s"
