@@ -101,29 +101,18 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
 }
 
-# scan enable and scan data in the flow
+# scan enable in the flow
 # In shift the clock runs at 10 ns and in function mode scan_en is held low,
-# so a path from scan_en or into a scan input never has less than 10 ns in a
-# sign-off mode. The flow times them over eleven core periods (9.78 ns) instead
-# of one, and the hold check stays on the launch edge.
+# so a path from scan_en never has less than 10 ns in a sign-off mode. The
+# flow times it over eleven core periods (9.78 ns) instead of one, and the
+# hold check stays on the launch edge.
+# Scan data paths (into a scan flop's SI pin or to a scan_out port) keep one
+# period, as in every sign-off mode: function mode times the SI arcs whatever
+# scan_en holds.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core -max 400 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
   # scan enable over the shift period, hold on the launch edge
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold 10 -from [get_ports scan_en]
-
-  # scan inputs exist only once the flops are swapped for scan flops after the floorplan
-  set scan_data [get_ports scan_out*]
-  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-  if {[llength $scan_flops]} {
-    set scan_inputs [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"]
-    if {![llength $scan_inputs]} {
-      error "sme_partition.sdc: scan flops without scan inputs"
-    }
-    set scan_data [concat $scan_data $scan_inputs]
-  }
-  # scan data over the shift period, hold on the launch edge
-  set_multicycle_path -setup 11 -to $scan_data
-  set_multicycle_path -hold 10 -to $scan_data
 }
