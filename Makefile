@@ -143,10 +143,10 @@ signoff-partition: partition-views | signoff-status-clear
 signoff-top: top-gds signoff-partition | signoff-status-clear
 	$(call signoff_run,sme)
 
-signoff-partition-b0: partition-b0-views | signoff-status-clear
+signoff-partition-b0: partition-b0-views partition-eco-cap | signoff-status-clear
 	$(call signoff_run,sme_partition_b0)
 
-signoff-top-b0: top-b0 signoff-partition-b0 | signoff-status-clear
+signoff-top-b0: top-b0 top-eco-cap signoff-partition-b0 | signoff-status-clear
 	$(call signoff_run,sme_b0)
 
 signoff: signoff-top signoff-top-b0

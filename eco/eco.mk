@@ -45,6 +45,16 @@ partition-b0: partition-b0-extracted
 		--output $(PARTITION_B0_RESULTS)/6_final.odb $(PARTITION_B0_RESULTS)/6_final.gds -- \
 		$(call orfs,sme_partition,FLOW_VARIANT=b0 do-6_report do-gds)
 
+# the b0 sign-off's cell cap, from the a0 database that the eco starts on
+PARTITION_ECO_CAP = build/sme_partition/eco_cap.toml
+eco_cap_stage = $(RUN_STAGE) --name $(1)-eco-cap --stamp $(2:.toml=.sha256) \
+	--input $(3) eco/write_eco_cap.tcl --output $(2) -- \
+	env ECO_CAP_ODB=$(3) ECO_CAP_OUT=$(2) openroad -exit -no_splash -threads 1 eco/write_eco_cap.tcl
+
+.PHONY: partition-eco-cap top-eco-cap
+partition-eco-cap: $(PARTITION_B0_START)
+	$(call eco_cap_stage,partition,$(PARTITION_ECO_CAP),$(PARTITION_FINAL_ODB))
+
 # partition views of the b0 database for the top, one session a corner
 PARTITION_B0_VIEWS = build/sme_partition/views_b0
 b0_view_stage = $(RUN_STAGE) --name partition-b0-views-$(1) --stamp $(PARTITION_B0_VIEWS)/$(1).sha256 \
@@ -104,3 +114,7 @@ top-b0: top-b0-extracted
 		--input $(TOP_B0_RESULTS)/6_final.odb flow/sme/config.mk $(PARTITION_B0_RESULTS)/6_final.gds \
 		--output $(TOP_B0_RESULTS)/6_final.gds -- \
 		$(call top_b0_orfs,FLOW_VARIANT=b0 ADDITIONAL_GDS=$(CURDIR)/$(PARTITION_B0_RESULTS)/6_final.gds GDS_ALLOW_EMPTY='fake.*' do-gds)
+
+TOP_ECO_CAP = build/sme/eco_cap.toml
+top-eco-cap: $(TOP_B0_START)
+	$(call eco_cap_stage,top,$(TOP_ECO_CAP),$(TOP_FINAL_ODB))

@@ -1,5 +1,6 @@
 # supply bumps: each pad as its footprint on the M9 straps (integration notes, Power)
-include = ["signoff/sme.limits.toml", "signoff/bumps/sme.toml"]
+# and the eco cell cap, 3% of the a0 database of the same build (eco/write_eco_cap.tcl)
+include = ["signoff/sme.limits.toml", "signoff/bumps/sme.toml", "build/sme/eco_cap.toml"]
 design = "design.json"
 patience = 6
 
@@ -142,8 +143,3 @@ reason = "read data held while the acknowledge is high, captured in fabric_clk a
 start = "build/sme/results/asap7/sme/base/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
-# at most 3% of the 41,324 instances of the a0 database (top_route_14) added or resized
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_resized"
-max = 1239

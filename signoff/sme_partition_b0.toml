@@ -1,4 +1,5 @@
-include = "signoff/sme_partition.limits.toml"
+# the eco cell cap, 3% of the a0 database of the same build (eco/write_eco_cap.tcl)
+include = ["signoff/sme_partition.limits.toml", "build/sme_partition/eco_cap.toml"]
 design = "designs/sme_partition.json"
 patience = 4
 
@@ -102,8 +103,3 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 start = "build/sme_partition/results/asap7/sme_partition/base/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
-# at most 3% of the 42,378 instances of the a0 database added or resized (run partition_route_6)
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_resized"
-max = 1271
