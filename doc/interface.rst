@@ -535,6 +535,10 @@ whole word as written and returns it on a read.
 Descriptor B
 ------------
 
+One word per segment tag, read by the window tracker at the first combined
+tap. The top keeps the whole word as written and returns it on a read, and the
+count is clamped where the tracker uses it.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 14 74
@@ -591,7 +595,8 @@ User context
      - Stored and read back, otherwise ignored.
 
 Within each region (the SRS period, or one PUCCH PRB) software lists the
-enabled users in order of nominal start.
+enabled users in order of nominal start. A PUCCH list gives its enabled
+entries in increasing PRB order.
 
 Record
 ======
@@ -693,8 +698,9 @@ While ``rst_n`` is low:
 * Accesses to ``ID`` complete normally.
 * Accesses to other addresses end with ERROR once the fabric side has
   seen the reset, which takes two ``fabric_clk`` cycles after the top's core
-  logic enters reset. An access in progress when the reset asserts ends with
-  ERROR, and a write caught in this way is applied in full or not at all.
+  logic enters reset. An access that the fabric side has not completed when it
+  sees the reset ends with ERROR, and a write caught in this way is applied in
+  full or not at all.
 
 After ``rst_n`` rises, the logic is released through the core synchronizer,
 two distribution stages and each partition's local stage. The partition's

@@ -209,12 +209,16 @@ An aborted segment is dropped whole, so no tap of it ever leaves the
 partition. ``status[3]`` is set and ``status[7:4]`` takes the aborted
 segment's tag. The partition then waits for the next segment start. A sample
 that itself starts a segment and carries an error aborts that new segment.
+When one sample aborts the segment in progress and the one it starts,
+``status[7:4]`` takes the new segment's tag.
 
 The overflow flag (``status[2]``) marks a segment whose first antenna reaches
 the accumulator while the last antenna of the previous segment is still being
-summed, which only a cut-short segment can cause. The new segment is dropped
-and counted as a drop, and so is the one it cut short. Legal back-to-back
-traffic does not set it.
+summed. The new segment would then be dropped and counted as a drop, and so
+would the one it cut short. The input aborts every cut-short segment, whose
+blocks are removed before the accumulator, so a segment that starts after an
+aborted one is processed as usual, and no input is known to set ``status[2]``.
+The flag guards the accumulator's read-out.
 
 The status byte is sticky. It is cleared by ``slot_start``, by a write to
 configuration address 0x10 and by reset. An event in the cycle of a clear is
@@ -458,7 +462,8 @@ The user list is the context entries ``base`` to ``base + n − 1`` (modulo
 256), where ``n`` is the user count of descriptor B, clamped to 48 for SRS and
 192 for PUCCH. Disabled entries are skipped. In PUCCH mode an entry whose PRB
 is not below ``N_prb`` is skipped. A skipped entry gives no record. Software
-lists the users of a region in order of nominal start.
+lists the users of a region in order of nominal start, and a PUCCH list gives
+its enabled entries in increasing PRB order.
 
 The SRS period is ``P = 256 >> comb_code``, with comb code 3 taken as 2. For
 each remaining user::
@@ -570,7 +575,8 @@ each PRB from the free null taps. For PRB ``p`` with ``Ncnt > 0``:
 ============ ========= ======== ======== ======== =========
 
 The weights are the least-squares fit of ``K(d − δ)`` by ``K(i − δ)``,
-``i = −2..2``, over ``δ`` uniform in [−0.5, 0.5], scaled by 2^16 and rounded.
+``i = −2..2``, over 1,001 equally spaced ``δ`` from −0.5 to 0.5, scaled by 2^16
+and rounded.
 For a single user the fit leaves at most 4.6·10⁻⁵ of the peak energy on each
 corrected null tap, against up to 1.5·10⁻² without it. The five energies carry
 noise as well, and ``Λ`` holds ``Ω 2^-16`` taps' worth of it, which ``den``
@@ -632,9 +638,13 @@ separate them:
 
 For one windowed user in the PRB, on a cyclic shift that is a multiple of 3
 with a one-tap window at its nominal tap, a timing offset below half a tap,
-independent fading on the 64 antennas and no clipped sample, the reported SINR
-is within 256 (one octave, 3.0 dB) of the true SINR for a true SINR up to
-22 dB, and within 512 (6.0 dB) up to 30 dB. The model's test of the bound
+independent fading on the 64 antennas, no clipped sample and noise of at least
+1,600 rms in each of I and Q of a sample, the reported SINR is within 256 (one
+octave, 3.0 dB) of the true SINR for a true SINR up to 22 dB, and within 512
+(6.0 dB) up to 30 dB. The noise level is the same at every ``IDFT_WIDTH``,
+because the tap energies keep the same step relative to the samples at every
+width. Below it the rounding of each antenna's tap energy dominates and the
+bound does not hold. The model's test of the bound
 (``make model-test``) plays 576 such users at true SINRs from 16.8 to 34.1 dB.
 It sees at most 133 (1.6 dB) for the 175 users up to 22 dB and 369 (4.3 dB) for
 the 344 users from 22 to 30 dB, while without the correction the same users
