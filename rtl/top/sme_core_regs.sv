@@ -68,6 +68,8 @@ module sme_core_regs (
   logic [31:0] seg_drops;
   logic [31:0] rpt_drops;
   logic        slot_strobe_q;
+  logic        slot_clear;
+  logic        slot_copy;
 
   logic [31:0] misc_rdata;
   logic [31:0] seg_rdata;
@@ -215,6 +217,11 @@ module sme_core_regs (
   end
 
   // partition status and slot strobe
+  // Each partition registers slot_start again and clears its status in the
+  // cycle after, keeping an event of that cycle. slot_clear is high in that
+  // cycle and status_q holds its status one edge later, when slot_copy takes
+  // it, so every event is copied or kept. SLOT_COUNT counts with the copy so
+  // that a new count always comes with its SLOT_STATUS.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_q <= '0;
@@ -222,11 +229,15 @@ module sme_core_regs (
       slot_count <= '0;
       slot_strobe_q <= 1'b0;
       slot_start <= 1'b0;
+      slot_clear <= 1'b0;
+      slot_copy <= 1'b0;
     end else begin
       status_q <= part_status;
       slot_strobe_q <= slot_strobe;
       slot_start <= slot_strobe_q;
-      if (slot_strobe_q) begin
+      slot_clear <= slot_start;
+      slot_copy <= slot_clear;
+      if (slot_copy) begin
         slot_status <= status_q;
         slot_count <= slot_count + 32'd1;
       end
