@@ -111,7 +111,15 @@ reason = "four-phase acknowledge level from the core registers into fabric_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
-reason = "core reset state into fabric_clk, so that core-domain accesses end with ERROR while the core is in reset"
+reason = "core reset level into fabric_clk; with the catch below, core-domain accesses end with ERROR from two fabric_clk cycles after the core logic enters reset until two after it leaves"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ahb_slave.u_core_reset_catch.caught_n"]
+stages = 3
+modes = ["func"]
+reason = "the core reset clears a fabric_clk flop asynchronously, and two flops synchronize its release, so that a core reset shorter than a fabric_clk period, which the level synchronizer can miss, still ends the access in progress with ERROR; test_mode holds the clear off in shift"
 
 [[crossing]]
 scheme = "qualified"

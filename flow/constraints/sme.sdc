@@ -155,9 +155,11 @@ set_false_path -hold -from $fabric_launch -to [all_registers -clock core_clk -da
 # core_clk to fabric_clk
 # The read data register takes the name of the hrdata output that it drives.
 set core_capture [crossing_registers {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*
-  u_ahb_slave.hrdata*}]
-# the acknowledge and the core reset go to two-flop synchronizers and the read
-# data is held until the acknowledge falls, so each path is bounded to one core period
+  u_ahb_slave.u_core_reset_catch.caught_n* u_ahb_slave.hrdata*}]
+# the acknowledge and the core reset go to two-flop synchronizers, the core
+# reset also to the clear of a flop that two more flops synchronize, and the
+# read data is held until the acknowledge falls, so each path is bounded to one
+# core period
 set_max_delay 888.89 -ignore_clock_latency -from [all_registers -clock core_clk] -to $core_capture
 # no hold check across the asynchronous boundary
 set_false_path -hold -from [all_registers -clock core_clk] -to $core_capture

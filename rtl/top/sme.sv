@@ -367,7 +367,8 @@ module sme (
     .bus_wdata  (bus_wdata),
     .bus_ack    (bus_ack),
     .bus_rdata  (bus_rdata),
-    .core_rst_n (core_rst_n)
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode)
   );
 
   // scan chains

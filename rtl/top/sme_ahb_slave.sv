@@ -19,7 +19,8 @@ module sme_ahb_slave (
   output logic [31:0] bus_wdata,
   input  logic        bus_ack,
   input  logic [31:0] bus_rdata,
-  input  logic        core_rst_n
+  input  logic        core_rst_n,
+  input  logic        test_mode
 );
 
   localparam logic [31:0] ID_VALUE = 32'h534D_4501;
@@ -38,6 +39,9 @@ module sme_ahb_slave (
   logic [31:0] rdata_q;
 
   logic        ack_seen;
+  logic        core_out_of_reset;
+  logic        core_out_of_reset_q;
+  logic        core_unbroken;
   logic        core_running;
 
   logic        transfer;
@@ -51,7 +55,7 @@ module sme_ahb_slave (
   logic        access_error;
 
   // crossings from core_clk
-  // both synchronizers come out of fabric reset showing a busy, running core,
+  // the synchronizers come out of fabric reset showing a busy, running core,
   // so a stale acknowledge is always waited out and the first access after the
   // reset is not refused
   sme_sync #(
@@ -69,8 +73,30 @@ module sme_ahb_slave (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (core_rst_n),
-    .q     (core_running)
+    .q     (core_out_of_reset)
   );
+
+  // A core reset can be shorter than a fabric_clk period and fall between two
+  // samples of the level, so a flop that it clears asynchronously holds it
+  // until the next edge. That path releases one cycle after the level, so in
+  // the level's first cycle high the level alone shows the core running.
+  sme_pulse_sync u_core_reset_catch (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .pulse_n   (core_rst_n),
+    .q         (core_unbroken)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_out_of_reset_q <= 1'b1;
+    end else begin
+      core_out_of_reset_q <= core_out_of_reset;
+    end
+  end
+
+  assign core_running = core_out_of_reset & (core_unbroken | !core_out_of_reset_q);
 
   // address phase decode
   assign transfer = hsel & hready & htrans[1] & ready_q;

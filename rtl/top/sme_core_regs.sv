@@ -81,7 +81,12 @@ module sme_core_regs (
   logic        pipeline_read_q;
 
   // request from fabric_clk
-  sme_sync u_req_sync (
+  // The synchronizer leaves a core reset showing a request and the handshake
+  // starts in DONE, so a request still held from before the reset is waited
+  // out and never applied or acknowledged twice.
+  sme_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (bus_req),
@@ -109,7 +114,7 @@ module sme_core_regs (
   // handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= DONE;
       bus_ack <= 1'b0;
     end else begin
       case (state)
