@@ -377,7 +377,11 @@ Slot strobe
 ===========
 
 A pulse on ``slot_strobe`` adds one to ``SLOT_COUNT``, copies ``STATUS`` to
-``SLOT_STATUS`` and then clears the sticky status of the four partitions.
+``SLOT_STATUS`` and clears the sticky status of the four partitions. Copy and
+clear divide the events at one cycle, so each event either shows in
+``SLOT_STATUS`` after the strobe that ends its slot or stays in ``STATUS``. An
+error that a sample carries belongs to the slot that a strobe in the cycle in
+which the sample is offered, or later, ends.
 
 AHB-Lite slave
 ==============
@@ -711,7 +715,8 @@ sample offered at cycle 6 or earlier is lost, because the partition receives
 ``smpN_tvalid`` only while ``smpN_tready`` is high. The
 partitions then wait for the next segment start. Core-domain accesses keep ending with ERROR until the fabric
 side has seen the core leave reset, two ``fabric_clk`` cycles after the top's
-core logic leaves it. An access made in the first cycle after the reset ends
+core logic leaves it, or three after a core reset shorter than one
+``fabric_clk`` cycle. An access made in the first cycle after the reset ends
 therefore completes either with ERROR or with OKAY and its own data, not
 with stale data. Software retries on ERROR.
 

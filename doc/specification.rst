@@ -73,11 +73,13 @@ Structure
 ---------
 
 ``rst_n`` and ``fabric_rst_n`` are active low. Each goes to a two-flop
-synchronizer on its clock whose flops clear asynchronously. These are the
-only asynchronous-reset cells in the design, because no ASAP7 scan flop has an
-asynchronous reset. All functional flops reset synchronously from their
-domain's synchronizer. In ``test_mode`` the synchronizer outputs follow the
-reset ports, so that the tester controls reset during capture.
+synchronizer on its clock whose flops clear asynchronously. These, the
+sample-ready port registers and the flop that catches a core reset for the
+fabric side are the only asynchronous-reset cells in the design, because no
+ASAP7 scan flop has an asynchronous reset. All functional flops reset
+synchronously from their domain's synchronizer. In ``test_mode`` the
+synchronizer outputs follow the reset ports, so that the tester controls reset
+during capture.
 
 The core synchronizer output passes through two register stages to the top's
 core logic and to each partition's ``rst_n``. Each partition adds one local
@@ -139,8 +141,10 @@ keeps its contents. After release, each partition waits for the next segment
 start (see `Framing and drop rules`_).
 
 The fabric side learns of a core reset through a two-flop synchronizer of the
-top's core reset, and from then on ends core-domain accesses with an ERROR
-response. ``hreadyout`` is driven only by ``fabric_clk`` flops, so a core reset
+top's core reset, and through a flop that the core reset clears
+asynchronously, followed by two more, so that a reset shorter than a
+``fabric_clk`` cycle is not missed. From then on it ends core-domain accesses
+with an ERROR response. ``hreadyout`` is driven only by ``fabric_clk`` flops, so a core reset
 cannot hold the bus.
 
 Fabric reset alone
@@ -163,7 +167,10 @@ acknowledge is low. Both synchronizers on the fabric side leave a fabric reset
 showing a busy acknowledge and a running core, so a stale acknowledge from
 before the reset is waited out and the first access after it is not refused.
 The held bus is not reset. A request caught by either reset is therefore
-applied in full or not at all. Each crossing is bounded to one core period by
+applied in full or not at all. The core's request synchronizer leaves a core
+reset showing a request, and the core takes no request until it has seen it
+low, so a request still held from before the reset is never applied or
+acknowledged twice. Each crossing is bounded to one core period by
 ``set_max_delay -ignore_clock_latency``.
 
 Partition units
@@ -755,9 +762,13 @@ Shared resources and ordering.
 Slot strobe
 -----------
 
-``slot_strobe`` is registered in the top. In the next cycle ``SLOT_COUNT``
-counts one and ``SLOT_STATUS`` takes the value of ``STATUS``, and then
-``slot_start`` pulses to all four partitions, which clear their sticky status.
+``slot_strobe`` is registered in the top, and in the next cycle
+``slot_start`` pulses to all four partitions. Each partition registers it and
+clears its sticky status in the following cycle, keeping an event of that
+cycle. One cycle after that clear ``SLOT_STATUS`` takes the partitions' status
+as it stood in the cycle of the clear, and ``SLOT_COUNT`` counts one in the
+same cycle. Every event is therefore either copied to ``SLOT_STATUS`` or kept
+in ``STATUS``.
 
 Memories
 ========
@@ -952,6 +963,8 @@ Each crossing between ``fabric_clk`` and ``core_clk`` is a two-flop
 synchronizer on a handshake, or a held bus qualified by one. The crossings are
 the request, the held address, write flag and write data toward the core, and
 the acknowledge, the held read data and the core reset toward the fabric side.
+The core reset also clears a ``fabric_clk`` flop asynchronously, whose release
+two flops synchronize.
 
 Partition port budgets
 ======================
