@@ -5,6 +5,8 @@ import sme_model as sm
 SEED = 20240611
 SEGMENT_CYCLES = 4096
 ACCESS_CYCLES = 100
+# a register or context access takes about 22 core cycles while the tracker reads no list
+BULK_CYCLES = 40
 SEGMENT_BUSY = 1000
 RECORDS_FROM = 200
 RECORDS_UNTIL = 800
@@ -51,7 +53,7 @@ class PucchUser:
 
 
 class SampleSet:
-    def __init__(self, name, desc_a, users, noise, shifts=None, tone=False, lines=None):
+    def __init__(self, name, desc_a, users, noise, shifts=None, tone=False, lines=None, uniform=None):
         self.name = name
         self.desc_a = desc_a
         self.users = users
@@ -59,6 +61,7 @@ class SampleSet:
         self.shifts = shifts
         self.tone = tone
         self.lines = lines
+        self.uniform = uniform
 
 
 def srs_sequence(desc_a, shift, shifts):
@@ -108,6 +111,10 @@ def synthesize(sample_set, rng):
     """(I, Q) int arrays of shape (4, 16, 256)."""
     if sample_set.lines is not None:
         return sparse_lines(sample_set, rng)
+    if sample_set.uniform is not None:
+        shape = (2, sm.NUM_PARTITIONS, sm.NUM_ANTENNAS, sm.NUM_SUBCARRIERS)
+        sample_i, sample_q = rng.integers(-sample_set.uniform, sample_set.uniform + 1, shape, dtype=np.int64)
+        return sample_i, sample_q
     antennas = sm.NUM_PARTITIONS * sm.NUM_ANTENNAS
     k = np.arange(sm.NUM_SUBCARRIERS)
     signal = np.zeros((antennas, sm.NUM_SUBCARRIERS), dtype=complex)
@@ -205,6 +212,7 @@ def build_sets():
         SampleSet("sparse", SPARSE, [], 0, lines=(23, 155)),
         SampleSet("pucch_leak", PUCCH_LEAK, pucch_leak_users(12000), 2200),
         SampleSet("pucch_leak_quiet", PUCCH_LEAK, pucch_leak_users(12000), 0),
+        SampleSet("random", 0, [], 0, uniform=20000),
     ]
 
 
@@ -329,7 +337,7 @@ class Run:
 
     # bus thread
 
-    def accesses_at(self, at, accesses):
+    def accesses_at(self, at, accesses, spacing=ACCESS_CYCLES):
         # the fabric side sees the core out of reset only some cycles after the bench releases it
         at = max(at, BUS_START)
         assert at >= self.bus_free, "bus group at %d before the bus is free (%d)" % (at, self.bus_free)
@@ -338,11 +346,11 @@ class Run:
         for i, access in enumerate(accesses):
             access.after_caught = caught and not access.caught
             caught = caught or access.caught
-            access.window = (at, at + ACCESS_CYCLES * (i + 1))
+            access.window = (at, at + spacing * (i + 1))
             self.bus.append(("access", access))
             self.accesses.append(access)
-            self.events.append((at + ACCESS_CYCLES * i, 0, "access", access))
-        self.bus_free = at + ACCESS_CYCLES * len(accesses)
+            self.events.append((at + spacing * i, 0, "access", access))
+        self.bus_free = at + spacing * len(accesses)
         return self.bus_free
 
     # control thread
@@ -1008,7 +1016,37 @@ def run_pucch16():
     run.segment("pucch_16b", 3, at=measured["last"] + SEGMENT_BUSY + 250)
     run.segment("pucch_16a", 3)
     run.segment("srs_b1", 5)
+    empty_lists(run)
     return run
+
+
+EMPTY_PUCCH = 0x0006_4001
+EMPTY_SRS = 0x000F_0008
+EMPTY_BASE = 200
+
+
+def empty_lists(run):
+    # Segments whose lists hold no user still write both histories. Tags 6 and 7 (PUCCH, four PRBs)
+    # play a list of count 0 and one of a single disabled entry, tag 8 (SRS, comb 4) a list of count 0,
+    # and each then plays a list whose windows cover every noise tap, so its noise is the floor.
+    # Tag 9 plays the tone with a list of count 0 and then a user on tap 10 whose extension the profile
+    # stops ahead of tap 13, which the tone leaves empty; without that profile it would reach tap 14.
+    covering = [sm.encode_context(1, prb=p, len_m1=15) for p in range(4)]
+    extended = sm.encode_context(1, cs=10, len_m1=0, ext_max=4)
+    first = {6: (EMPTY_PUCCH, sm.encode_b(EMPTY_BASE, 0, PUCCH_STEP, 0)),
+             7: (EMPTY_PUCCH, sm.encode_b(EMPTY_BASE + 4, 1, PUCCH_STEP, 0)),
+             8: (EMPTY_SRS, sm.encode_b(COVER_BASE, 0, 4095, 0)),
+             9: (TONE, sm.encode_b(EMPTY_BASE + 5, 0, 256, 15))}
+    second = {6: sm.encode_b(EMPTY_BASE, 4, PUCCH_STEP, 0), 7: sm.encode_b(EMPTY_BASE, 4, PUCCH_STEP, 0),
+              8: sm.encode_b(COVER_BASE, 4, 4095, 0), 9: sm.encode_b(EMPTY_BASE + 5, 1, 256, 15)}
+    run.accesses_at(run.bus_free, program(first, place(EMPTY_BASE, covering + [0, extended])))
+    played = {}
+    for tag in first:
+        played[tag] = run.segment("tone" if tag == 9 else "random", tag)
+    for tag in first:
+        run.accesses_at(played[tag]["last"] + SEGMENT_BUSY + 10, [write(seg_b(tag), second[tag])])
+    for tag in first:
+        run.segment("tone" if tag == 9 else "random", tag)
 
 
 def run_registers():
@@ -1098,7 +1136,48 @@ def run_tracker():
     run.segment("sparse", 0)
     run.segment("srs_c0", 7)
     run.segment("tone", 1)
+    tracker_lists(run)
     return run
+
+
+LIST_SRS = 0x000B_0000
+LIST_PUCCH = 0x0007_0001
+CROWDS = ((0, 14), (4, 16), (7, 15), (12, 20))
+
+
+def crowd_contexts():
+    # one-tap users in order of nominal start, (12 i) div n for user i of n, so that some share a start
+    return [sm.encode_context(1, cs=(12 * i) // n, prb=prb) for prb, n in CROWDS for i in range(n)]
+
+
+def tracker_lists(run):
+    # Lists whose users reach the tracker late: entries 0 to 64 hold PRBs of 14, 16, 15 and 20 users
+    # (tag 2), and the 191 disabled entries 65 to 255 follow the last of them and precede the first,
+    # a user of PRB 0 (tag 3). With cs_step 0 the last crowd user is an SRS user on tap 0, followed by 47
+    # disabled entries (tag 4) and by 7 (tag 5). Then six SRS users share tap 0 ahead of one on tap 16
+    # (tag 6), and tag 2 plays the PUCCH list of 12 users in each of 16 PRBs with entry 35 disabled.
+    # The contexts are written while no segment reads any list.
+    crowd = crowd_contexts()
+    assert len(crowd) == 65
+    tags = {2: (LIST_PUCCH, sm.encode_b(0, 65, PUCCH_STEP, 0)), 3: (LIST_PUCCH, sm.encode_b(65, 192, PUCCH_STEP, 0)),
+            4: (LIST_SRS, sm.encode_b(64, 48, 0, 0)), 5: (LIST_SRS, sm.encode_b(64, 8, 0, 0)),
+            6: (LIST_SRS, sm.encode_b(192, 7, SRS_A_STEP, 0))}
+    contexts = place(0, crowd + [0] * 191)
+    end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10, program(tags, contexts), spacing=BULK_CYCLES)
+    crowded = run.segment("random", 2, at=end + 100)
+    last_user = run.segment("random", 3)
+    run.segment("random", 4)
+    short = run.segment("random", 5)
+
+    shared = [sm.encode_context(1, cs=0, len_m1=1)] * 6 + [sm.encode_context(1, cs=1, len_m1=1)]
+    run.accesses_at(last_user["last"] + SEGMENT_BUSY + 10, program({}, place(192, shared)), spacing=BULK_CYCLES)
+    run.segment("random", 6)
+
+    full = [sm.encode_context(i != 35, cs=i % 12, prb=i // 12) for i in range(192)]
+    end = run.accesses_at(max(crowded["last"], short["last"]) + SEGMENT_BUSY + 10,
+                          [write(seg_b(2), sm.encode_b(0, 192, PUCCH_STEP, 0))] + program({}, place(0, full)),
+                          spacing=BULK_CYCLES)
+    run.segment("random", 2, at=end + 100)
 
 
 def run_block_queue():

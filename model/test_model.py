@@ -228,3 +228,82 @@ def test_pucch_tap_energy_stays_below_two_to_the_seventeen():
         taps = sm.partition_taps(sample_i, sample_q, desc_a)
         worst = max(worst, sm.NUM_PARTITIONS * max(taps))
     assert 70000 < worst < 1 << 17
+
+
+def tracker_engine(desc_a, desc_b, contexts, tag=0):
+    engine = sm.Engine()
+    engine.desc_a[tag] = desc_a
+    engine.desc_b[tag] = desc_b
+    for index, word in contexts.items():
+        engine.context[index] = word
+    return engine
+
+
+def test_user_followed_by_disabled_entries_keeps_its_window():
+    energy = [1000 + 7 * t for t in range(256)]
+    contexts = {255: sm.encode_context(1, cs=0)}
+    contexts.update({i: 0 for i in range(47)})
+    engine = tracker_engine(sm.encode_a(0, length=16, q=5), sm.encode_b(255, 48, 0, 0), contexts)
+    result = engine.track(energy, 0)
+    assert len(result["records"]) == 1
+    record = sm.unpack_record(result["records"][0])
+    noise = sm.log2q(sum(energy[1:])) - sm.log2q(255)
+    assert record["user"] == 255 and record["toff"] == 0 and record["last"] == 1
+    assert record["signal_log"] == sm.log2q(1000)
+    assert record["noise_log"] == noise and record["sinr"] == sm.log2q(1000) - noise
+
+
+def test_users_sharing_a_start_leave_the_window_to_the_last():
+    energy = [500 + 3 * t for t in range(256)]
+    contexts = {i: sm.encode_context(1, cs=0, len_m1=1) for i in range(6)}
+    contexts[6] = sm.encode_context(1, cs=1, len_m1=1)
+    engine = tracker_engine(sm.encode_a(0, length=16, q=5), sm.encode_b(0, 7, 4095, 0), contexts)
+    result = engine.track(energy, 0)
+    windows = [user["window"] for user in result["users"]]
+    assert windows == [None] * 5 + [(0, 1), (16, 17)]
+    signals = [sm.unpack_record(r)["signal_log"] for r in result["records"]]
+    assert signals == [0] * 5 + [sm.log2q(energy[0] + energy[1]), sm.log2q(energy[16] + energy[17])]
+
+
+def test_crowded_prb_covers_its_null_taps():
+    # 15 one-tap users in PRB 7 in order of nominal start, three pairs on one start
+    energy = [200 + t for t in range(256)]
+    contexts = {i: sm.encode_context(1, cs=(12 * i) // 15, prb=7) for i in range(15)}
+    engine = tracker_engine(sm.encode_a(1, length=16, q=3), sm.encode_b(0, 15, 341, 0), contexts)
+    result = engine.track(energy, 0)
+    starts = [user["window"][0] if user["window"] else None for user in result["users"]]
+    assert starts == [None, 112, 113, 115, 116, None, 117, 119, 120, 121, None, 123, 124, 125, 127]
+    records = [sm.unpack_record(r) for r in result["records"]]
+    assert all(r["noise_log"] == 0 for r in records)
+    assert [r["signal_log"] for r in records] == [0 if s is None else sm.log2q(energy[s]) for s in starts]
+
+
+def test_segment_without_a_user_updates_both_histories():
+    # a list of count 0, and one of a single disabled entry, each followed by a list that covers
+    # every noise tap, so that the second segment's noise is the floor written by the first
+    first = [300 + 11 * t for t in range(256)]
+    second = [900 + 5 * t for t in range(256)]
+    contexts = {p: sm.encode_context(1, prb=p, len_m1=15) for p in range(4)}
+    contexts[10] = 0
+    pucch = sm.encode_a(1, length=4, q=3)
+    for empty in (sm.encode_b(0, 0, 341, 0), sm.encode_b(10, 1, 341, 0)):
+        engine = tracker_engine(pucch, empty, contexts)
+        assert engine.track(first, 0)["records"] == []
+        engine.desc_b[0] = sm.encode_b(0, 4, 341, 0)
+        records = [sm.unpack_record(r) for r in engine.track(second, 0)["records"]]
+        for p, record in enumerate(records):
+            floor = sm.log2q(sum(first[16 * p + 4 * m] for m in range(4))) - sm.log2q(4)
+            assert record["noise_log"] == floor and record["signal_log"] == sm.log2q(sum(second[16 * p:16 * p + 16]))
+
+
+def test_profile_of_an_empty_segment_stops_an_extension():
+    # the profile falls at tap 7, so the extension of a user on taps 4 and 5 stops after tap 6
+    first = [4000] * 7 + [10] * 249
+    energy = [1000] * 256
+    contexts = {0: sm.encode_context(1, cs=4, len_m1=1, ext_max=6)}
+    engine = tracker_engine(sm.encode_a(0, length=16, q=5), sm.encode_b(0, 0, 256, 0), contexts)
+    engine.track(first, 0)
+    engine.desc_b[0] = sm.encode_b(0, 1, 256, 0)
+    result = engine.track(energy, 0)
+    assert result["users"][0]["window"] == (4, 6)
+    assert sm.unpack_record(result["records"][0])["signal_log"] == sm.log2q(3000)
