@@ -16,6 +16,8 @@ OP_END = 0x03
 OP_WRITE = 0x20
 OP_READ = 0x21
 OP_READ_RETRY = 0x22
+OP_READ_EITHER = 0x23
+OP_READ_SPLIT = 0x24
 
 
 def op_word(op, a0=0, a1=0, a2=0, a3=0):
@@ -43,9 +45,13 @@ def bus_ops(run):
             lines.append(op_word(OP_WAIT_UNTIL, 0, entry[1]))
             continue
         access = entry[1]
-        a0 = access.resp | ((0 if access.hsize == 2 else access.hsize) << 2)
-        if access.kind == "write":
-            lines.append(op_word(OP_WRITE, a0, access.address, access.data))
+        a0 = access.resp | ((0 if access.hsize == 2 else access.hsize) << 2) | access.pipelined << 7
+        if access.kind == "either":
+            lines.append(op_word(OP_READ_EITHER, a0 | access.retry << 5, access.address, *access.choices))
+        elif access.kind == "split":
+            lines.append(op_word(OP_READ_SPLIT, a0, access.address, access.data, access.other))
+        elif access.kind == "write":
+            lines.append(op_word(OP_WRITE, a0 | access.mark << 6, access.address, access.data))
         else:
             op = OP_READ_RETRY if access.kind == "retry" else OP_READ
             mask = access.mask if access.resp == 0 else 0

@@ -266,7 +266,7 @@ def pucch_length(shift):
 
 class Access:
     def __init__(self, kind, address, data=0, mask=0xFFFFFFFF, hsize=2, caught=False, expect=None,
-                 misuse=False):
+                 misuse=False, choices=None, retry=False, mark=False, other=None, pipelined=False):
         self.kind = kind
         self.address = address
         self.data = data
@@ -278,6 +278,11 @@ class Access:
         self.resp = None
         self.after_caught = False
         self.misuse = misuse
+        self.choices = choices
+        self.retry = retry
+        self.mark = mark
+        self.other = other
+        self.pipelined = pipelined
 
 
 BUS_START = 40
@@ -301,7 +306,7 @@ class Run:
     # stream thread
 
     def segment(self, set_name, tag, at=None, fault=0, lost=False, stall_ok=False, after_reset=False,
-                undefined=False):
+                undefined=False, slot_ok=False):
         if at is None:
             first = self.last_sample + 1
             follows = True
@@ -312,12 +317,14 @@ class Run:
             follows = False
         ordinal = len(self.segments)
         self.stream.append((0x10, 0, SET_INDEX[set_name], tag, fault))
-        self.last_sample = first + SEGMENT_CYCLES - 1
+        self.last_sample = first + sm.fault_length(fault) - 1
         segment = {"ordinal": ordinal, "set": set_name, "tag": tag, "fault": fault, "first": first,
                    "last": self.last_sample, "follows": follows, "lost": lost, "stall_ok": stall_ok,
-                   "after_reset": after_reset, "undefined": undefined}
+                   "after_reset": after_reset, "undefined": undefined, "slot_ok": slot_ok}
         self.segments.append(segment)
-        self.events.append((self.last_sample + RECORDS_FROM, 1, "segment", segment))
+        # a cut segment sets its partition's status within a few cycles of its last sample
+        settle = RECORDS_FROM if sm.fault_length(fault) == SEGMENT_CYCLES else 20
+        self.events.append((self.last_sample + settle, 1, "segment", segment))
         return segment
 
     def false_starts(self, tag, count, at=None, lost=False, idle_ports=0):
@@ -377,6 +384,13 @@ class Run:
         if tready is not None:
             self.events.append((at, 2, "tready", tready))
         return accept
+
+    def reset_pulse(self, mark, edges, fall_ps, width_ps, start, end):
+        # rst_n falls fall_ps after the clk edge that comes edges after the address phase of marked write
+        # number mark, which the model places between start and end
+        self.ctrl.append((0x35, mark, edges, fall_ps, width_ps))
+        self.resets.append(("core", start, end, start, end))
+        self.events.append((start, 2, "core_reset", None))
 
     def test_mode(self, at, value):
         # test mode only moves the reset timing: the synchronizers and the partitions' local reset
@@ -456,6 +470,9 @@ class Run:
         return False
 
     def _apply(self, engine, access):
+        if access.kind == "either":
+            access.resp = 0 if access.retry else 2
+            return
         in_reset = self._in_core_reset(access.window)
         core_domain = access.address != 0x0000
         legal = engine.mapped(access.address) and access.hsize == 2
@@ -475,6 +492,8 @@ class Run:
             access.resp = 2
         elif access.kind == "write":
             engine.write(access.address, access.data)
+        elif access.kind == "split":
+            access.data = engine.read(access.address) | engine.read(access.other)
         else:
             value = engine.read(access.address)
             if value is None or value == "X":
@@ -549,7 +568,8 @@ class Run:
         for time, _, kind, _ in self.events:
             if kind == "slot":
                 for segment in self.segments:
-                    if segment["fault"] and segment["first"] <= time <= segment["last"] + SEGMENT_BUSY:
+                    if (segment["fault"] and not segment["slot_ok"]
+                            and segment["first"] <= time <= segment["last"] + SEGMENT_BUSY):
                         raise AssertionError("%s: slot strobe during faulted segment %d" % (self.name, segment["ordinal"]))
             if kind == "tready":
                 for segment in self.segments:
@@ -563,9 +583,14 @@ class Run:
     def _overlap(first, second):
         return first[0] <= second[1] and first[1] >= second[0]
 
+    @classmethod
+    def _resources(cls, access):
+        if access.other is not None:
+            return cls._address_resources(access.address) | cls._address_resources(access.other)
+        return cls._address_resources(access.address)
+
     @staticmethod
-    def _resources(access):
-        address = access.address
+    def _address_resources(address):
         if 0x0100 <= address < 0x0140:
             return {("A", (address - 0x0100) >> 2)}
         if 0x0140 <= address < 0x0180:
@@ -587,6 +612,14 @@ def read(address, **options):
 
 def read_retry(address, **options):
     return Access("retry", address, **options)
+
+
+def read_either(address, first, second, retry=False, pipelined=False):
+    return Access("either", address, choices=(first, second), retry=retry, pipelined=pipelined)
+
+
+def read_split(address, other):
+    return Access("split", address, other=other)
 
 
 def program(tags_and_descriptors, contexts):
@@ -857,7 +890,40 @@ def run_reset_pulse():
         run.accesses_at(after["last"] + 1000, [read(STATUS, expect=0), read(SEG_DROPS, expect=0)])
         at = after["last"] + 200
     first_sample_refused(run, at + 1300)
+    crossing_resets(run, max(run.bus_free, run.last_sample + SEGMENT_BUSY) + 100)
     return run
+
+
+CROSSING_X = 230
+CROSSING_Y = 231
+
+
+def crossing_resets(run, at, falls=(130, 360, 590), edge_counts=range(5, 10)):
+    # A read of CONTEXT[y] leaves y's word on the core's read data. A write of CONTEXT[x] follows, with
+    # reads of x and y queued behind it, and rst_n falls 5 to 9 clk edges after the write's address
+    # phase, for less than one period between two edges or across exactly one edge. Each queued read
+    # ends with ERROR or with OKAY and its own data (x old or new), and x then reads old or new for
+    # good. x is written again after each pulse, once the fabric side has seen the core leave reset.
+    period_ps = 889
+    y_word = 0x103D_BD59
+    old = 0x0006_BFE6
+    run.accesses_at(at, [write(context(CROSSING_Y), y_word), write(context(CROSSING_X), old)])
+    at = run.bus_free + 100
+    mark = 0
+    for edges in edge_counts:
+        for fall in falls:
+            for width in (period_ps - 60 - fall, period_ps):
+                mark += 1
+                new = (0x058F_78DE + 0x0101_0101 * mark) & 0xFFFF_FFFF
+                run.accesses_at(at, [read(context(CROSSING_Y), expect=y_word)], spacing=BULK_CYCLES)
+                run.accesses_at(at + 50, [write(context(CROSSING_X), new, caught=True, mark=True, pipelined=True),
+                                          read_either(context(CROSSING_X), old, new, pipelined=True),
+                                          read_either(context(CROSSING_Y), y_word, y_word)], spacing=BULK_CYCLES)
+                run.reset_pulse(mark, edges, fall, width, at + 50, at + 300)
+                run.accesses_at(at + 450, [read_either(context(CROSSING_X), old, new, retry=True),
+                                           write(context(CROSSING_X), new)], spacing=BULK_CYCLES)
+                old = new
+                at += 556
 
 
 def first_sample_refused(run, at):
@@ -1082,7 +1148,29 @@ def run_registers():
                      read(STATUS, expect=0)])
     run.slot(bad["last"] + SEGMENT_BUSY + 1000)
     run.accesses_at(bad["last"] + SEGMENT_BUSY + 1100, [read(SLOT_COUNT, expect=2), read(SLOT_STATUS, expect=0)])
+    slot_boundary(run, max(run.bus_free, run.last_sample + SEGMENT_BUSY) + 100)
     return run
+
+
+def slot_boundary(run, at):
+    # A tag change on port 0 at subcarrier 10 of antenna 2 aborts the segment there, and a slot strobe is
+    # sampled d cycles after that sample, for d from -12 to 12. The other ports stay idle and the segment
+    # stops at the faulty sample. The event (0x39) must show in exactly one of SLOT_STATUS and STATUS, and
+    # each strobe counts once. CONTROL clears STATUS ahead of each segment, so the next strobe also
+    # replaces SLOT_STATUS.
+    run.accesses_at(at, program({3: (0x000B_0000, 0x0FFF_0000)}, {}))
+    at = run.bus_free + 10
+    fault = sm.fault_word(0, sm.FAULT_TAG, 2, 10, cut=True)
+    strobes = 2
+    for offset in range(-12, 13):
+        end = run.accesses_at(at, [write(CONTROL, 1)], spacing=BULK_CYCLES)
+        segment = run.segment("srs_a0", 3, at=end + 30, fault=fault, slot_ok=True)
+        event = segment["last"]
+        run.slot(event + offset - 1)
+        strobes += 1
+        at = run.accesses_at(event + max(offset, 0) + 110,
+                             [read_split(SLOT_STATUS, STATUS), read(SLOT_COUNT, expect=strobes)],
+                             spacing=BULK_CYCLES) + 10
 
 
 ROOT_14 = sm.encode_a(0, comb_code=0, start=0, length=14, q=46)

@@ -353,8 +353,14 @@ class Framer:
 FAULT_NONE, FAULT_SKIP, FAULT_GROUP, FAULT_TAG, FAULT_TLAST, FAULT_GAP = range(6)
 
 
-def fault_word(part=0, kind=FAULT_NONE, antenna=0, subcarrier=0):
-    return (part & 3) | (kind & 7) << 2 | (antenna & 0xF) << 5 | (subcarrier & 0xFF) << 9
+def fault_word(part=0, kind=FAULT_NONE, antenna=0, subcarrier=0, cut=False):
+    return (part & 3) | (kind & 7) << 2 | (antenna & 0xF) << 5 | (subcarrier & 0xFF) << 9 | int(cut) << 17
+
+
+def fault_length(word):
+    """Stream cycles of a SEGMENT op: a cut segment ends at its faulty sample."""
+    _, _, antenna, subcarrier = decode_fault(word)
+    return 256 * antenna + subcarrier + 1 if word >> 17 & 1 else 4096
 
 
 def decode_fault(word):
@@ -364,6 +370,10 @@ def decode_fault(word):
 def partition_stream(part, tag, fault):
     """Cycle by cycle events of one partition for one SEGMENT op: None = idle, else (antenna bits, tag, last)."""
     fault_part, kind, fault_antenna, fault_subcarrier = decode_fault(fault)
+    if fault >> 17 & 1:
+        if part != fault_part:
+            return []
+        return partition_stream(part, tag, fault & 0x1FFFF)[:fault_length(fault)]
     events = []
     skipped = False
     for antenna in range(16):

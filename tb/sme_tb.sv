@@ -28,11 +28,14 @@ module sme_tb;
   localparam logic [7:0] OP_WRITE = 8'h20;
   localparam logic [7:0] OP_READ = 8'h21;
   localparam logic [7:0] OP_READ_RETRY = 8'h22;
+  localparam logic [7:0] OP_READ_EITHER = 8'h23;
+  localparam logic [7:0] OP_READ_SPLIT = 8'h24;
   localparam logic [7:0] OP_CORE_RESET = 8'h30;
   localparam logic [7:0] OP_FABRIC_RESET = 8'h31;
   localparam logic [7:0] OP_TREADY = 8'h32;
   localparam logic [7:0] OP_SLOT = 8'h33;
   localparam logic [7:0] OP_TEST_MODE = 8'h34;
+  localparam logic [7:0] OP_RESET_PULSE = 8'h35;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -160,6 +163,17 @@ module sme_tb;
   int fabric_reset_pulses = 0;
   int reset_start = 0;
   int reset_accept = 0;
+
+  // address phases of marked writes, for resets placed against them
+  int mark_count = 0;
+  realtime mark_time [OP_LIMIT];
+
+  // next access offered in the data phase of the current one, as a pipelined master does
+  bit pipeline_next = 1'b0;
+  bit pipeline_write = 1'b0;
+  logic [15:0] pipeline_address = '0;
+  bit address_taken = 1'b0;
+  realtime taken_time = 0;
 
   // report stream pacing, read by the core monitor
   int ready_mode = 1;
@@ -340,8 +354,8 @@ module sme_tb;
     counts[1] = op_count(bus_ops);
     counts[2] = op_count(control_ops);
     check_thread("stream", stream_ops, counts[0], OP_SEGMENT, OP_FALSE_STARTS);
-    check_thread("bus", bus_ops, counts[1], OP_WRITE, OP_READ_RETRY);
-    check_thread("ctrl", control_ops, counts[2], OP_CORE_RESET, OP_TEST_MODE);
+    check_thread("bus", bus_ops, counts[1], OP_WRITE, OP_READ_SPLIT);
+    check_thread("ctrl", control_ops, counts[2], OP_CORE_RESET, OP_RESET_PULSE);
     if (failed) begin
       return;
     end
@@ -416,8 +430,11 @@ module sme_tb;
       if (op_code(bus_ops[i]) == OP_WAIT_UNTIL && int'(op_a1(bus_ops[i])) > wait_max) begin
         wait_max = int'(op_a1(bus_ops[i]));
       end
-      if (op_code(bus_ops[i]) inside {OP_WRITE, OP_READ, OP_READ_RETRY}) begin
+      if (op_code(bus_ops[i]) inside {OP_WRITE, OP_READ, OP_READ_RETRY, OP_READ_EITHER}) begin
         bus_accesses++;
+      end
+      if (op_code(bus_ops[i]) == OP_READ_SPLIT) begin
+        bus_accesses += 2;
       end
     end
     for (int i = 0; i < counts[2]; i++) begin
@@ -639,6 +656,8 @@ module sme_tb;
     int fault_kind;
     int fault_position;
     int source;
+    int length;
+    bit cut;
     bit send;
     logic [9:0] user;
     logic last;
@@ -647,12 +666,16 @@ module sme_tb;
     fault_kind = int'(fault[4:2]);
     fault_position = int'(fault[8:5]) * 256 + int'(fault[16:9]);
 
-    for (int i = 0; i < SEGMENT_SAMPLES; i++) begin
+    // a cut segment ends at its faulty sample, and only the faulty port carries it
+    cut = fault[17];
+    length = cut ? fault_position + 1 : SEGMENT_SAMPLES;
+
+    for (int i = 0; i < length; i++) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         bit faulty;
         faulty = fault_kind != 0 && p == fault_partition;
         source = i;
-        send = 1'b1;
+        send = !cut || faulty;
         if (faulty && fault_kind == 1 && i >= fault_position) begin
           source = i + 1;
           send = source < SEGMENT_SAMPLES;
@@ -742,7 +765,7 @@ module sme_tb;
   // bus thread
   task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic response, output logic [31:0] read_data,
-                            output bit caught);
+                            output bit caught, input bit mark = 1'b0);
     int waited;
     int pulses;
     bit error_first;
@@ -753,26 +776,41 @@ module sme_tb;
     read_data = '0;
     waited = 0;
 
-    // address phase
-    hsel <= 1'b1;
-    htrans <= HTRANS_NONSEQ;
-    haddr <= address;
-    hwrite <= write;
-    hsize <= size;
-    hburst <= 3'b000;
-    hprot <= 4'b0011;
-    do begin
-      @(fabric_tick);
-      waited++;
-      if (!sampled_fabric_rst_n || pulses != fabric_reset_pulses) begin
-        caught = 1'b1;
-      end else if (waited > AHB_TIMEOUT) begin
-        fail($sformatf("AHB address phase to %04h not taken in %0d fabric cycles", address, AHB_TIMEOUT));
-      end
-    end while (!caught && !sampled_hreadyout);
+    // address phase, already taken at the end of the previous data phase when pipelined
+    if (address_taken) begin
+      address_taken = 1'b0;
+    end else begin
+      hsel <= 1'b1;
+      htrans <= HTRANS_NONSEQ;
+      haddr <= address;
+      hwrite <= write;
+      hsize <= size;
+      hburst <= 3'b000;
+      hprot <= 4'b0011;
+      do begin
+        @(fabric_tick);
+        waited++;
+        if (!sampled_fabric_rst_n || pulses != fabric_reset_pulses) begin
+          caught = 1'b1;
+        end else if (waited > AHB_TIMEOUT) begin
+          fail($sformatf("AHB address phase to %04h not taken in %0d fabric cycles", address, AHB_TIMEOUT));
+        end
+      end while (!caught && !sampled_hreadyout);
+      taken_time = $realtime;
+    end
+    if (mark && !caught) begin
+      mark_time[mark_count + 1] = taken_time;
+      mark_count++;
+    end
 
     // data phase
-    htrans <= HTRANS_IDLE;
+    if (pipeline_next && !caught) begin
+      haddr <= pipeline_address;
+      hwrite <= pipeline_write;
+      hsize <= 3'd2;
+    end else begin
+      htrans <= HTRANS_IDLE;
+    end
     if (write && !caught) begin
       hwdata <= data;
     end
@@ -794,6 +832,8 @@ module sme_tb;
         response = sampled_hresp;
         read_data = sampled_hrdata;
         ahb_data_phase = 1'b0;
+        address_taken = pipeline_next;
+        taken_time = $realtime;
       end else begin
         if (error_first) begin
           fail($sformatf("AHB access to %04h: hreadyout low after the first ERROR cycle", address));
@@ -807,6 +847,7 @@ module sme_tb;
 
     // a master in the fabric reset domain drops its transfer
     if (caught) begin
+      htrans <= HTRANS_IDLE;
       while (!sampled_fabric_rst_n) begin
         @(fabric_tick);
       end
@@ -834,7 +875,7 @@ module sme_tb;
     attempts = 0;
 
     do begin
-      ahb_access(write, address, op_a2(op), size, response, read_data, caught);
+      ahb_access(write, address, op_a2(op), size, response, read_data, caught, argument[6]);
       attempts++;
     end while (op_code(op) == OP_READ_RETRY && (response || caught) && attempts < RETRY_LIMIT);
 
@@ -861,6 +902,79 @@ module sme_tb;
     end
   endtask
 
+  // OKAY with one of two words, or ERROR where the op allows it
+  task automatic bus_either(input logic [127:0] op, input int position);
+    logic [23:0] argument;
+    logic [15:0] address;
+    logic response;
+    logic [31:0] read_data;
+    bit caught;
+    bit retry;
+    int attempts;
+
+    argument = op_a0(op);
+    address = 16'(op_a1(op));
+    retry = argument[5];
+    attempts = 0;
+    do begin
+      ahb_access(1'b0, address, '0, 3'd2, response, read_data, caught);
+      attempts++;
+    end while (retry && (response || caught) && attempts < RETRY_LIMIT);
+
+    if (caught) begin
+      $display("sme_tb: bus op %0d (read %04h) caught by fabric reset, not checked", position, address);
+      return;
+    end
+    if (retry && response) begin
+      fail($sformatf("bus op %0d: read of %04h still ERROR after %0d attempts", position, address, RETRY_LIMIT));
+    end
+    if (argument[1:0] != 2'd2 && response != argument[0]) begin
+      fail($sformatf("bus op %0d: read %04h gave %s, expected %s", position, address, response_name(response),
+                     response_name(argument[0])));
+    end
+    if (!response && read_data !== op_a2(op) && read_data !== op_a3(op)) begin
+      fail($sformatf("bus op %0d: read of %04h gave %08h with OKAY, expected %08h or %08h", position, address,
+                     read_data, op_a2(op), op_a3(op)));
+    end
+  endtask
+
+  // each status byte of the op in exactly one of two registers, the other byte 0
+  task automatic bus_split(input logic [127:0] op, input int position);
+    logic [15:0] address [2];
+    logic response [2];
+    logic [31:0] read_data [2];
+    logic [31:0] events;
+    logic [7:0] event_byte;
+    logic [7:0] first_byte;
+    logic [7:0] second_byte;
+    bit caught;
+
+    address[0] = 16'(op_a1(op));
+    address[1] = 16'(op_a3(op));
+    events = op_a2(op);
+    for (int n = 0; n < 2; n++) begin
+      ahb_access(1'b0, address[n], '0, 3'd2, response[n], read_data[n], caught);
+      if (caught) begin
+        $display("sme_tb: bus op %0d (read %04h) caught by fabric reset, not checked", position, address[n]);
+        return;
+      end
+      if (response[n] || $isunknown(read_data[n])) begin
+        fail($sformatf("bus op %0d: read of %04h gave %s, %08h", position, address[n], response_name(response[n]),
+                       read_data[n]));
+      end
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      event_byte = events[8 * b +: 8];
+      first_byte = read_data[0][8 * b +: 8];
+      second_byte = read_data[1][8 * b +: 8];
+      if (!(first_byte == event_byte && second_byte == 8'h00) && !(first_byte == 8'h00 && second_byte == event_byte)) begin
+        fail($sformatf("bus op %0d: %04h reads %08h and %04h reads %08h, byte %0d should be %02h in exactly one of them",
+                       position, address[0], read_data[0], address[1], read_data[1], b, event_byte));
+      end
+    end
+  endtask
+
   initial begin : bus_thread
     logic [127:0] op;
     wait (released);
@@ -878,8 +992,26 @@ module sme_tb;
             @(fabric_tick);
           end
         end
-        OP_WRITE, OP_READ, OP_READ_RETRY: begin
-          bus_op(op, bus_position);
+        OP_WRITE, OP_READ, OP_READ_RETRY, OP_READ_EITHER: begin
+          // a0 bit 7: the next op's address is offered in this access's data phase
+          pipeline_next = op[103];
+          if (pipeline_next) begin
+            if (op_code(op) == OP_READ_RETRY || op[101]
+                || !(op_code(bus_ops[bus_position + 1]) inside {OP_WRITE, OP_READ, OP_READ_EITHER})) begin
+              fail($sformatf("bus op %0d: only a single access can carry the next one in its data phase", bus_position));
+            end
+            pipeline_write = op_code(bus_ops[bus_position + 1]) == OP_WRITE;
+            pipeline_address = 16'(op_a1(bus_ops[bus_position + 1]));
+          end
+          if (op_code(op) == OP_READ_EITHER) begin
+            bus_either(op, bus_position);
+          end else begin
+            bus_op(op, bus_position);
+          end
+          pipeline_next = 1'b0;
+        end
+        OP_READ_SPLIT: begin
+          bus_split(op, bus_position);
         end
         default: begin
           bus_done = 1'b1;
@@ -905,6 +1037,42 @@ module sme_tb;
     #(0.3 * core_period);
     rst_n = 1'b1;
     @(core_tick);
+  endtask
+
+  // rst_n falls fall_ps after the given clk edge counted from a marked write's address phase, and is
+  // low for width_ps, so that it covers no rising edge or exactly one
+  task automatic reset_pulse(input int mark, input int edges, input int fall_ps, input int width_ps);
+    real period_ps;
+    int covered;
+
+    period_ps = core_period * 1000.0;
+    if (fall_ps <= 0 || real'(fall_ps) >= period_ps || width_ps <= 20) begin
+      fail($sformatf("reset pulse at %0d ps for %0d ps does not fall inside a clk cycle", fall_ps, width_ps));
+    end
+    if (mark_count >= mark && $realtime > mark_time[mark]) begin
+      fail($sformatf("reset pulse op reached after the address phase of marked write %0d", mark));
+    end
+    wait (mark_count >= mark);
+    repeat (edges) @(posedge clk);
+    #(fall_ps / 1000.0);
+
+    covered = int'($floor((real'(fall_ps) + real'(width_ps)) / period_ps));
+    if (covered > 1 || (real'(fall_ps + width_ps) - real'(covered) * period_ps) < 20.0) begin
+      fail($sformatf("reset pulse at %0d ps for %0d ps ends within 20 ps of an edge or covers %0d", fall_ps,
+                     width_ps, covered));
+    end
+    reset_start = cycle;
+    reset_accept = cycle + 8 + covered;
+    rst_n = 1'b0;
+    reset_pulses++;
+    #0.01;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (smp_tready[p] !== 1'b0) begin
+        fail($sformatf("smp%0d_tready did not fall when rst_n asserted", p));
+      end
+    end
+    #((width_ps - 10) / 1000.0);
+    rst_n = 1'b1;
   endtask
 
   task automatic fabric_reset(input int hold);
@@ -953,6 +1121,9 @@ module sme_tb;
         end
         OP_TEST_MODE: begin
           test_mode <= op_a1(op) != 32'd0;
+        end
+        OP_RESET_PULSE: begin
+          reset_pulse(int'(op_a0(op)), int'(op_a1(op)), int'(op_a2(op)), int'(op_a3(op)));
         end
         default: begin
           control_done = 1'b1;
