@@ -5,6 +5,8 @@ import sme_model as sm
 SEED = 20240611
 SEGMENT_CYCLES = 4096
 ACCESS_CYCLES = 100
+# a register or context access takes about 22 core cycles while the tracker reads no list
+BULK_CYCLES = 40
 SEGMENT_BUSY = 1000
 RECORDS_FROM = 200
 RECORDS_UNTIL = 800
@@ -51,7 +53,7 @@ class PucchUser:
 
 
 class SampleSet:
-    def __init__(self, name, desc_a, users, noise, shifts=None, tone=False, lines=None):
+    def __init__(self, name, desc_a, users, noise, shifts=None, tone=False, lines=None, uniform=None):
         self.name = name
         self.desc_a = desc_a
         self.users = users
@@ -59,6 +61,7 @@ class SampleSet:
         self.shifts = shifts
         self.tone = tone
         self.lines = lines
+        self.uniform = uniform
 
 
 def srs_sequence(desc_a, shift, shifts):
@@ -108,6 +111,10 @@ def synthesize(sample_set, rng):
     """(I, Q) int arrays of shape (4, 16, 256)."""
     if sample_set.lines is not None:
         return sparse_lines(sample_set, rng)
+    if sample_set.uniform is not None:
+        shape = (2, sm.NUM_PARTITIONS, sm.NUM_ANTENNAS, sm.NUM_SUBCARRIERS)
+        sample_i, sample_q = rng.integers(-sample_set.uniform, sample_set.uniform + 1, shape, dtype=np.int64)
+        return sample_i, sample_q
     antennas = sm.NUM_PARTITIONS * sm.NUM_ANTENNAS
     k = np.arange(sm.NUM_SUBCARRIERS)
     signal = np.zeros((antennas, sm.NUM_SUBCARRIERS), dtype=complex)
@@ -205,6 +212,7 @@ def build_sets():
         SampleSet("sparse", SPARSE, [], 0, lines=(23, 155)),
         SampleSet("pucch_leak", PUCCH_LEAK, pucch_leak_users(12000), 2200),
         SampleSet("pucch_leak_quiet", PUCCH_LEAK, pucch_leak_users(12000), 0),
+        SampleSet("random", 0, [], 0, uniform=20000),
     ]
 
 
@@ -258,7 +266,7 @@ def pucch_length(shift):
 
 class Access:
     def __init__(self, kind, address, data=0, mask=0xFFFFFFFF, hsize=2, caught=False, expect=None,
-                 misuse=False):
+                 misuse=False, choices=None, retry=False, mark=False, other=None, pipelined=False):
         self.kind = kind
         self.address = address
         self.data = data
@@ -270,6 +278,11 @@ class Access:
         self.resp = None
         self.after_caught = False
         self.misuse = misuse
+        self.choices = choices
+        self.retry = retry
+        self.mark = mark
+        self.other = other
+        self.pipelined = pipelined
 
 
 BUS_START = 40
@@ -293,7 +306,7 @@ class Run:
     # stream thread
 
     def segment(self, set_name, tag, at=None, fault=0, lost=False, stall_ok=False, after_reset=False,
-                undefined=False):
+                undefined=False, slot_ok=False):
         if at is None:
             first = self.last_sample + 1
             follows = True
@@ -304,12 +317,14 @@ class Run:
             follows = False
         ordinal = len(self.segments)
         self.stream.append((0x10, 0, SET_INDEX[set_name], tag, fault))
-        self.last_sample = first + SEGMENT_CYCLES - 1
+        self.last_sample = first + sm.fault_length(fault) - 1
         segment = {"ordinal": ordinal, "set": set_name, "tag": tag, "fault": fault, "first": first,
                    "last": self.last_sample, "follows": follows, "lost": lost, "stall_ok": stall_ok,
-                   "after_reset": after_reset, "undefined": undefined}
+                   "after_reset": after_reset, "undefined": undefined, "slot_ok": slot_ok}
         self.segments.append(segment)
-        self.events.append((self.last_sample + RECORDS_FROM, 1, "segment", segment))
+        # a cut segment sets its partition's status within a few cycles of its last sample
+        settle = RECORDS_FROM if sm.fault_length(fault) == SEGMENT_CYCLES else 20
+        self.events.append((self.last_sample + settle, 1, "segment", segment))
         return segment
 
     def false_starts(self, tag, count, at=None, lost=False, idle_ports=0):
@@ -329,7 +344,7 @@ class Run:
 
     # bus thread
 
-    def accesses_at(self, at, accesses):
+    def accesses_at(self, at, accesses, spacing=ACCESS_CYCLES):
         # the fabric side sees the core out of reset only some cycles after the bench releases it
         at = max(at, BUS_START)
         assert at >= self.bus_free, "bus group at %d before the bus is free (%d)" % (at, self.bus_free)
@@ -338,11 +353,11 @@ class Run:
         for i, access in enumerate(accesses):
             access.after_caught = caught and not access.caught
             caught = caught or access.caught
-            access.window = (at, at + ACCESS_CYCLES * (i + 1))
+            access.window = (at, at + spacing * (i + 1))
             self.bus.append(("access", access))
             self.accesses.append(access)
-            self.events.append((at + ACCESS_CYCLES * i, 0, "access", access))
-        self.bus_free = at + ACCESS_CYCLES * len(accesses)
+            self.events.append((at + spacing * i, 0, "access", access))
+        self.bus_free = at + spacing * len(accesses)
         return self.bus_free
 
     # control thread
@@ -369,6 +384,13 @@ class Run:
         if tready is not None:
             self.events.append((at, 2, "tready", tready))
         return accept
+
+    def reset_pulse(self, mark, edges, fall_ps, width_ps, start, end):
+        # rst_n falls fall_ps after the clk edge that comes edges after the address phase of marked write
+        # number mark, which the model places between start and end
+        self.ctrl.append((0x35, mark, edges, fall_ps, width_ps))
+        self.resets.append(("core", start, end, start, end))
+        self.events.append((start, 2, "core_reset", None))
 
     def test_mode(self, at, value):
         # test mode only moves the reset timing: the synchronizers and the partitions' local reset
@@ -448,6 +470,9 @@ class Run:
         return False
 
     def _apply(self, engine, access):
+        if access.kind == "either":
+            access.resp = 0 if access.retry else 2
+            return
         in_reset = self._in_core_reset(access.window)
         core_domain = access.address != 0x0000
         legal = engine.mapped(access.address) and access.hsize == 2
@@ -467,6 +492,8 @@ class Run:
             access.resp = 2
         elif access.kind == "write":
             engine.write(access.address, access.data)
+        elif access.kind == "split":
+            access.data = engine.read(access.address) | engine.read(access.other)
         else:
             value = engine.read(access.address)
             if value is None or value == "X":
@@ -541,7 +568,8 @@ class Run:
         for time, _, kind, _ in self.events:
             if kind == "slot":
                 for segment in self.segments:
-                    if segment["fault"] and segment["first"] <= time <= segment["last"] + SEGMENT_BUSY:
+                    if (segment["fault"] and not segment["slot_ok"]
+                            and segment["first"] <= time <= segment["last"] + SEGMENT_BUSY):
                         raise AssertionError("%s: slot strobe during faulted segment %d" % (self.name, segment["ordinal"]))
             if kind == "tready":
                 for segment in self.segments:
@@ -555,9 +583,14 @@ class Run:
     def _overlap(first, second):
         return first[0] <= second[1] and first[1] >= second[0]
 
+    @classmethod
+    def _resources(cls, access):
+        if access.other is not None:
+            return cls._address_resources(access.address) | cls._address_resources(access.other)
+        return cls._address_resources(access.address)
+
     @staticmethod
-    def _resources(access):
-        address = access.address
+    def _address_resources(address):
         if 0x0100 <= address < 0x0140:
             return {("A", (address - 0x0100) >> 2)}
         if 0x0140 <= address < 0x0180:
@@ -579,6 +612,14 @@ def read(address, **options):
 
 def read_retry(address, **options):
     return Access("retry", address, **options)
+
+
+def read_either(address, first, second, retry=False, pipelined=False):
+    return Access("either", address, choices=(first, second), retry=retry, pipelined=pipelined)
+
+
+def read_split(address, other):
+    return Access("split", address, other=other)
 
 
 def program(tags_and_descriptors, contexts):
@@ -849,7 +890,40 @@ def run_reset_pulse():
         run.accesses_at(after["last"] + 1000, [read(STATUS, expect=0), read(SEG_DROPS, expect=0)])
         at = after["last"] + 200
     first_sample_refused(run, at + 1300)
+    crossing_resets(run, max(run.bus_free, run.last_sample + SEGMENT_BUSY) + 100)
     return run
+
+
+CROSSING_X = 230
+CROSSING_Y = 231
+
+
+def crossing_resets(run, at, falls=(130, 360, 590), edge_counts=range(5, 10)):
+    # A read of CONTEXT[y] leaves y's word on the core's read data. A write of CONTEXT[x] follows, with
+    # reads of x and y queued behind it, and rst_n falls 5 to 9 clk edges after the write's address
+    # phase, for less than one period between two edges or across exactly one edge. Each queued read
+    # ends with ERROR or with OKAY and its own data (x old or new), and x then reads old or new for
+    # good. x is written again after each pulse, once the fabric side has seen the core leave reset.
+    period_ps = 889
+    y_word = 0x103D_BD59
+    old = 0x0006_BFE6
+    run.accesses_at(at, [write(context(CROSSING_Y), y_word), write(context(CROSSING_X), old)])
+    at = run.bus_free + 100
+    mark = 0
+    for edges in edge_counts:
+        for fall in falls:
+            for width in (period_ps - 60 - fall, period_ps):
+                mark += 1
+                new = (0x058F_78DE + 0x0101_0101 * mark) & 0xFFFF_FFFF
+                run.accesses_at(at, [read(context(CROSSING_Y), expect=y_word)], spacing=BULK_CYCLES)
+                run.accesses_at(at + 50, [write(context(CROSSING_X), new, caught=True, mark=True, pipelined=True),
+                                          read_either(context(CROSSING_X), old, new, pipelined=True),
+                                          read_either(context(CROSSING_Y), y_word, y_word)], spacing=BULK_CYCLES)
+                run.reset_pulse(mark, edges, fall, width, at + 50, at + 300)
+                run.accesses_at(at + 450, [read_either(context(CROSSING_X), old, new, retry=True),
+                                           write(context(CROSSING_X), new)], spacing=BULK_CYCLES)
+                old = new
+                at += 556
 
 
 def first_sample_refused(run, at):
@@ -1008,7 +1082,37 @@ def run_pucch16():
     run.segment("pucch_16b", 3, at=measured["last"] + SEGMENT_BUSY + 250)
     run.segment("pucch_16a", 3)
     run.segment("srs_b1", 5)
+    empty_lists(run)
     return run
+
+
+EMPTY_PUCCH = 0x0006_4001
+EMPTY_SRS = 0x000F_0008
+EMPTY_BASE = 200
+
+
+def empty_lists(run):
+    # Segments whose lists hold no user still write both histories. Tags 6 and 7 (PUCCH, four PRBs)
+    # play a list of count 0 and one of a single disabled entry, tag 8 (SRS, comb 4) a list of count 0,
+    # and each then plays a list whose windows cover every noise tap, so its noise is the floor.
+    # Tag 9 plays the tone with a list of count 0 and then a user on tap 10 whose extension the profile
+    # stops ahead of tap 13, which the tone leaves empty; without that profile it would reach tap 14.
+    covering = [sm.encode_context(1, prb=p, len_m1=15) for p in range(4)]
+    extended = sm.encode_context(1, cs=10, len_m1=0, ext_max=4)
+    first = {6: (EMPTY_PUCCH, sm.encode_b(EMPTY_BASE, 0, PUCCH_STEP, 0)),
+             7: (EMPTY_PUCCH, sm.encode_b(EMPTY_BASE + 4, 1, PUCCH_STEP, 0)),
+             8: (EMPTY_SRS, sm.encode_b(COVER_BASE, 0, 4095, 0)),
+             9: (TONE, sm.encode_b(EMPTY_BASE + 5, 0, 256, 15))}
+    second = {6: sm.encode_b(EMPTY_BASE, 4, PUCCH_STEP, 0), 7: sm.encode_b(EMPTY_BASE, 4, PUCCH_STEP, 0),
+              8: sm.encode_b(COVER_BASE, 4, 4095, 0), 9: sm.encode_b(EMPTY_BASE + 5, 1, 256, 15)}
+    run.accesses_at(run.bus_free, program(first, place(EMPTY_BASE, covering + [0, extended])))
+    played = {}
+    for tag in first:
+        played[tag] = run.segment("tone" if tag == 9 else "random", tag)
+    for tag in first:
+        run.accesses_at(played[tag]["last"] + SEGMENT_BUSY + 10, [write(seg_b(tag), second[tag])])
+    for tag in first:
+        run.segment("tone" if tag == 9 else "random", tag)
 
 
 def run_registers():
@@ -1044,7 +1148,29 @@ def run_registers():
                      read(STATUS, expect=0)])
     run.slot(bad["last"] + SEGMENT_BUSY + 1000)
     run.accesses_at(bad["last"] + SEGMENT_BUSY + 1100, [read(SLOT_COUNT, expect=2), read(SLOT_STATUS, expect=0)])
+    slot_boundary(run, max(run.bus_free, run.last_sample + SEGMENT_BUSY) + 100)
     return run
+
+
+def slot_boundary(run, at):
+    # A tag change on port 0 at subcarrier 10 of antenna 2 aborts the segment there, and a slot strobe is
+    # sampled d cycles after that sample, for d from -12 to 12. The other ports stay idle and the segment
+    # stops at the faulty sample. The event (0x39) must show in exactly one of SLOT_STATUS and STATUS, and
+    # each strobe counts once. CONTROL clears STATUS ahead of each segment, so the next strobe also
+    # replaces SLOT_STATUS.
+    run.accesses_at(at, program({3: (0x000B_0000, 0x0FFF_0000)}, {}))
+    at = run.bus_free + 10
+    fault = sm.fault_word(0, sm.FAULT_TAG, 2, 10, cut=True)
+    strobes = 2
+    for offset in range(-12, 13):
+        end = run.accesses_at(at, [write(CONTROL, 1)], spacing=BULK_CYCLES)
+        segment = run.segment("srs_a0", 3, at=end + 30, fault=fault, slot_ok=True)
+        event = segment["last"]
+        run.slot(event + offset - 1)
+        strobes += 1
+        at = run.accesses_at(event + max(offset, 0) + 110,
+                             [read_split(SLOT_STATUS, STATUS), read(SLOT_COUNT, expect=strobes)],
+                             spacing=BULK_CYCLES) + 10
 
 
 ROOT_14 = sm.encode_a(0, comb_code=0, start=0, length=14, q=46)
@@ -1098,7 +1224,48 @@ def run_tracker():
     run.segment("sparse", 0)
     run.segment("srs_c0", 7)
     run.segment("tone", 1)
+    tracker_lists(run)
     return run
+
+
+LIST_SRS = 0x000B_0000
+LIST_PUCCH = 0x0007_0001
+CROWDS = ((0, 14), (4, 16), (7, 15), (12, 20))
+
+
+def crowd_contexts():
+    # one-tap users in order of nominal start, (12 i) div n for user i of n, so that some share a start
+    return [sm.encode_context(1, cs=(12 * i) // n, prb=prb) for prb, n in CROWDS for i in range(n)]
+
+
+def tracker_lists(run):
+    # Lists whose users reach the tracker late: entries 0 to 64 hold PRBs of 14, 16, 15 and 20 users
+    # (tag 2), and the 191 disabled entries 65 to 255 follow the last of them and precede the first,
+    # a user of PRB 0 (tag 3). With cs_step 0 the last crowd user is an SRS user on tap 0, followed by 47
+    # disabled entries (tag 4) and by 7 (tag 5). Then six SRS users share tap 0 ahead of one on tap 16
+    # (tag 6), and tag 2 plays the PUCCH list of 12 users in each of 16 PRBs with entry 35 disabled.
+    # The contexts are written while no segment reads any list.
+    crowd = crowd_contexts()
+    assert len(crowd) == 65
+    tags = {2: (LIST_PUCCH, sm.encode_b(0, 65, PUCCH_STEP, 0)), 3: (LIST_PUCCH, sm.encode_b(65, 192, PUCCH_STEP, 0)),
+            4: (LIST_SRS, sm.encode_b(64, 48, 0, 0)), 5: (LIST_SRS, sm.encode_b(64, 8, 0, 0)),
+            6: (LIST_SRS, sm.encode_b(192, 7, SRS_A_STEP, 0))}
+    contexts = place(0, crowd + [0] * 191)
+    end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10, program(tags, contexts), spacing=BULK_CYCLES)
+    crowded = run.segment("random", 2, at=end + 100)
+    last_user = run.segment("random", 3)
+    run.segment("random", 4)
+    short = run.segment("random", 5)
+
+    shared = [sm.encode_context(1, cs=0, len_m1=1)] * 6 + [sm.encode_context(1, cs=1, len_m1=1)]
+    run.accesses_at(last_user["last"] + SEGMENT_BUSY + 10, program({}, place(192, shared)), spacing=BULK_CYCLES)
+    run.segment("random", 6)
+
+    full = [sm.encode_context(i != 35, cs=i % 12, prb=i // 12) for i in range(192)]
+    end = run.accesses_at(max(crowded["last"], short["last"]) + SEGMENT_BUSY + 10,
+                          [write(seg_b(2), sm.encode_b(0, 192, PUCCH_STEP, 0))] + program({}, place(0, full)),
+                          spacing=BULK_CYCLES)
+    run.segment("random", 2, at=end + 100)
 
 
 def run_block_queue():
