@@ -64,6 +64,7 @@
       "rtl/top/sme_noise_floor.sv",
       "rtl/top/sme_pdp_history.sv",
       "rtl/top/sme_pending_buffer.sv",
+      "rtl/top/sme_pulse_sync.sv",
       "rtl/top/sme_record_format.sv",
       "rtl/top/sme_report.sv",
       "rtl/top/sme_tap_path.sv",
