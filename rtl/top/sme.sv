@@ -92,6 +92,8 @@ module sme (
   logic                  seg_close;
   logic                  seg_drop;
   logic                  rpt_drop;
+  logic                  list_start;
+  logic [3:0]            list_tag;
 
   // core reset
   sme_reset_sync u_core_reset_sync (
@@ -271,6 +273,21 @@ module sme (
   assign part_smp_tvalid[2] = smp2_tvalid && smp2_tready;
   assign part_smp_tvalid[3] = smp3_tvalid && smp3_tready;
 
+  // last subcarrier of a segment at port 0
+  // The tracker fetches the segment's user list from here, while the partitions still hold the
+  // segment, so that the whole list is decoded before tap 0 arrives.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      list_start <= 1'b0;
+    end else begin
+      list_start <= smp0_tvalid && smp0_tready && smp0_tlast && (smp0_tuser[3:0] == 4'hf);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_tag <= smp0_tuser[9:6];
+  end
+
   // tap combiner, window tracker and histories
   sme_tap_path u_tap_path (
     .clk            (clk),
@@ -291,6 +308,8 @@ module sme (
     .tap3_tvalid    (tap_tvalid[3]),
     .tap3_tlast     (tap_tlast[3]),
     .tap3_tuser     (tap_tuser[3]),
+    .list_start     (list_start),
+    .list_tag       (list_tag),
     .seg_desc_a     (seg_desc_a),
     .seg_desc_b     (seg_desc_b),
     .ctx_rd_en      (ctx_rd_en),

@@ -5,9 +5,9 @@ module sme_record_format (
   input  logic [3:0]  seg_tag,
   input  logic        seg_format,
   input  logic        seg_abort,
+  input  logic        list_clear,
   input  logic        list_push,
   input  logic [13:0] list_entry,
-  output logic [5:0]  list_count,
   input  logic        result_push,
   input  logic [5:0]  result_slot,
   input  logic [21:0] result_entry,
@@ -26,8 +26,6 @@ module sme_record_format (
   logic [15:0] noise_ready;
   logic [13:0] noise_table [16];
 
-  logic [13:0] list_head;
-  logic        list_not_empty;
   localparam int SLOTS = 48;
 
   logic [21:0] result_table [SLOTS];
@@ -37,13 +35,31 @@ module sme_record_format (
   logic        result_not_empty;
   logic        result_is_missed;
   logic [21:0] result_head;
-  logic        head_marker;
-  logic [7:0]  head_user;
-  logic        head_empty;
-  logic [3:0]  head_region;
+
+  logic        push_user;
+  logic [7:0]  push_index;
+  logic [255:0] listed;
+  logic [255:0] windowed;
+  logic [15:0][7:0] region_users;
+  logic [7:0]  frontier;
+  logic        list_started;
+  logic        list_ended;
+
+  logic [7:0]  scan_index;
+  logic        scan_look;
+  logic        scan_listed;
+  logic        scan_step;
+  logic        user_valid;
+  logic [7:0]  user_index;
+  logic        user_windowed;
+  logic [3:0]  region;
+  logic [7:0]  region_taken;
+  logic        region_done;
+  logic        marker_due;
   logic        pop;
   logic        pop_result;
   logic        finished;
+  logic        armed;
 
   logic        pop_valid;
   logic        pop_marker;
@@ -60,22 +76,86 @@ module sme_record_format (
   logic [63:0] held;
   logic        close_stage;
 
-  // pending users in list order
-  sme_pending_buffer #(.WIDTH(14), .DEPTH(48)) u_user_list (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (seg_abort),
-    .push      (list_push),
-    .push_data (list_entry),
-    .pop       (pop),
-    .head      (list_head),
-    .not_empty (list_not_empty),
-    .count     (list_count)
-  );
+  // users of the list by context index
+  // Only windowed users take a result slot. Every user of the list keeps one bit here instead of a
+  // queue entry, so that a crowded region cannot stop the fetch while its records wait for the noise.
+  assign push_user = list_push && !list_entry[13];
+  assign push_index = list_entry[12:5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || list_clear) begin
+      listed <= '0;
+      windowed <= '0;
+      region_users <= '0;
+      frontier <= '0;
+      list_started <= 1'b0;
+      list_ended <= 1'b0;
+    end else begin
+      if (push_user) begin
+        listed[push_index] <= 1'b1;
+        windowed[push_index] <= !list_entry[4];
+        region_users[list_entry[3:0]] <= region_users[list_entry[3:0]] + 8'd1;
+        frontier <= push_index + 8'd1;
+        list_started <= 1'b1;
+      end
+      if (list_push && list_entry[13]) begin
+        list_ended <= 1'b1;
+      end
+    end
+  end
+
+  // list scan, one entry a cycle behind the fetch
+  assign scan_look = list_started && (scan_index != frontier);
+  assign scan_listed = listed[scan_index];
+  assign scan_step = scan_look && (!scan_listed || !user_valid || pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || list_clear) begin
+      scan_index <= '0;
+      user_valid <= 1'b0;
+    end else begin
+      if (push_user && !list_started) begin
+        scan_index <= push_index;
+      end else if (scan_step) begin
+        scan_index <= scan_index + 8'd1;
+      end
+      if (scan_step && scan_listed) begin
+        user_valid <= 1'b1;
+      end else if (pop) begin
+        user_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_step && scan_listed) begin
+      user_index <= scan_index;
+      user_windowed <= windowed[scan_index];
+    end
+  end
+
+  // region of the next user
+  // A region's count is final once a later user has been listed, and the regions with no users are
+  // passed one a cycle.
+  assign region_done = (region_taken == region_users[region]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || list_clear) begin
+      region <= '0;
+      region_taken <= '0;
+    end else begin
+      if (user_valid && region_done) begin
+        region <= region + 4'd1;
+        region_taken <= '0;
+      end else if (pop) begin
+        region_taken <= region_taken + 8'd1;
+      end
+    end
+  end
 
   // results of the windowed users by slot
   // A user can lose its window while an earlier user's window is still open, so results arrive out
-  // of list order and are placed by the slot given to each user when it was queued.
+  // of list order and are placed by the slot each user took when it left the queue.
   always_ff @(posedge clk) begin
     if (result_push) begin
       result_table[result_slot] <= result_entry;
@@ -83,7 +163,7 @@ module sme_record_format (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
+    if (!rst_n || seg_abort || list_clear) begin
       result_ready <= '0;
       result_missed <= '0;
       read_slot <= '0;
@@ -115,7 +195,7 @@ module sme_record_format (
     if (!rst_n || seg_abort) begin
       noise_ready <= '0;
     end else begin
-      if (seg_start) begin
+      if (seg_start || list_clear) begin
         noise_ready <= '0;
       end else if (noise_valid) begin
         noise_ready[noise_region] <= 1'b1;
@@ -133,36 +213,40 @@ module sme_record_format (
   end
 
   // release in user order once the region noise is known
-  assign head_marker = list_head[13];
-  assign head_user = list_head[12:5];
-  assign head_empty = list_head[4];
-  assign head_region = list_head[3:0];
+  assign marker_due = armed && list_ended && !user_valid && !scan_look;
 
-  assign pop = list_not_empty && !finished
-            && (head_marker || (noise_ready[head_region] && (head_empty || result_not_empty)));
-  assign pop_result = pop && !head_marker && !head_empty;
+  assign pop = armed && !finished && user_valid && !region_done && noise_ready[region]
+            && (!user_windowed || result_not_empty);
+  assign pop_result = pop && user_windowed;
 
+  // the list can be complete before its segment opens
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort) begin
+      armed <= 1'b0;
       finished <= 1'b0;
       pop_valid <= 1'b0;
       pop_marker <= 1'b0;
     end else begin
       if (seg_start) begin
+        armed <= 1'b1;
+      end else if (list_clear) begin
+        armed <= 1'b0;
+      end
+      if (list_clear) begin
         finished <= 1'b0;
-      end else if (pop && head_marker) begin
+      end else if (marker_due && !finished) begin
         finished <= 1'b1;
       end
-      pop_valid <= pop;
-      pop_marker <= head_marker;
+      pop_valid <= pop || (marker_due && !finished);
+      pop_marker <= !pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    pop_user <= head_user;
+    pop_user <= user_index;
     pop_signal <= (pop_result && !result_is_missed) ? result_head[21:8] : 14'd0;
     pop_offset <= (pop_result && !result_is_missed) ? result_head[7:0] : 8'd0;
-    pop_region <= head_region;
+    pop_region <= region;
   end
 
   // record fields

@@ -19,6 +19,9 @@ module sme_tap_path (
   input  logic              tap3_tlast,
   input  logic [3:0]        tap3_tuser,
 
+  input  logic              list_start,
+  input  logic [3:0]        list_tag,
+
   input  logic [15:0][31:0] seg_desc_a,
   input  logic [15:0][31:0] seg_desc_b,
 
@@ -77,9 +80,9 @@ module sme_tap_path (
   logic [3:0]  noise_region;
   logic [13:0] noise_log;
 
+  logic        list_clear;
   logic        list_push;
   logic [13:0] list_entry;
-  logic [5:0]  list_count;
   logic        result_push;
   logic [5:0]  result_slot;
   logic [21:0] result_entry;
@@ -177,6 +180,9 @@ module sme_tap_path (
     .comb_tag       (comb_tag),
     .comb_abort     (comb_abort),
     .accept_ready   (accept_ready),
+    .list_start     (list_start),
+    .list_tag       (list_tag),
+    .list_clear     (list_clear),
     .seg_desc_a     (seg_desc_a),
     .seg_desc_b     (seg_desc_b),
     .ctx_rd_en      (ctx_rd_en),
@@ -211,7 +217,6 @@ module sme_tap_path (
     .noise_energy   (noise_energy),
     .list_push      (list_push),
     .list_entry     (list_entry),
-    .list_count     (list_count),
     .result_push    (result_push),
     .result_slot    (result_slot),
     .result_entry   (result_entry),
@@ -264,9 +269,9 @@ module sme_tap_path (
     .seg_tag      (seg_tag),
     .seg_format   (seg_format),
     .seg_abort    (seg_abort),
+    .list_clear   (list_clear),
     .list_push    (list_push),
     .list_entry   (list_entry),
-    .list_count   (list_count),
     .result_push  (result_push),
     .result_slot  (result_slot),
     .result_entry (result_entry),

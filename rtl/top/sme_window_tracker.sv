@@ -10,6 +10,10 @@ module sme_window_tracker (
   input  logic              comb_abort,
   output logic              accept_ready,
 
+  input  logic              list_start,
+  input  logic [3:0]        list_tag,
+  output logic              list_clear,
+
   input  logic [15:0][31:0] seg_desc_a,
   input  logic [15:0][31:0] seg_desc_b,
 
@@ -50,7 +54,6 @@ module sme_window_tracker (
 
   output logic              list_push,
   output logic [13:0]       list_entry,
-  input  logic [5:0]        list_count,
   output logic              result_push,
   output logic [5:0]        result_slot,
   output logic [21:0]       result_entry,
@@ -59,8 +62,8 @@ module sme_window_tracker (
 );
 
   localparam int LEAD = 12;
-  localparam int QUEUE_DEPTH = 8;
-  localparam int LIST_DEPTH = 48;
+  localparam int QUEUE_DEPTH = 48;
+  localparam int SLOTS = 48;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -71,14 +74,26 @@ module sme_window_tracker (
 
   typedef struct packed {
     logic [7:0] start;
-    logic [7:0] window_end;
-    logic [7:0] nominal;
+    logic [3:0] length;
+    logic [1:0] lag;
     logic [3:0] ext_count;
-    logic [5:0] slot;
   } user_t;
 
   // segment parameters
   logic        seg_active;
+  logic        seg_closed_seen;
+  logic        class_finished;
+  logic        first_tap;
+  logic        list_armed;
+  logic [3:0]  armed_tag;
+  logic        list_match;
+  logic        fetch_begin;
+  logic [3:0]  fetch_tag;
+  logic [31:0] fetch_desc_a;
+  logic [31:0] fetch_desc_b;
+  logic [4:0]  fetch_prb_field;
+  logic [7:0]  fetch_users;
+  logic        fetch_running;
   logic [3:0]  phase;
   logic        format;
   logic        leak;
@@ -172,17 +187,23 @@ module sme_window_tracker (
   logic [8:0]  region_high;
   logic        bound_empty;
   logic        bound_settled;
-  logic [5:0]  next_slot;
   logic [3:0]  upstream;
 
-  // user queue, entry 0 is the head
+  // user queue, with the head in a register
   user_t       queue [QUEUE_DEPTH];
-  logic [3:0]  queue_count;
+  logic [5:0]  queue_count;
+  logic [5:0]  write_slot;
+  logic [5:0]  read_slot;
+  logic [6:0]  queue_used;
   logic        queue_push;
   logic        queue_pop;
   user_t       queue_in;
   user_t       head;
   logic        head_valid;
+  logic        head_load;
+  logic [7:0]  head_end;
+  logic [7:0]  head_nominal;
+  logic [5:0]  pop_slot;
 
   // classifier
   logic        class_run;
@@ -247,7 +268,6 @@ module sme_window_tracker (
   // descriptor of the arriving segment
   assign desc_a_sel = seg_desc_a[comb_tag];
   assign desc_b_sel = seg_desc_b[comb_tag];
-  assign prb_field = (desc_a_sel[16:12] == 5'd0) ? 5'd1 : ((desc_a_sel[16:12] > 5'd16) ? 5'd16 : desc_a_sel[16:12]);
 
   always_comb begin
     users_clamped = desc_b_sel[15:8];
@@ -258,9 +278,63 @@ module sme_window_tracker (
     end
   end
 
+  // list fetch, from the last subcarrier or else from the first combined tap
+  // The list is normally fetched while the partitions still hold the segment. A first tap whose tag
+  // is not the fetched one starts the fetch again, so that a dropped or aborted segment cannot leave
+  // its list to the next one.
+  assign first_tap = comb_valid && comb_first && !seg_active;
+  assign list_match = list_armed && (armed_tag == comb_tag);
+  assign fetch_begin = first_tap ? !list_match : (list_start && !seg_active);
+  assign fetch_tag = first_tap ? comb_tag : list_tag;
+  assign fetch_desc_a = seg_desc_a[fetch_tag];
+  assign fetch_desc_b = seg_desc_b[fetch_tag];
+  assign fetch_prb_field = (fetch_desc_a[16:12] == 5'd0) ? 5'd1 : ((fetch_desc_a[16:12] > 5'd16) ? 5'd16 : fetch_desc_a[16:12]);
+
+  always_comb begin
+    fetch_users = fetch_desc_b[15:8];
+    if (fetch_desc_a[0] && (fetch_desc_b[15:8] > 8'd192)) begin
+      fetch_users = 8'd192;
+    end else if (!fetch_desc_a[0] && (fetch_desc_b[15:8] > 8'd48)) begin
+      fetch_users = 8'd48;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort) begin
+      list_armed <= 1'b0;
+      armed_tag <= '0;
+      list_clear <= 1'b0;
+      format <= 1'b0;
+      period_mask <= '0;
+      prb_count <= '0;
+      cs_step <= '0;
+    end else begin
+      list_clear <= fetch_begin;
+      if (first_tap) begin
+        list_armed <= 1'b0;
+      end else if (fetch_begin) begin
+        list_armed <= 1'b1;
+        armed_tag <= list_tag;
+      end
+      if (fetch_begin) begin
+        format <= fetch_desc_a[0];
+        case (fetch_desc_a[3:2])
+          2'd0: period_mask <= 8'd255;
+          2'd1: period_mask <= 8'd127;
+          default: period_mask <= 8'd63;
+        endcase
+        prb_count <= fetch_prb_field;
+        cs_step <= fetch_desc_b[27:16];
+      end
+    end
+  end
+
+  // segment
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort) begin
       seg_active <= 1'b0;
+      seg_closed_seen <= 1'b0;
+      class_finished <= 1'b0;
       phase <= '0;
       seg_open <= 1'b0;
       seg_open_users <= '0;
@@ -268,18 +342,16 @@ module sme_window_tracker (
       seg_tag <= '0;
       seg_format <= 1'b0;
       seg_ext_margin <= '0;
-      format <= 1'b0;
       leak <= 1'b0;
-      period_mask <= '0;
-      prb_count <= '0;
-      cs_step <= '0;
       accept_ready <= 1'b0;
     end else begin
       seg_open <= 1'b0;
       seg_start <= 1'b0;
       accept_ready <= init_done && !seg_active && !(comb_valid && comb_first);
-      if (comb_valid && comb_first && !seg_active) begin
+      if (first_tap) begin
         seg_active <= 1'b1;
+        seg_closed_seen <= 1'b0;
+        class_finished <= 1'b0;
         phase <= 4'd1;
         seg_open <= 1'b1;
         seg_open_users <= users_clamped;
@@ -287,17 +359,18 @@ module sme_window_tracker (
         seg_tag <= comb_tag;
         seg_format <= desc_a_sel[0];
         seg_ext_margin <= {desc_b_sel[31:28], 6'd0};
-        format <= desc_a_sel[0];
         leak <= desc_a_sel[0] && desc_a_sel[25];
-        case (desc_a_sel[3:2])
-          2'd0: period_mask <= 8'd255;
-          2'd1: period_mask <= 8'd127;
-          default: period_mask <= 8'd63;
-        endcase
-        prb_count <= prb_field;
-        cs_step <= desc_b_sel[27:16];
       end else begin
         if (seg_closed) begin
+          seg_closed_seen <= 1'b1;
+        end
+        if (seg_done) begin
+          class_finished <= 1'b1;
+        end
+
+        // A list without users can close its records before the classifier has started. The
+        // segment stays open until both are done, so that its histories are still updated.
+        if ((seg_closed || seg_closed_seen) && (seg_done || class_finished)) begin
           seg_active <= 1'b0;
         end
         if (seg_active && (phase != 4'd15)) begin
@@ -315,13 +388,11 @@ module sme_window_tracker (
     end
   end
 
-  // context reads, one a cycle while the queues have room
+  // context reads, one a cycle while the queue has room
   assign upstream = 4'(ctx_rd_en) + 4'(read_valid[0]) + 4'(read_valid[1])
                   + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid);
   assign in_flight = upstream + 4'(hold_valid) + 4'(bound_valid);
-  assign issue = (fetch_left != 8'd0)
-              && ((queue_count + in_flight) < 4'(QUEUE_DEPTH))
-              && ((7'(list_count) + 7'(in_flight) + 7'(list_push)) < 7'(LIST_DEPTH));
+  assign issue = !fetch_begin && (fetch_left != 8'd0) && ((queue_used + 7'(in_flight)) < 7'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort) begin
@@ -330,11 +401,13 @@ module sme_window_tracker (
       ctx_rd_en <= 1'b0;
       ctx_rd_addr <= '0;
       read_valid <= '0;
+    end else if (fetch_begin) begin
+      fetch_left <= fetch_users;
+      fetch_addr <= fetch_desc_b[7:0];
+      ctx_rd_en <= 1'b0;
+      read_valid <= '0;
     end else begin
-      if (comb_valid && comb_first && !seg_active) begin
-        fetch_left <= users_clamped;
-        fetch_addr <= desc_b_sel[7:0];
-      end else if (issue) begin
+      if (issue) begin
         fetch_left <= fetch_left - 8'd1;
         fetch_addr <= fetch_addr + 8'd1;
       end
@@ -351,7 +424,7 @@ module sme_window_tracker (
 
   // context decode and cyclic shift offset
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
       s1_valid <= 1'b0;
       s1_mark <= 1'b0;
     end else begin
@@ -373,7 +446,7 @@ module sme_window_tracker (
   assign s1_shift = 8'((17'(s1_product) + 17'd128) >> 8);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
       s2_valid <= 1'b0;
       s2_mark <= 1'b0;
     end else begin
@@ -403,7 +476,7 @@ module sme_window_tracker (
 
   // window start
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
       s3_valid <= 1'b0;
       s3_mark <= 1'b0;
     end else begin
@@ -449,7 +522,7 @@ module sme_window_tracker (
   assign hold_room = hold_reach - hold_window_end;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
       hold_valid <= 1'b0;
       bound_valid <= 1'b0;
     end else begin
@@ -495,31 +568,27 @@ module sme_window_tracker (
   assign bound_settled = ({1'b0, bound_start} >= region_high);
 
   assign queue_push = bound_valid && !bound_empty;
-  assign queue_in = '{start: bound_start, window_end: bound_window_end, nominal: bound_nominal,
-                      ext_count: bound_ext_count, slot: next_slot};
+  assign queue_in = '{start: bound_start, length: 4'(bound_window_end - bound_start),
+                      lag: 2'(bound_nominal - bound_start), ext_count: bound_ext_count};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
       cursor_valid <= 1'b0;
       cursor_prb <= '0;
       cursor_low <= '0;
       cursor_high <= '0;
-      next_slot <= '0;
+      fetch_running <= fetch_begin;
       fetch_marker_done <= 1'b0;
       list_push <= 1'b0;
     end else begin
       list_push <= 1'b0;
-      if (comb_valid && comb_first && !seg_active) begin
-        cursor_valid <= 1'b0;
-        fetch_marker_done <= 1'b0;
-      end else if (bound_valid) begin
+      if (bound_valid) begin
         list_push <= 1'b1;
         cursor_valid <= 1'b1;
         cursor_prb <= bound_prb;
         cursor_low <= region_low;
         cursor_high <= region_high;
         if (!bound_empty) begin
-          next_slot <= (next_slot == 6'(LIST_DEPTH - 1)) ? 6'd0 : next_slot + 6'd1;
           if (bound_settled) begin
             cursor_low <= {1'b0, bound_window_end} + 9'd1;
           end
@@ -527,8 +596,8 @@ module sme_window_tracker (
             cursor_high <= bound_reach;
           end
         end
-      end else if (seg_active && (phase > 4'd2) && !fetch_marker_done && (fetch_left == 8'd0)
-                   && (in_flight == 4'd0) && !list_push && (list_count < 6'(LIST_DEPTH))) begin
+      end else if (fetch_running && !fetch_marker_done && (fetch_left == 8'd0)
+                   && (in_flight == 4'd0) && !list_push) begin
         list_push <= 1'b1;
         fetch_marker_done <= 1'b1;
       end
@@ -539,30 +608,54 @@ module sme_window_tracker (
     list_entry <= {!bound_valid, bound_index, bound_empty, format ? bound_prb : 4'd0};
   end
 
+  // user queue
+  // Only users that can still get a window take a place, so a crowded region costs no room.
   always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + (queue_push ? 4'd1 : 4'd0) - (queue_pop ? 4'd1 : 4'd0);
+    if (queue_push) begin
+      queue[write_slot] <= queue_in;
     end
   end
 
+  assign head_load = (queue_count != 6'd0) && (!head_valid || queue_pop);
+  assign queue_used = 7'(queue_count) + 7'(head_valid);
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_pop) begin
-        if (queue_push && (4'(i) == queue_count - 4'd1)) begin
-          queue[i] <= queue_in;
-        end else if (i < QUEUE_DEPTH - 1) begin
-          queue[i] <= queue[i+1];
-        end
-      end else if (queue_push && (4'(i) == queue_count)) begin
-        queue[i] <= queue_in;
+    if (!rst_n || seg_abort || fetch_begin) begin
+      queue_count <= '0;
+      write_slot <= '0;
+      read_slot <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_count + (queue_push ? 6'd1 : 6'd0) - (head_load ? 6'd1 : 6'd0);
+      if (queue_push) begin
+        write_slot <= (write_slot == 6'(QUEUE_DEPTH - 1)) ? 6'd0 : write_slot + 6'd1;
+      end
+      if (head_load) begin
+        read_slot <= (read_slot == 6'(QUEUE_DEPTH - 1)) ? 6'd0 : read_slot + 6'd1;
+        head_valid <= 1'b1;
+      end else if (queue_pop) begin
+        head_valid <= 1'b0;
       end
     end
   end
 
-  assign head = queue[0];
-  assign head_valid = (queue_count != 4'd0);
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= queue[read_slot];
+    end
+  end
+
+  assign head_end = head.start + {4'd0, head.length};
+  assign head_nominal = head.start + {6'd0, head.lag};
+
+  // result slots, taken in queue order as users leave the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
+      pop_slot <= '0;
+    end else if (queue_pop) begin
+      pop_slot <= (pop_slot == 6'(SLOTS - 1)) ? 6'd0 : pop_slot + 6'd1;
+    end
+  end
 
   // tap delay while the first users are fetched
   always_ff @(posedge clk) begin
@@ -638,9 +731,9 @@ module sme_window_tracker (
           tap <= tap + 9'd1;
         end
         if (start_next) begin
-          cur_end <= head.window_end;
+          cur_end <= head_end;
           ext_left <= head.ext_count;
-          if (head.start != head.window_end) begin
+          if (head.length != 4'd0) begin
             mode <= BASE;
           end else if (head.ext_count != 4'd0) begin
             mode <= EXTEND;
@@ -668,7 +761,7 @@ module sme_window_tracker (
             default: mode <= IDLE;
           endcase
         end
-        if (tap[8] && (mode == IDLE) && !head_valid && fetch_marker_done && (in_flight == 4'd0)) begin
+        if (tap[8] && (mode == IDLE) && !head_valid && (queue_count == 6'd0) && fetch_marker_done && (in_flight == 4'd0)) begin
           class_run <= 1'b0;
           seg_done <= 1'b1;
         end
@@ -679,7 +772,7 @@ module sme_window_tracker (
   // window slot and peak history
   always_ff @(posedge clk) begin
     if (start_next) begin
-      cur_slot <= head.slot;
+      cur_slot <= pop_slot;
       peak_history <= $signed(tap_history);
     end else if ((mode == BASE) && ($signed(tap_history) > peak_history)) begin
       peak_history <= $signed(tap_history);
@@ -722,7 +815,7 @@ module sme_window_tracker (
 
   always_ff @(posedge clk) begin
     acc_tap <= tap[7:0];
-    acc_nominal <= head.nominal;
+    acc_nominal <= head_nominal;
     acc_slot <= cur_slot;
     acc_energy <= delay_line[LEAD-1];
   end
@@ -835,7 +928,7 @@ module sme_window_tracker (
     result_slots[1] <= result_slots[0];
     result_offset[0] <= peak_tap - user_nominal;
     result_offset[1] <= result_offset[0];
-    miss_slot <= head.slot;
+    miss_slot <= pop_slot;
   end
 
   assign result_push = result_valid[1];
