@@ -366,7 +366,9 @@ record of a segment and always closes a whole segment. A segment with no
 record sends nothing.
 
 With ``rpt_tready`` held high, the last record of a segment leaves at most 700
-cycles after the segment's last subcarrier is taken. While ``rpt_tready`` is low,
+cycles after the segment's last subcarrier is taken, for every SRS list and for
+PUCCH lists of at most 16 users a PRB. Records leave one a cycle, so a PUCCH
+list with more users in its last PRBs can end later. While ``rpt_tready`` is low,
 records wait in a 256-entry buffer behind the output register, so 257 records
 can wait in all. A segment is
 admitted only if all its user entries fit. Otherwise all its records are
@@ -712,7 +714,8 @@ two distribution stages and each partition's local stage. The partition's
 same cycle on all four ports. Counting the first rising edge of ``clk`` that
 sees ``rst_n`` high as cycle 0, the first sample is taken at cycle 7. A
 sample offered at cycle 6 or earlier is lost, because the partition receives
-``smpN_tvalid`` only while ``smpN_tready`` is high. The
+``smpN_tvalid`` only while ``smpN_tready`` is high. A slot strobe at cycle 4
+or later is counted in functional mode, and one at cycles 0 to 3 is not. The
 partitions then wait for the next segment start. Core-domain accesses keep ending with ERROR until the fabric
 side has seen the core leave reset, two ``fabric_clk`` cycles after the top's
 core logic leaves it, or three after a core reset shorter than one

@@ -805,7 +805,8 @@ partitions. The report stream carries at most 48 SRS or 192 PUCCH records a
 segment, one a cycle, far below the segment rate.
 
 The last record of a segment must leave at most 700 cycles after its last
-subcarrier enters, with ``rpt_tready`` held high. The table counts clock
+subcarrier enters, with ``rpt_tready`` held high, for every SRS list and for
+PUCCH lists of at most 16 users a PRB. The table counts clock
 edges as the testbench does, from the edge that takes the last subcarrier at
 the ``smpN_`` ports to the edge at which the sink takes the last record, for an
 SRS segment of 48 users. Each step is the pipeline depth of the RTL at commit
@@ -856,8 +857,14 @@ SRS segment of 48 users. Each step is the pipeline depth of the RTL at commit
 
 Tap 255 is in the partition's tap output register 552 cycles after the last
 sample, and the top takes it one edge later. With fewer users the total falls
-by one cycle for each user. PUCCH records leave PRB by PRB, so a PUCCH segment
-ends earlier than an SRS segment with the same number of users.
+by one cycle for each user. PUCCH records leave PRB by PRB, one a cycle, once
+the PRB's noise is known. A PUCCH segment whose users are spread over its PRBs
+therefore ends earlier than an SRS segment with the same number of users, but
+the records of PRB 15 leave after tap 255 as an SRS segment's do. With every
+user in PRB 15 the last record leaves 638 cycles after the last subcarrier for
+48 users, as for SRS, 686 for 96 and 740 for 150, so a PRB 15 of more than
+110 users passes the limit. With at most 16 users a PRB the records of each
+PRB have left before those of the next are released.
 
 .. list-table::
    :header-rows: 1
