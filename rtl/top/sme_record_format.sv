@@ -9,10 +9,10 @@ module sme_record_format (
   input  logic        list_push,
   input  logic [13:0] list_entry,
   input  logic        result_push,
-  input  logic [5:0]  result_slot,
+  input  logic [6:0]  result_slot,
   input  logic [21:0] result_entry,
   input  logic        miss_push,
-  input  logic [5:0]  miss_slot,
+  input  logic [6:0]  miss_slot,
   input  logic        noise_valid,
   input  logic [3:0]  noise_region,
   input  logic [13:0] noise_log,
@@ -26,12 +26,14 @@ module sme_record_format (
   logic [15:0] noise_ready;
   logic [13:0] noise_table [16];
 
-  localparam int SLOTS = 48;
+  // A PUCCH segment has at most 120 results waiting: at most one window starts a tap, and a PRB's
+  // records leave one a cycle from 18 cycles after its last tap. The slot index wraps unchecked.
+  localparam int SLOTS = 128;
 
   logic [21:0] result_table [SLOTS];
   logic [SLOTS-1:0] result_ready;
   logic [SLOTS-1:0] result_missed;
-  logic [5:0]  read_slot;
+  logic [6:0]  read_slot;
   logic        result_not_empty;
   logic        result_is_missed;
   logic [21:0] result_head;
@@ -169,19 +171,19 @@ module sme_record_format (
       read_slot <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (pop_result && (read_slot == 6'(i))) begin
+        if (pop_result && (read_slot == 7'(i))) begin
           result_ready[i] <= 1'b0;
-        end else if ((result_push && (result_slot == 6'(i))) || (miss_push && (miss_slot == 6'(i)))) begin
+        end else if ((result_push && (result_slot == 7'(i))) || (miss_push && (miss_slot == 7'(i)))) begin
           result_ready[i] <= 1'b1;
         end
-        if (miss_push && (miss_slot == 6'(i))) begin
+        if (miss_push && (miss_slot == 7'(i))) begin
           result_missed[i] <= 1'b1;
-        end else if (result_push && (result_slot == 6'(i))) begin
+        end else if (result_push && (result_slot == 7'(i))) begin
           result_missed[i] <= 1'b0;
         end
       end
       if (pop_result) begin
-        read_slot <= (read_slot == 6'(SLOTS - 1)) ? 6'd0 : read_slot + 6'd1;
+        read_slot <= read_slot + 7'd1;
       end
     end
   end

@@ -84,10 +84,10 @@ module sme_tap_path (
   logic        list_push;
   logic [13:0] list_entry;
   logic        result_push;
-  logic [5:0]  result_slot;
+  logic [6:0]  result_slot;
   logic [21:0] result_entry;
   logic        miss_push;
-  logic [5:0]  miss_slot;
+  logic [6:0]  miss_slot;
 
   // retiming beside each partition
   sme_tap_retime u_retime0 (

@@ -55,15 +55,14 @@ module sme_window_tracker (
   output logic              list_push,
   output logic [13:0]       list_entry,
   output logic              result_push,
-  output logic [5:0]        result_slot,
+  output logic [6:0]        result_slot,
   output logic [21:0]       result_entry,
   output logic              miss_push,
-  output logic [5:0]        miss_slot
+  output logic [6:0]        miss_slot
 );
 
   localparam int LEAD = 12;
   localparam int QUEUE_DEPTH = 48;
-  localparam int SLOTS = 48;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -113,9 +112,29 @@ module sme_window_tracker (
   logic [7:0]  read_index [2];
   logic        issue;
   logic [3:0]  in_flight;
+  logic        issue_replay;
+  logic [2:0]  read_replayed;
+  logic        list_idle;
+
+  // users read while the queue was full, by context index
+  logic [6:0]  places_taken;
+  logic [6:0]  replay_places;
+  logic        room;
+  logic        defer;
+  logic        deferring;
+  logic [31:0][7:0] pending;
+  logic [7:0]  frontier;
+  logic [7:0]  replay_addr;
+  logic        replay_open;
+  logic [7:0]  replay_chunk;
+  logic        replay_hit;
+  logic [2:0]  replay_offset;
+  logic [7:0]  replay_target;
 
   logic        s1_valid;
   logic        s1_mark;
+  logic        s1_scanned;
+  logic        s1_replayed;
   logic [7:0]  s1_index;
   logic [3:0]  s1_prb;
   logic [1:0]  s1_pre;
@@ -203,7 +222,7 @@ module sme_window_tracker (
   logic        head_load;
   logic [7:0]  head_end;
   logic [7:0]  head_nominal;
-  logic [5:0]  pop_slot;
+  logic [6:0]  pop_slot;
 
   // classifier
   logic        class_run;
@@ -212,7 +231,7 @@ module sme_window_tracker (
   window_t     mode;
   logic [7:0]  cur_end;
   logic [3:0]  ext_left;
-  logic [5:0]  cur_slot;
+  logic [6:0]  cur_slot;
   logic        head_due;
   logic        current_owns;
   logic signed [15:0] peak_history;
@@ -237,7 +256,7 @@ module sme_window_tracker (
   logic        acc_region_last;
   logic [7:0]  acc_tap;
   logic [7:0]  acc_nominal;
-  logic [5:0]  acc_slot;
+  logic [6:0]  acc_slot;
   logic [33:0] acc_energy;
   logic [38:0] signal_sum;
   logic [33:0] peak_energy;
@@ -260,7 +279,7 @@ module sme_window_tracker (
   logic        peak_wraps;
 
   logic [1:0]  result_valid;
-  logic [5:0]  result_slots [2];
+  logic [6:0]  result_slots [2];
   logic [7:0]  result_offset [2];
   logic [38:0] result_sum;
   logic [13:0] result_log;
@@ -388,11 +407,63 @@ module sme_window_tracker (
     end
   end
 
-  // context reads, one a cycle while the queue has room
+  // context reads, one a cycle
   assign upstream = 4'(ctx_rd_en) + 4'(read_valid[0]) + 4'(read_valid[1])
                   + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid);
   assign in_flight = upstream + 4'(hold_valid) + 4'(bound_valid);
-  assign issue = !fetch_begin && (fetch_left != 8'd0) && ((queue_used + 7'(in_flight)) < 7'(QUEUE_DEPTH));
+
+  // queue places
+  assign places_taken = queue_used + 7'(s2_valid) + 7'(s3_valid) + 7'(hold_valid) + 7'(bound_valid);
+  assign replay_places = places_taken + 7'(read_replayed[0]) + 7'(read_replayed[1]) + 7'(read_replayed[2])
+                       + 7'(s1_replayed);
+  assign room = places_taken < 7'(QUEUE_DEPTH);
+
+  // deferred users
+  // The first user without a queue place, and every enabled entry read after it, is marked here
+  // instead of entering the pipeline, so the read goes on through the disabled entries. Marked
+  // entries are read again in list order as places free, eight entries a cycle passed when unmarked.
+  assign defer = s1_scanned && (deferring || (s1_valid && !room));
+  assign replay_open = deferring && (replay_addr != frontier);
+  assign replay_chunk = pending[replay_addr[7:3]] & (8'hff << replay_addr[2:0]);
+  assign replay_hit = replay_chunk != 8'd0;
+
+  always_comb begin
+    replay_offset = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (replay_chunk[i]) begin
+        replay_offset = 3'(i);
+      end
+    end
+  end
+
+  assign replay_target = {replay_addr[7:3], replay_offset};
+  assign issue_replay = !fetch_begin && replay_open && replay_hit && (replay_places < 7'(QUEUE_DEPTH));
+  assign issue = !fetch_begin && !issue_replay && (fetch_left != 8'd0);
+  assign list_idle = (fetch_left == 8'd0) && !replay_open && !s1_scanned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
+      deferring <= 1'b0;
+      pending <= '0;
+      frontier <= '0;
+      replay_addr <= '0;
+    end else begin
+      if (s1_scanned) begin
+        frontier <= s1_index + 8'd1;
+      end
+      if (defer) begin
+        deferring <= 1'b1;
+        pending[s1_index[7:3]][s1_index[2:0]] <= s1_valid || s1_mark;
+      end
+      if (defer && !deferring) begin
+        replay_addr <= s1_index;
+      end else if (issue_replay) begin
+        replay_addr <= replay_target + 8'd1;
+      end else if (replay_open && !replay_hit) begin
+        replay_addr <= (frontier[7:3] == replay_addr[7:3]) ? frontier : {replay_addr[7:3] + 5'd1, 3'd0};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort) begin
@@ -401,19 +472,22 @@ module sme_window_tracker (
       ctx_rd_en <= 1'b0;
       ctx_rd_addr <= '0;
       read_valid <= '0;
+      read_replayed <= '0;
     end else if (fetch_begin) begin
       fetch_left <= fetch_users;
       fetch_addr <= fetch_desc_b[7:0];
       ctx_rd_en <= 1'b0;
       read_valid <= '0;
+      read_replayed <= '0;
     end else begin
       if (issue) begin
         fetch_left <= fetch_left - 8'd1;
         fetch_addr <= fetch_addr + 8'd1;
       end
-      ctx_rd_en <= issue;
-      ctx_rd_addr <= fetch_addr;
+      ctx_rd_en <= issue || issue_replay;
+      ctx_rd_addr <= issue_replay ? replay_target : fetch_addr;
       read_valid <= {read_valid[0], ctx_rd_en};
+      read_replayed <= {read_replayed[1:0], issue_replay};
     end
   end
 
@@ -427,9 +501,13 @@ module sme_window_tracker (
     if (!rst_n || seg_abort || fetch_begin) begin
       s1_valid <= 1'b0;
       s1_mark <= 1'b0;
+      s1_scanned <= 1'b0;
+      s1_replayed <= 1'b0;
     end else begin
       s1_valid <= read_valid[1] && ctx_rd_data[0] && (!format || ({1'b0, ctx_rd_data[8:5]} < prb_count));
       s1_mark <= read_valid[1] && ctx_rd_data[0] && format && ({1'b0, ctx_rd_data[8:5]} >= prb_count);
+      s1_scanned <= read_valid[1] && !read_replayed[2];
+      s1_replayed <= read_valid[1] && read_replayed[2];
     end
   end
 
@@ -450,8 +528,8 @@ module sme_window_tracker (
       s2_valid <= 1'b0;
       s2_mark <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
-      s2_mark <= s1_mark;
+      s2_valid <= s1_valid && !defer;
+      s2_mark <= s1_mark && !defer;
     end
   end
 
@@ -502,7 +580,7 @@ module sme_window_tracker (
   // the held user is released by the next user of the list, or when the list is exhausted
   // An enabled entry on a PRB beyond the segment's count also ends the PRB, because PUCCH lists are
   // sorted by PRB. Waiting for the end of the list instead would place the last user of a PRB late.
-  assign hold_flush = hold_valid && !s3_valid && (s3_mark || ((fetch_left == 8'd0) && (upstream == 4'd0)));
+  assign hold_flush = hold_valid && !s3_valid && (s3_mark || (list_idle && (upstream == 4'd0)));
   assign hold_release = (hold_valid && s3_valid) || hold_flush;
   assign s3_same_region = !format || (s3_prb == hold_prb);
   assign hold_has_next = s3_valid && s3_same_region;
@@ -596,7 +674,7 @@ module sme_window_tracker (
             cursor_high <= bound_reach;
           end
         end
-      end else if (fetch_running && !fetch_marker_done && (fetch_left == 8'd0)
+      end else if (fetch_running && !fetch_marker_done && list_idle
                    && (in_flight == 4'd0) && !list_push) begin
         list_push <= 1'b1;
         fetch_marker_done <= 1'b1;
@@ -649,11 +727,12 @@ module sme_window_tracker (
   assign head_nominal = head.start + {6'd0, head.lag};
 
   // result slots, taken in queue order as users leave the queue
+  // The index wraps at 128 with the formatter's read slot, which is more than a segment can hold.
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort || fetch_begin) begin
       pop_slot <= '0;
     end else if (queue_pop) begin
-      pop_slot <= (pop_slot == 6'(SLOTS - 1)) ? 6'd0 : pop_slot + 6'd1;
+      pop_slot <= pop_slot + 7'd1;
     end
   end
 
