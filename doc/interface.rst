@@ -497,8 +497,8 @@ Descriptor A
 ------------
 
 One word per segment tag, read by each partition at the first sample of a
-segment and by the window tracker at the first combined tap. The top keeps the
-whole word as written and returns it on a read.
+segment and by the window tracker when port 0 takes the segment's last
+subcarrier. The top keeps the whole word as written and returns it on a read.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +541,8 @@ whole word as written and returns it on a read.
 Descriptor B
 ------------
 
-One word per segment tag, read by the window tracker at the first combined
-tap. The top keeps the whole word as written and returns it on a read, and the
+One word per segment tag, read by the window tracker when port 0 takes the
+segment's last subcarrier. The top keeps the whole word as written and returns it on a read, and the
 count is clamped where the tracker uses it.
 
 .. list-table::
@@ -658,10 +658,11 @@ as follows.
    * - Context table, AHB-Lite against the tracker
      - The tracker's reads come first. An AHB-Lite access waits for a cycle
        with no tracker read and is then applied whole. The tracker reads a
-       segment's contexts in list order from the segment's first combined
-       tap, during the tap read-out. A context written while its segment is
-       processed is used by that segment only if the write is applied before
-       the tracker reads that entry. Software therefore writes the contexts of
+       segment's descriptors and contexts in list order from the cycle in
+       which port 0 takes the segment's last subcarrier, before its tap
+       read-out, and may read an entry twice. A context written while its
+       segment is processed may be used by that segment or not. An access
+       waits at most until the tracker's reads of the list end. Software therefore writes the contexts of
        a segment between segments. A read returns the word last written.
    * - History macros
      - Used by the tracker only, with no access from the bus.
@@ -671,8 +672,8 @@ as follows.
        in the order produced.
    * - Descriptors A and B during a segment
      - Descriptor A is read by each partition at the segment's first sample,
-       and both descriptors by the tracker at the segment's first combined
-       tap, about 4,400 cycles later. A write between those two points gives
+       and both descriptors by the tracker when port 0 takes the segment's
+       last subcarrier, about 4,096 cycles later. A write between those two points gives
        the segment a mix of old and new settings. Software writes a tag's
        descriptors only while no segment of that tag is in flight.
    * - ``SEG_DROPS`` and ``RPT_DROPS`` against a drop

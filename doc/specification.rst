@@ -456,11 +456,40 @@ is 1/256 of a factor of two, about 0.0118 dB.
 Window tracker
 --------------
 
-The tracker reads descriptors A and B of the segment's tag when the first
-combined tap arrives. It then fetches the segment's user contexts from the
-context table and classifies the 256 combined taps ``E[t]`` one a cycle. The
-taps pass a 12-cycle delay so that the first users are decoded before tap 0
-reaches the classifier, and the history of each tap is read three taps ahead.
+The tracker fetches a segment's user list while the partitions still hold
+the segment. In the cycle in which port 0 takes the segment's last subcarrier,
+the top registers its tag, and the tracker reads descriptors A and B of that
+tag and then the list's context entries, one a cycle to the end of the list,
+about 300 cycles before tap 0 reaches the classifier. It classifies the 256
+combined taps ``E[t]`` one a cycle. The taps pass a 12-cycle delay, and the
+history of each tap is read three taps ahead.
+
+Decoded users enter a queue of 48 users that can still get a window. A user
+whose window is empty (the next user of its region starts at or below its
+start) takes no place. When the queue is full, the first user without a place
+and every enabled entry after it are marked in a 256-entry map by context
+index, and the read goes on through the rest of the list. Marked entries are
+read again in list order as places free, ahead of first reads, and eight
+entries without a mark are passed in a cycle. A user that waits for a place
+starts after the 48 queued users, whose starts are distinct taps, so it is
+queued before its start tap for every list.
+
+Each windowed user takes one of 128 result slots as it leaves the queue, and
+the slot is freed when its record leaves. The record formatter holds the list
+as maps of listed and windowed users by context index and releases records in
+list order, one a cycle, once the region's noise is known, 18 cycles after
+the region's last tap. A segment never holds more than 120 results waiting
+for their records, since records that take no slot (empty windows) and the
+passage from one PRB to the next are the only release cycles that free none.
+
+If the tag of a segment's first combined tap is not that of the fetched list
+(a dropped or aborted segment, or a core reset between the two), the tracker
+fetches the list again from that tap, with the 12-cycle tap delay as its only
+lead. A user then gets its window only if the entry after it is read about
+nine cycles before its start tap reaches the classifier, which lists of 12
+users a PRB meet. In legal traffic every segment's own last subcarrier starts
+its fetch. A segment stays open until both its records and its classifier are
+done, so a list without users still updates both histories.
 
 Users
 ~~~~~
