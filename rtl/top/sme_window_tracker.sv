@@ -99,10 +99,9 @@ module sme_window_tracker (
   logic [7:0]  period_mask;
   logic [4:0]  prb_count;
   logic [11:0] cs_step;
-  logic [31:0] desc_a_sel;
-  logic [31:0] desc_b_sel;
-  logic [4:0]  prb_field;
-  logic [7:0]  users_clamped;
+  logic [7:0]  list_users;
+  logic [3:0]  ext_thr;
+  logic        leak_enable;
 
   // user fetch
   logic [7:0]  fetch_left;
@@ -284,23 +283,11 @@ module sme_window_tracker (
   logic [38:0] result_sum;
   logic [13:0] result_log;
 
-  // descriptor of the arriving segment
-  assign desc_a_sel = seg_desc_a[comb_tag];
-  assign desc_b_sel = seg_desc_b[comb_tag];
-
-  always_comb begin
-    users_clamped = desc_b_sel[15:8];
-    if (desc_a_sel[0] && (desc_b_sel[15:8] > 8'd192)) begin
-      users_clamped = 8'd192;
-    end else if (!desc_a_sel[0] && (desc_b_sel[15:8] > 8'd48)) begin
-      users_clamped = 8'd48;
-    end
-  end
-
   // list fetch, from the last subcarrier or else from the first combined tap
   // The list is normally fetched while the partitions still hold the segment. A first tap whose tag
   // is not the fetched one starts the fetch again, so that a dropped or aborted segment cannot leave
-  // its list to the next one.
+  // its list to the next one. Every descriptor field of the segment is taken here, because software
+  // may rewrite the descriptors before the first tap.
   assign first_tap = comb_valid && comb_first && !seg_active;
   assign list_match = list_armed && (armed_tag == comb_tag);
   assign fetch_begin = first_tap ? !list_match : (list_start && !seg_active);
@@ -327,6 +314,9 @@ module sme_window_tracker (
       period_mask <= '0;
       prb_count <= '0;
       cs_step <= '0;
+      list_users <= '0;
+      ext_thr <= '0;
+      leak_enable <= 1'b0;
     end else begin
       list_clear <= fetch_begin;
       if (first_tap) begin
@@ -344,6 +334,9 @@ module sme_window_tracker (
         endcase
         prb_count <= fetch_prb_field;
         cs_step <= fetch_desc_b[27:16];
+        list_users <= fetch_users;
+        ext_thr <= fetch_desc_b[31:28];
+        leak_enable <= fetch_desc_a[0] && fetch_desc_a[25];
       end
     end
   end
@@ -373,12 +366,21 @@ module sme_window_tracker (
         class_finished <= 1'b0;
         phase <= 4'd1;
         seg_open <= 1'b1;
-        seg_open_users <= users_clamped;
         seg_start <= 1'b1;
         seg_tag <= comb_tag;
-        seg_format <= desc_a_sel[0];
-        seg_ext_margin <= {desc_b_sel[31:28], 6'd0};
-        leak <= desc_a_sel[0] && desc_a_sel[25];
+
+        // the fallback fetch latches the descriptors in this same cycle
+        if (fetch_begin) begin
+          seg_open_users <= fetch_users;
+          seg_format <= fetch_desc_a[0];
+          seg_ext_margin <= {fetch_desc_b[31:28], 6'd0};
+          leak <= fetch_desc_a[0] && fetch_desc_a[25];
+        end else begin
+          seg_open_users <= list_users;
+          seg_format <= format;
+          seg_ext_margin <= {ext_thr, 6'd0};
+          leak <= leak_enable;
+        end
       end else begin
         if (seg_closed) begin
           seg_closed_seen <= 1'b1;
