@@ -657,13 +657,15 @@ as follows.
      - Outcome
    * - Context table, AHB-Lite against the tracker
      - The tracker's reads come first. An AHB-Lite access waits for a cycle
-       with no tracker read and is then applied whole. The tracker reads a
-       segment's descriptors and contexts in list order from the cycle in
-       which port 0 takes the segment's last subcarrier, before its tap
-       read-out, and may read an entry twice. A context written while its
-       segment is processed may be used by that segment or not. An access
-       waits at most until the tracker's reads of the list end. Software therefore writes the contexts of
-       a segment between segments. A read returns the word last written.
+       with no tracker read and is then applied whole. The tracker takes a
+       segment's descriptors when port 0 takes the segment's last
+       subcarrier, and reads its contexts in list order from then on. A list
+       with more than 48 users that can get a window has entries read again
+       during the tap read-out. A context written while its segment is
+       processed may be used by that segment or not, and an access waits at
+       most until the tracker's reads of the list end. Software therefore
+       writes the contexts of a segment between segments. A read returns the
+       word last written.
    * - History macros
      - Used by the tracker only, with no access from the bus.
    * - Report buffer

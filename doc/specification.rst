@@ -458,9 +458,12 @@ Window tracker
 
 The tracker fetches a segment's user list while the partitions still hold
 the segment. In the cycle in which port 0 takes the segment's last subcarrier,
-the top registers its tag, and the tracker reads descriptors A and B of that
-tag and then the list's context entries, one a cycle to the end of the list,
-about 300 cycles before tap 0 reaches the classifier. It classifies the 256
+the top registers its tag, and the tracker takes every field of descriptors A
+and B of that tag that the segment uses (format, comb period, ``N_prb``,
+``cs_step``, base, user count, ``ext_thr`` and the leak bit) and holds them
+until the segment closes. It then reads the list's context entries, one a
+cycle to the end of the list, about 300 cycles before tap 0 reaches the
+classifier. It classifies the 256
 combined taps ``E[t]`` one a cycle. The taps pass a 12-cycle delay, and the
 history of each tap is read three taps ahead.
 
@@ -469,10 +472,14 @@ whose window is empty (the next user of its region starts at or below its
 start) takes no place. When the queue is full, the first user without a place
 and every enabled entry after it are marked in a 256-entry map by context
 index, and the read goes on through the rest of the list. Marked entries are
-read again in list order as places free, ahead of first reads, and eight
-entries without a mark are passed in a cycle. A user that waits for a place
-starts after the 48 queued users, whose starts are distinct taps, so it is
-queued before its start tap for every list.
+read again in list order as places free, ahead of first reads, during the
+tap read-out, and eight entries without a mark are passed in a cycle. A
+place frees only when a queued user leaves at its start tap, and every marked
+entry takes a read, empty or not. A list with many marked users that share a
+start can therefore place a later user after its start tap, and that user is
+then recorded as missed, with an empty window and its taps counted as noise.
+This limit is open: with 48 windowed users in PRBs 0 to 3 ahead, 52 users
+sharing a start in PRB 4 are placed in time and 56 are not.
 
 Each windowed user takes one of 128 result slots as it leaves the queue, and
 the slot is freed when its record leaves. The record formatter holds the list
@@ -484,7 +491,7 @@ passage from one PRB to the next are the only release cycles that free none.
 
 If the tag of a segment's first combined tap is not that of the fetched list
 (a dropped or aborted segment, or a core reset between the two), the tracker
-fetches the list again from that tap, with the 12-cycle tap delay as its only
+takes the descriptors and fetches the list again from that tap, with the 12-cycle tap delay as its only
 lead. A user then gets its window only if the entry after it is read about
 nine cycles before its start tap reaches the classifier, which lists of 12
 users a PRB meet. In legal traffic every segment's own last subcarrier starts
