@@ -1225,6 +1225,7 @@ def run_tracker():
     run.segment("srs_c0", 7)
     run.segment("tone", 1)
     tracker_lists(run)
+    shared_start(run)
     return run
 
 
@@ -1265,6 +1266,26 @@ def tracker_lists(run):
     end = run.accesses_at(max(crowded["last"], short["last"]) + SEGMENT_BUSY + 10,
                           [write(seg_b(2), sm.encode_b(0, 192, PUCCH_STEP, 0))] + program({}, place(0, full)),
                           spacing=BULK_CYCLES)
+    run.segment("random", 2, at=end + 100)
+
+
+def shared_start(run):
+    # Tag 2 plays a list of one-tap users on 48 distinct taps of PRBs 0 to 3, 100 users of PRB 4 on tap
+    # 64 and one of PRB 5 on tap 80, twice, so that the second segment also checks the noise-floor
+    # history. By the Window rules of the specification only the last of the users on tap 64 gets a
+    # window, and the user on tap 80, entry 148, lies beyond the tracker's 128 result slots. Then entry 108 becomes that user of PRB 5 and the list is
+    # cut to 109 entries, which leaves 60 users on tap 64.
+    first = [sm.encode_context(1, cs=cs, prb=prb) for prb in range(4) for cs in range(12)]
+    crowd = [sm.encode_context(1, cs=0, prb=4)] * 100
+    last = sm.encode_context(1, cs=0, prb=5)
+    entries = first + crowd + [last]
+    tags = {2: (LIST_PUCCH, sm.encode_b(0, len(entries), PUCCH_STEP, 0))}
+    end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10, program(tags, place(0, entries)), spacing=BULK_CYCLES)
+    run.segment("random", 2, at=end + 100)
+    run.segment("random", 2)
+
+    shorter = {2: (LIST_PUCCH, sm.encode_b(0, 109, PUCCH_STEP, 0))}
+    end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10, program(shorter, {108: last}), spacing=BULK_CYCLES)
     run.segment("random", 2, at=end + 100)
 
 
