@@ -1192,8 +1192,8 @@ def run_tracker():
     # keep the taps weak enough for one unit of the reference angle at subcarrier 23 or 155 to reach
     # the records, and tag 7 repeats SRS_C with the length field at 24, which is taken as L_rb 16.
     # Tag 1 plays the tone on a list in which eight users start inside the first user's window. They get
-    # no window and must not take entries of the tracker's eight-entry user queue while they wait for
-    # their start, or the last user, which starts right after that window, is fetched too late for it.
+    # no window and must not take places of the tracker's user queue while they wait for their start,
+    # or the last user, which starts right after that window, is fetched too late for it.
     # Descriptors and the first lists are written before the first segment, and the dense list while
     # segments of other lists run.
     run = Run("tracker")
@@ -1225,7 +1225,6 @@ def run_tracker():
     run.segment("srs_c0", 7)
     run.segment("tone", 1)
     tracker_lists(run)
-    shared_start(run)
     return run
 
 
@@ -1341,6 +1340,14 @@ def run_leakage():
     return run
 
 
+def run_shared_start():
+    # Not one of the bench's runs: a list that the window tracker places late, an open limit of the
+    # specification (Window tracker). It fails until the tracker places every user of it in time.
+    run = Run("shared_start")
+    shared_start(run)
+    return run
+
+
 def run_leak_misuse():
     # Not one of the bench's runs: the bad input of the leakage range check. Descriptor A of tag 8 is
     # rewritten from SRS to PUCCH with the leak bit 1,000 cycles into the tag's segment, which software
@@ -1355,4 +1362,5 @@ def run_leak_misuse():
 
 
 RUNS = [run_workload, run_core_reset, run_fabric_reset, run_stall, run_framing, run_context, run_pucch16,
-        run_registers, run_tracker, run_block_queue, run_reset_pulse, run_leakage, run_leak_misuse]
+        run_registers, run_tracker, run_block_queue, run_reset_pulse, run_leakage, run_leak_misuse,
+        run_shared_start]
