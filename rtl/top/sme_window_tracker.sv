@@ -62,7 +62,8 @@ module sme_window_tracker (
 );
 
   localparam int LEAD = 12;
-  localparam int QUEUE_DEPTH = 48;
+  localparam int QUEUE_DEPTH = 144;
+  localparam int SRS_USERS = 48;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -116,8 +117,8 @@ module sme_window_tracker (
   logic        list_idle;
 
   // users read while the queue was full, by context index
-  logic [6:0]  places_taken;
-  logic [6:0]  replay_places;
+  logic [7:0]  places_taken;
+  logic [7:0]  replay_places;
   logic        room;
   logic        defer;
   logic        deferring;
@@ -207,18 +208,19 @@ module sme_window_tracker (
   logic        bound_settled;
   logic [3:0]  upstream;
 
-  // user queue, with the head in a register
-  user_t       queue [QUEUE_DEPTH];
-  logic [5:0]  queue_count;
-  logic [5:0]  write_slot;
-  logic [5:0]  read_slot;
-  logic [6:0]  queue_used;
+  // user queue, shifting toward the head
+  logic [QUEUE_DEPTH-1:0][13:0] queue_window;
+  logic [SRS_USERS-1:0][3:0] queue_extension;
+  logic [QUEUE_DEPTH-1:0][13:0] window_shifted;
+  logic [SRS_USERS-1:0][3:0] extension_shifted;
+  logic [7:0]  queue_count;
+  logic [QUEUE_DEPTH:0] queue_tail;
+  logic [7:0]  queue_used;
   logic        queue_push;
   logic        queue_pop;
   user_t       queue_in;
   user_t       head;
   logic        head_valid;
-  logic        head_load;
   logic [7:0]  head_end;
   logic [7:0]  head_nominal;
   logic [6:0]  pop_slot;
@@ -415,10 +417,10 @@ module sme_window_tracker (
   assign in_flight = upstream + 4'(hold_valid) + 4'(bound_valid);
 
   // queue places
-  assign places_taken = queue_used + 7'(s2_valid) + 7'(s3_valid) + 7'(hold_valid) + 7'(bound_valid);
-  assign replay_places = places_taken + 7'(read_replayed[0]) + 7'(read_replayed[1]) + 7'(read_replayed[2])
-                       + 7'(s1_replayed);
-  assign room = places_taken < 7'(QUEUE_DEPTH);
+  assign places_taken = queue_used + 8'(s2_valid) + 8'(s3_valid) + 8'(hold_valid) + 8'(bound_valid);
+  assign replay_places = places_taken + 8'(read_replayed[0]) + 8'(read_replayed[1]) + 8'(read_replayed[2])
+                       + 8'(s1_replayed);
+  assign room = places_taken < 8'(QUEUE_DEPTH);
 
   // deferred users
   // The first user without a queue place, and every enabled entry read after it, is marked here
@@ -439,7 +441,7 @@ module sme_window_tracker (
   end
 
   assign replay_target = {replay_addr[7:3], replay_offset};
-  assign issue_replay = !fetch_begin && replay_open && replay_hit && (replay_places < 7'(QUEUE_DEPTH));
+  assign issue_replay = !fetch_begin && replay_open && replay_hit && (replay_places < 8'(QUEUE_DEPTH));
   assign issue = !fetch_begin && !issue_replay && (fetch_left != 8'd0);
   assign list_idle = (fetch_left == 8'd0) && !replay_open && !s1_scanned;
 
@@ -689,39 +691,46 @@ module sme_window_tracker (
   end
 
   // user queue
-  // Only users that can still get a window take a place, so a crowded region costs no room.
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[write_slot] <= queue_in;
+  // Only users that can still get a window take a place, so a crowded region costs no room. The
+  // depth of 144 places every user that the deferral map holds back before its start tap, in any
+  // PUCCH list of up to 192 entries. Extension counts are kept in the first 48 places only, because
+  // PUCCH users never extend and an SRS list has at most 48 users.
+  always_comb begin
+    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
+      queue_tail[i] = (queue_count == 8'(i));
     end
   end
 
-  assign head_load = (queue_count != 6'd0) && (!head_valid || queue_pop);
-  assign queue_used = 7'(queue_count) + 7'(head_valid);
+  assign window_shifted = {14'd0, queue_window[QUEUE_DEPTH-1:1]};
+  assign extension_shifted = {4'd0, queue_extension[SRS_USERS-1:1]};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && (queue_pop ? queue_tail[i+1] : queue_tail[i])) begin
+        queue_window[i] <= {queue_in.start, queue_in.length, queue_in.lag};
+      end else if (queue_pop) begin
+        queue_window[i] <= window_shifted[i];
+      end
+    end
+    for (int i = 0; i < SRS_USERS; i++) begin
+      if (queue_push && (queue_pop ? queue_tail[i+1] : queue_tail[i])) begin
+        queue_extension[i] <= queue_in.ext_count;
+      end else if (queue_pop) begin
+        queue_extension[i] <= extension_shifted[i];
+      end
+    end
+  end
+
+  assign queue_used = queue_count;
+  assign head_valid = queue_count != 8'd0;
+  assign head = '{start: queue_window[0][13:6], length: queue_window[0][5:2], lag: queue_window[0][1:0],
+                  ext_count: queue_extension[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort || fetch_begin) begin
       queue_count <= '0;
-      write_slot <= '0;
-      read_slot <= '0;
-      head_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count + (queue_push ? 6'd1 : 6'd0) - (head_load ? 6'd1 : 6'd0);
-      if (queue_push) begin
-        write_slot <= (write_slot == 6'(QUEUE_DEPTH - 1)) ? 6'd0 : write_slot + 6'd1;
-      end
-      if (head_load) begin
-        read_slot <= (read_slot == 6'(QUEUE_DEPTH - 1)) ? 6'd0 : read_slot + 6'd1;
-        head_valid <= 1'b1;
-      end else if (queue_pop) begin
-        head_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= queue[read_slot];
+      queue_count <= queue_count + 8'(queue_push) - 8'(queue_pop);
     end
   end
 
@@ -842,7 +851,7 @@ module sme_window_tracker (
             default: mode <= IDLE;
           endcase
         end
-        if (tap[8] && (mode == IDLE) && !head_valid && (queue_count == 6'd0) && fetch_marker_done && (in_flight == 4'd0)) begin
+        if (tap[8] && (mode == IDLE) && !head_valid && fetch_marker_done && (in_flight == 4'd0)) begin
           class_run <= 1'b0;
           seg_done <= 1'b1;
         end
