@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 
 .PHONY: mutant-proofs mutant-environment release early-ci signoff-partition signoff-top signoff-partition-b0 signoff-top-b0 all generated check-generated model-test func func-partition early early-partition \
-	floorplan-check ci ci-function ci-flow signoff signoff-status-clear leak-check leak-check-rtl shared-start clean
+	floorplan-check ci ci-function ci-flow signoff signoff-status-clear leak-check leak-check-rtl clean
 
 all: top-place
 
@@ -72,11 +72,6 @@ LEAK_PARTITION_SYNTH ?= $(PARTITION_SYNTH_NETLIST)
 LEAK_PARTITION_FINAL ?= $(PARTITION_RESULTS)/6_final.v
 LEAK_TOP_SYNTH ?= $(TOP_SYNTH_NETLIST)
 LEAK_TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
-
-# the window tracker's open limit of users sharing a start (specification, Window
-# tracker), a listed miss: the case fails until the tracker places every user in time
-shared-start:
-	$(PYTHON) scripts/leak_check_sim.py -j 2 --work build/shared_start --case shared_start --start zeros
 
 leak-check-rtl:
 	$(LEAK_CHECK) --work build/leak_check/rtl

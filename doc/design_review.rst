@@ -4,7 +4,8 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S10), with its
+or in the runs and design changes that followed (S7 to S16, S15 and S16 from
+a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
 passes. Whether that run would fail without the fix has been shown only where
@@ -279,4 +280,73 @@ the status says so.
      - The partition's ``smp_tvalid`` is ``smpN_tvalid`` gated by
        ``smpN_tready`` in the top.
      - reset_pulse
+     - fixed; the run fails without the fix
+   * - S11
+     - A user followed by disabled entries or by users that share its start,
+       or a PRB with 15 or more users: the hold stage released a user only
+       when the next eligible entry reached it, and the fetch held at most
+       eight users in the queue and in decode, so such users reached the
+       queue after their start tap had passed and got an empty window, with
+       their taps counted as noise.
+     - serious
+     - The tracker reads the list from the segment's last subcarrier at the
+       ports, about 300 cycles before tap 0 reaches the classifier. Users
+       that can still get a window wait in a queue of 144; users whose window
+       is empty take no place. Entries that find no place are marked in a map
+       and read again as places free, and results wait in 128 slots.
+     - tracker
+     - fixed; the run fails without the fix
+   * - S12
+     - A segment whose list holds no user (count 0, or one disabled entry)
+       closed at its list end marker before the classifier started, so it
+       updated neither the noise floor nor the power-delay profile and set
+       no valid flag.
+     - serious
+     - The segment stays open until both the records and the classifier
+       are done.
+     - pucch16
+     - fixed; the run fails without the fix
+   * - S13
+     - A status event in the three cycles between the top's copy of
+       ``STATUS`` to ``SLOT_STATUS`` and the partitions' clear was in
+       neither register.
+     - minor
+     - The copy takes the partitions' status as it stood in the cycle of
+       their clear, and ``SLOT_COUNT`` counts with it.
+     - registers
+     - fixed; the run fails without the fix
+   * - S14
+     - A core reset shorter than one ``fabric_clk`` cycle during a crossing
+       access: the fabric side could miss it, and the core applied the
+       still-held request a second time after the reset, so the next read
+       ended OKAY with another access's data.
+     - serious
+     - A flop that the core reset clears asynchronously, synchronized into
+       ``fabric_clk``, catches every reset; the core's request synchronizer
+       leaves reset showing a request, so a held request is waited out.
+     - reset_pulse
+     - fixed; the run fails without the fix
+   * - S15
+     - Descriptors read at two times: the list fetch took the format, the
+       PRB count, ``cs_step``, base and count at the last subcarrier, while
+       the report admission count, ``ext_thr``, the leak bit and the record
+       format were taken at the first combined tap. A descriptor B rewritten
+       in between made a segment produce more records than it reserved.
+     - minor
+     - Every descriptor field that a segment uses is taken when its list
+       fetch starts and held until the segment closes.
+     - tracker (no case rewrites a descriptor between the two points)
+     - fixed in the RTL; not shown by a failing case
+   * - S16
+     - 48 one-tap users in PRBs 0 to 3, then 100 users of PRB 4 on one start
+       and one user on tap 80: the queue is full before tap 0, every later
+       entry is read again as places free, and each empty user takes a place
+       and a read, so the owner of the shared start and the next user reach
+       the queue after their start taps and lose their windows.
+     - serious
+     - The queue holds 144 users, so deferral starts only behind at least
+       140 queued users with distinct starts, at most 48 entries are read
+       again, and the last of them reaches the head at least 28 taps before
+       its start.
+     - tracker
      - fixed; the run fails without the fix

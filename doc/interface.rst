@@ -660,7 +660,7 @@ as follows.
        with no tracker read and is then applied whole. The tracker takes a
        segment's descriptors when port 0 takes the segment's last
        subcarrier, and reads its contexts in list order from then on. A list
-       with more than 48 users that can get a window has entries read again
+       with more than 144 users that can get a window has entries read again
        during the tap read-out. A context written while its segment is
        processed may be used by that segment or not, and an access waits at
        most until the tracker's reads of the list end. Software therefore

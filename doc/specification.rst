@@ -467,19 +467,24 @@ classifier. It classifies the 256
 combined taps ``E[t]`` one a cycle. The taps pass a 12-cycle delay, and the
 history of each tap is read three taps ahead.
 
-Decoded users enter a queue of 48 users that can still get a window. A user
+Decoded users enter a queue of 144 users that can still get a window. A user
 whose window is empty (the next user of its region starts at or below its
-start) takes no place. When the queue is full, the first user without a place
-and every enabled entry after it are marked in a 256-entry map by context
-index, and the read goes on through the rest of the list. Marked entries are
-read again in list order as places free, ahead of first reads, during the
-tap read-out, and eight entries without a mark are passed in a cycle. A
-place frees only when a queued user leaves at its start tap, and every marked
-entry takes a read, empty or not. A list with many marked users that share a
-start can therefore place a later user after its start tap, and that user is
-then recorded as missed, with an empty window and its taps counted as noise.
-This limit is open: with 48 windowed users in PRBs 0 to 3 ahead, 52 users
-sharing a start in PRB 4 are placed in time and 56 are not.
+start) takes no place once it leaves the pipeline. The four stages between
+the context decode and the queue, the held user among them, also take
+places. When every place is taken, the first user without a place and every
+enabled entry after it are marked in a 256-entry map by context index, and
+the read goes on through the rest of the list. Marked entries are read again
+in list order as places free, ahead of first reads, during the tap read-out.
+An entry read again holds a place for eight cycles, and eight entries without
+a mark are passed in a cycle.
+
+Deferral therefore starts only behind at least 140 queued users with distinct
+start taps, so every deferred user that can still get a window starts at tap
+140 or later. A PUCCH list then has at most 48 marked entries, and an SRS list
+of at most 48 users never defers. Entries read again wait for places only
+while more than 91 taps remain before the first of these starts, and the last
+marked user reaches the head of the queue at least 28 taps before its start. No user of a
+list fetched from its segment's last subcarrier is placed after its start tap.
 
 Each windowed user takes one of 128 result slots as it leaves the queue, and
 the slot is freed when its record leaves. The record formatter holds the list

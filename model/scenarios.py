@@ -1225,6 +1225,7 @@ def run_tracker():
     run.segment("srs_c0", 7)
     run.segment("tone", 1)
     tracker_lists(run)
+    shared_start(run)
     return run
 
 
@@ -1340,14 +1341,6 @@ def run_leakage():
     return run
 
 
-def run_shared_start():
-    # Not one of the bench's runs: a list that the window tracker places late, an open limit of the
-    # specification (Window tracker). It fails until the tracker places every user of it in time.
-    run = Run("shared_start")
-    shared_start(run)
-    return run
-
-
 def run_leak_misuse():
     # Not one of the bench's runs: the bad input of the leakage range check. Descriptor A of tag 8 is
     # rewritten from SRS to PUCCH with the leak bit 1,000 cycles into the tag's segment, which software
@@ -1362,5 +1355,4 @@ def run_leak_misuse():
 
 
 RUNS = [run_workload, run_core_reset, run_fabric_reset, run_stall, run_framing, run_context, run_pucch16,
-        run_registers, run_tracker, run_block_queue, run_reset_pulse, run_leakage, run_leak_misuse,
-        run_shared_start]
+        run_registers, run_tracker, run_block_queue, run_reset_pulse, run_leakage, run_leak_misuse]
