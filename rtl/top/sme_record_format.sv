@@ -50,6 +50,7 @@ module sme_record_format (
   logic [7:0]  scan_index;
   logic        scan_look;
   logic        scan_listed;
+  logic        scan_windowed;
   logic        scan_step;
   logic        user_valid;
   logic [7:0]  user_index;
@@ -108,7 +109,18 @@ module sme_record_format (
 
   // list scan, one entry a cycle behind the fetch
   assign scan_look = list_started && (scan_index != frontier);
-  assign scan_listed = listed[scan_index];
+
+  always_comb begin
+    scan_listed = 1'b0;
+    scan_windowed = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      if (scan_index == 8'(i)) begin
+        scan_listed = listed[i];
+        scan_windowed = windowed[i];
+      end
+    end
+  end
+
   assign scan_step = scan_look && (!scan_listed || !user_valid || pop);
 
   always_ff @(posedge clk) begin
@@ -132,7 +144,7 @@ module sme_record_format (
   always_ff @(posedge clk) begin
     if (scan_step && scan_listed) begin
       user_index <= scan_index;
-      user_windowed <= windowed[scan_index];
+      user_windowed <= scan_windowed;
     end
   end
 
@@ -188,9 +200,28 @@ module sme_record_format (
     end
   end
 
-  assign result_not_empty = result_ready[read_slot];
-  assign result_is_missed = result_missed[read_slot];
-  assign result_head = result_table[read_slot];
+  // head of the slots
+  // Slots are read through a decoded select rather than an array index, since the index maps to
+  // a wider multiplexer tree.
+  always_comb begin
+    result_head = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_slot == 7'(i)) begin
+        result_head = result_table[i];
+      end
+    end
+  end
+
+  always_comb begin
+    result_not_empty = 1'b0;
+    result_is_missed = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_slot == 7'(i)) begin
+        result_not_empty = result_ready[i];
+        result_is_missed = result_missed[i];
+      end
+    end
+  end
 
   // region noise of the segment
   always_ff @(posedge clk) begin

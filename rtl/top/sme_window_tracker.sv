@@ -208,13 +208,17 @@ module sme_window_tracker (
   logic        bound_settled;
   logic [3:0]  upstream;
 
-  // user queue, shifting toward the head
-  logic [QUEUE_DEPTH-1:0][13:0] queue_window;
-  logic [SRS_USERS-1:0][3:0] queue_extension;
-  logic [QUEUE_DEPTH-1:0][13:0] window_shifted;
-  logic [SRS_USERS-1:0][3:0] extension_shifted;
+  // user queue, places written in turn, with the head held apart
+  logic [13:0] queue_window [QUEUE_DEPTH];
+  logic [3:0]  queue_extension [SRS_USERS];
   logic [7:0]  queue_count;
-  logic [QUEUE_DEPTH:0] queue_tail;
+  logic [7:0]  write_place;
+  logic [7:0]  next_place;
+  logic        head_from_push;
+  logic        head_load;
+  logic [13:0] next_window;
+  logic [3:0]  next_extension;
+  user_t       next_head;
   logic [7:0]  queue_used;
   logic        queue_push;
   logic        queue_pop;
@@ -695,44 +699,66 @@ module sme_window_tracker (
   // depth of 144 places every user that the deferral map holds back before its start tap, in any
   // PUCCH list of up to 192 entries. Extension counts are kept in the first 48 places only, because
   // PUCCH users never extend and an SRS list has at most 48 users.
-  always_comb begin
-    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
-      queue_tail[i] = (queue_count == 8'(i));
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_window[write_place] <= {queue_in.start, queue_in.length, queue_in.lag};
     end
   end
 
-  assign window_shifted = {14'd0, queue_window[QUEUE_DEPTH-1:1]};
-  assign extension_shifted = {4'd0, queue_extension[SRS_USERS-1:1]};
+  always_ff @(posedge clk) begin
+    if (queue_push && (write_place < 8'(SRS_USERS))) begin
+      queue_extension[write_place[5:0]] <= queue_in.ext_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || fetch_begin) begin
+      queue_count <= '0;
+      write_place <= '0;
+      next_place <= 8'd1;
+    end else begin
+      queue_count <= queue_count + 8'(queue_push) - 8'(queue_pop);
+      if (queue_push) begin
+        write_place <= (write_place == 8'(QUEUE_DEPTH - 1)) ? 8'd0 : write_place + 8'd1;
+      end
+      if (queue_pop) begin
+        next_place <= (next_place == 8'(QUEUE_DEPTH - 1)) ? 8'd0 : next_place + 8'd1;
+      end
+    end
+  end
+
+  // head of the queue
+  // The head is loaded from the place after it on a pop, or from the pushed user when that user
+  // is the next one, so that the classifier compares taps against a register.
+  assign head_from_push = (queue_count == 8'd0) || (queue_count == 8'd1);
+  assign head_load = queue_pop || (queue_push && (queue_count == 8'd0));
+
+  always_comb begin
+    next_window = '0;
+    next_extension = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push && (queue_pop ? queue_tail[i+1] : queue_tail[i])) begin
-        queue_window[i] <= {queue_in.start, queue_in.length, queue_in.lag};
-      end else if (queue_pop) begin
-        queue_window[i] <= window_shifted[i];
+      if (next_place == 8'(i)) begin
+        next_window = queue_window[i];
       end
     end
     for (int i = 0; i < SRS_USERS; i++) begin
-      if (queue_push && (queue_pop ? queue_tail[i+1] : queue_tail[i])) begin
-        queue_extension[i] <= queue_in.ext_count;
-      end else if (queue_pop) begin
-        queue_extension[i] <= extension_shifted[i];
+      if (next_place == 8'(i)) begin
+        next_extension = queue_extension[i];
       end
+    end
+  end
+
+  assign next_head = head_from_push ? queue_in : '{start: next_window[13:6], length: next_window[5:2],
+                                                   lag: next_window[1:0], ext_count: next_extension};
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= next_head;
     end
   end
 
   assign queue_used = queue_count;
   assign head_valid = queue_count != 8'd0;
-  assign head = '{start: queue_window[0][13:6], length: queue_window[0][5:2], lag: queue_window[0][1:0],
-                  ext_count: queue_extension[0]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || seg_abort || fetch_begin) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + 8'(queue_push) - 8'(queue_pop);
-    end
-  end
 
   assign head_end = head.start + {4'd0, head.length};
   assign head_nominal = head.start + {6'd0, head.lag};
