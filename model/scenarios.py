@@ -1244,7 +1244,8 @@ def tracker_lists(run):
     # (tag 2), and the 191 disabled entries 65 to 255 follow the last of them and precede the first,
     # a user of PRB 0 (tag 3). With cs_step 0 the last crowd user is an SRS user on tap 0, followed by 47
     # disabled entries (tag 4) and by 7 (tag 5). Then six SRS users share tap 0 ahead of one on tap 16
-    # (tag 6), and tag 2 plays the PUCCH list of 12 users in each of 16 PRBs with entry 35 disabled.
+    # (tag 6), and tag 2 plays the PUCCH list of 12 users in each of 16 PRBs with entry 35 disabled,
+    # from base 0 and from base 130.
     # The contexts are written while no segment reads any list.
     crowd = crowd_contexts()
     assert len(crowd) == 65
@@ -1265,6 +1266,14 @@ def tracker_lists(run):
     full = [sm.encode_context(i != 35, cs=i % 12, prb=i // 12) for i in range(192)]
     end = run.accesses_at(max(crowded["last"], short["last"]) + SEGMENT_BUSY + 10,
                           [write(seg_b(2), sm.encode_b(0, 192, PUCCH_STEP, 0))] + program({}, place(0, full)),
+                          spacing=BULK_CYCLES)
+    run.segment("random", 2, at=end + 100)
+
+    # the same list from base 130, so that the entries that wait for a queue place and are read again
+    # lie past context index 255
+    wrapped = {(130 + i) % 256: word for i, word in enumerate(full)}
+    end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10,
+                          [write(seg_b(2), sm.encode_b(130, 192, PUCCH_STEP, 0))] + program({}, wrapped),
                           spacing=BULK_CYCLES)
     run.segment("random", 2, at=end + 100)
 
