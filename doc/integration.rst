@@ -36,6 +36,11 @@ domain runs. A core reset loses the segment in flight and the records not yet
 sent. A fabric reset leaves the measurement running. The effects at each port
 are given in *Cavaillon-SME interface*, Resets at the ports.
 
+A core reset of any length, even one that no clock edge sees, ends with ERROR
+every core-domain access that the fabric side has not completed when it sees
+the reset (*Cavaillon-SME interface*, Core reset alone), and software retries
+it.
+
 ``test_mode`` makes the synchronizer outputs follow the reset ports, so that
 the tester controls reset during capture. It is tied to 0 in functional
 operation, as is ``scan_en``.
@@ -58,7 +63,8 @@ must not stall and cannot be stalled. A sample offered while ``smpN_tready`` is
 low is lost. ``slot_strobe`` comes from the slot timer of the same cell.
 
 The report port drives the L1 post-processing. The 700-cycle report latency
-holds while its ``rpt_tready`` stays high. While it is low, the block holds up
+holds while its ``rpt_tready`` stays high, for every SRS list and for PUCCH
+lists of at most 16 users a PRB. While it is low, the block holds up
 to 257 records and then refuses whole segments, counting them in
 ``RPT_DROPS``.
 

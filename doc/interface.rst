@@ -392,7 +392,9 @@ Transfers
 ---------
 
 A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high
-while ``hreadyout`` is high. IDLE and BUSY transfers complete with OKAY and no
+while ``hreadyout`` is high. A master may pipeline its accesses as AHB-Lite
+allows: the next address phase is offered during the data phase of the
+current access and taken in the cycle in which that access completes. IDLE and BUSY transfers complete with OKAY and no
 wait state. Accesses are 32-bit words. An access ends with a two-cycle
 ERROR (``hreadyout`` low with ``hresp`` high, then both high) and changes
 nothing when:
