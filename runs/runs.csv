@@ -156,3 +156,6 @@ sme,ci_full_12,ci (.ci/run),,,,,,,,72d6b51,"fresh clone with an empty HOME and o
 sme,release_5_compare,compare_builds.py between release_4's build folder (with top_b0_9's B0 stages) and release_5's,,,,,,,,9595be0,"114 files, 106 byte-equal with writer dates blanked, among them every A0 and B0 database, GDS, SPEF, netlist and partition view of both levels; 8 differ: the two global-route databases and six SDC files with the same lines (macro derate order, writer dates)"
 sme,release_5,"make -j2 -k release, fresh clone, empty build, without --record",1.9,,6.0,,0,135750,41356,9595be0,"release 1.1: SIGNOFF PASS sme_partition (+64.8 / +7.2 ps), sme_partition_b0 (717 cells), sme (+2.4 / +6.1 ps, IR 0.90%, 122.2 mW) and sme_b0 (1,050 cells, +1.9 / +6.0 ps, slew 99.6 ps, IR 0.91%); scan 8/8 and 9/9; every own check passes, flat timing B0 func setup +1.9 ps, FF hold +3.7 ps; leak check 5 of 5; hand-off sets of A0 and B0 at both levels; mutant proofs 32 of 32 as expected; make exit 0 in 5 h 25 min"
 sme,ci_full_13,ci (.ci/run),,,,,,,,22cb249,"fresh clone with an empty HOME and only PATH: make ci passes in 12 min 8 s"
+sme_partition,rebuild_5,"make -j2 -k partition-views partition-b0-views FLOW_CORES=8, fresh clone of 1ca98a7, empty build; signoff --record at 4 threads",84.9,,9.4,,0,13790,42312,a4a9c37,"partition flow with scan data in one period: SIGNOFF PASS sme_partition (+84.9 / +9.4 ps, IR 0.30%, 25.8 mW) and sme_partition_b0 (700 of 1,269 cells, +66.1 / +4.1 ps); partition stages unchanged from 1ca98a7 to a4a9c37"
+sme,rebuild_5_top_place,"top flow to placement at a4a9c37, FLOW_CORES=8",-92.7,-12699.3,-8.2,,,135750,43159,a4a9c37,"43,159 synthesized cells (025bcad: 48,725 over the limit of 48,000), 51% utilization; formatter release path -227 ps and tracker head -135 ps before repair; not routed"
+sme,function_checks_4,make func THREADS=4,,,,,,,,d5da29b,"bench 16 of 16, coverage 98.87% / 98.57%, mutants 93.3% / 90%; the four new cases fail on the RTL of 1507d48"

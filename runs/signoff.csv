@@ -32,30 +32,30 @@ sme_b0,timed_endpoints,27712
 sme_b0,wire_length_um,314202
 sme_partition,bench_report_latency_cycles,598
 sme_partition,bench_segment_cycles,4081
-sme_partition,cell_area_um2,6314.09
+sme_partition,cell_area_um2,6306.96
 sme_partition,core_area_um2,13254.4
 sme_partition,die_area_um2,13790
 sme_partition,excepted_endpoints,0
 sme_partition,exceptions,2
-sme_partition,hold_slack_ns,0.007187
+sme_partition,hold_slack_ns,0.009357
 sme_partition,period_ns,0.88889
-sme_partition,power_mw,25.8658
-sme_partition,setup_slack_ns,0.06482
+sme_partition,power_mw,25.7949
+sme_partition,setup_slack_ns,0.084908
 sme_partition,synth_cells,37047
 sme_partition,timed_endpoints,26838
-sme_partition,wire_length_um,154566
+sme_partition,wire_length_um,154444
 sme_partition_b0,bench_report_latency_cycles,598
 sme_partition_b0,bench_segment_cycles,4081
-sme_partition_b0,cell_area_um2,6394.26
+sme_partition_b0,cell_area_um2,6383.56
 sme_partition_b0,core_area_um2,13254.4
 sme_partition_b0,die_area_um2,13790
-sme_partition_b0,eco_cells,717
+sme_partition_b0,eco_cells,700
 sme_partition_b0,excepted_endpoints,0
 sme_partition_b0,exceptions,2
-sme_partition_b0,hold_slack_ns,0.002395
+sme_partition_b0,hold_slack_ns,0.004053
 sme_partition_b0,period_ns,0.88889
-sme_partition_b0,power_mw,25.9983
-sme_partition_b0,setup_slack_ns,0.0544
+sme_partition_b0,power_mw,25.9188
+sme_partition_b0,setup_slack_ns,0.066056
 sme_partition_b0,synth_cells,37047
 sme_partition_b0,timed_endpoints,26838
-sme_partition_b0,wire_length_um,155588
+sme_partition_b0,wire_length_um,155309
