@@ -16,7 +16,33 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 
 ## Status
 
-**Release 1.1 is the commit 9595be0** (release_5). **Release 1.0 was the commit 21efa34** (release_3).
+**Release 1.1 is the commit 9595be0** (release_5) and is the last signed-off release. **Release 1.0 was the
+commit 21efa34** (release_3).
+
+**Release 1.2 is in progress on main and is not signed off.** Main mends four RTL defects and restores two
+eased settings:
+
+- the window tracker reads a segment's user list from its last subcarrier at the ports, about 300 cycles before
+  tap 0, keeps a queue of 144 users that can still get a window and 128 result slots, and takes every
+  descriptor field when the fetch starts, so every list that the interface allows gets its windows
+  (runs/tracker_review_1.rst);
+- a segment whose list holds no user still updates the noise floor and the power-delay profile;
+- the copy to `SLOT_STATUS` and the partitions' clear divide status events at one cycle;
+- a core reset of any length is seen by the fabric side, and a request held across it is never applied twice;
+- the partition's flow constraints time scan data in one period, as the sign-off modes do;
+- the B0 sign-off's cap of ECO cells is written from the A0 database of the same build (`eco/write_eco_cap.tcl`).
+
+The testbench's tracker, pucch16, registers and reset_pulse runs fail on the RTL of 1507d48 and pass on main
+(function_checks_4: 16 of 16 items, coverage 98.87% / 98.57%, mutants 93.3% / 90%, at d5da29b).
+
+rebuild_5 (runs/rebuild_5.rst) rebuilt the partition from an empty build folder with the new constraints:
+**SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps) **and `sme_partition_b0`** (700 of 1,269 ECO cells,
++66.1 / +4.1 ps), recorded in `runs/signoff.csv`. The top has not been laid out with the mended RTL: its
+placement at a4a9c37 read -92.7 ps of setup on the record formatter's release path and the tracker's queue
+head, which are pipelined next. Until the top is rebuilt and signed off, the top's figures below are those of
+release 1.1 (RTL of 9595be0) and do not describe main's RTL.
+
+### Release 1.1
 
 release_5 ran `make -j2 -k release FLOW_CORES=8 THREADS=8` on a fresh clone of 9595be0 with an empty build
 folder and without `--record` (runs/release_5.rst). It rebuilt A0 and B0 of both levels and gave **SIGNOFF PASS
@@ -150,7 +176,10 @@ Closed in 1.0:
   latency at both levels, as the RTL run does (release_3);
 - CI (`.ci/run`, which calls `make ci`): see the test command below.
 
-Open after release_5 (each is a row of `signoff/pending`):
+Open on main (each is a row of `signoff/pending`):
+
+- the top has not been routed or signed off with the mended RTL (A0 and B0), and flat timing, the scan shift
+  simulations and the own checks have not run on it; its placement read -92.7 ps of setup (rebuild_5);
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
@@ -168,33 +197,36 @@ Open after release_5 (each is a row of `signoff/pending`):
 
 ## Targets and measured results
 
+Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of rebuild_5 and function_checks_4 describe main's
+RTL and the partition's layout of this build. The top of main has not been laid out.
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_5 | 9595be0 |
 | report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_5 | 9595be0 |
-| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | release_5 | 9595be0 |
-| line / branch coverage, top / partition | 90% / 90% | 98.84% / 98.58%; 99.89% / 99.66% | release_5 | 9595be0 |
+| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | function_checks_4 | d5da29b |
+| line / branch coverage, top / partition | 90% / 90% | 98.87% / 98.57% (function_checks_4, d5da29b); 99.89% / 99.66% (rebuild_5, a4a9c37) | | |
 | mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_5 | 9595be0 |
 | partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
-| top cells (estimate) | about 16,000 | 30,562 synthesized | release_5 | 9595be0 |
-| partition utilization and outline | 53%, about square | 54.8%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | release_5 | 9595be0 |
+| top cells (estimate) | about 16,000 | 43,159 synthesized (release_5: 30,562) | rebuild_5_top_place | a4a9c37 |
+| partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | rebuild_5 | a4a9c37 |
 | top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_5 | 9595be0 |
 | SLVT share, partition | at most 25% | 13.7% | release_5 | 9595be0 |
 | partition insertion delay | at most 350 ps | 263.0 ps (extracted) | release_5 | 9595be0 |
 | top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_5 | 9595be0 |
 | hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_5 | 9595be0 |
 | routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_5 | 9595be0 |
-| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +64.8 ps / +7.2 ps | release_5 | 9595be0 |
-| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 37.1 ps / 18.8 ps | release_5 | 9595be0 |
-| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | release_5 | 9595be0 |
+| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +84.9 ps / +9.4 ps | rebuild_5 | a4a9c37 |
+| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 33.9 ps / 21.2 ps | rebuild_5 | a4a9c37 |
+| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | rebuild_5 | a4a9c37 |
 | scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_5 | 9595be0 |
-| DRC and LVS, partition | clean, pass | pass, pass | release_5 | 9595be0 |
-| power on the workload, partition | see the specification | 25.9 mW at SS (estimate: typical-only register files) | release_5 | 9595be0 |
-| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_5 | 9595be0 |
+| DRC and LVS, partition | clean, pass | pass, pass | rebuild_5 | a4a9c37 |
+| power on the workload, partition | see the specification | 25.8 mW at SS (estimate: typical-only register files) | rebuild_5 | a4a9c37 |
+| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | rebuild_5 | a4a9c37 |
 | B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_5 | 9595be0 |
-| B0 ECO cells added or resized, partition | at most 1,271 | 717 (673 added, 44 resized; 16 moved; 1,087 and 11 nets rerouted) | release_5 | 9595be0 |
+| B0 ECO cells added or resized, partition | at most 1,269 (3% of its A0) | 700 (655 added, 45 resized; 13 moved; 1,050 and 10 nets rerouted) | rebuild_5 | a4a9c37 |
 | data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_5 | 9595be0 |
-| setup / hold, B0 sign-off, partition | at least 0 | +54.4 ps / +2.4 ps | release_5 | 9595be0 |
+| setup / hold, B0 sign-off, partition | at least 0 | +66.1 ps / +4.1 ps | rebuild_5 | a4a9c37 |
 | B0 ECO cells added or resized, top | at most 1,212 | 1,050 (942 added, 108 resized; 26 moved; 1,591 and 209 nets rerouted) | release_5 | 9595be0 |
 | data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +1.9 ps / +6.0 ps | release_5 | 9595be0 |
 | top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_5 | 9595be0 |
