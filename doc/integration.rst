@@ -466,8 +466,11 @@ both levels and their B0 sign-off configurations.
 What is built
 =============
 
-One make run from an empty build folder, ``release_3`` at commit 21efa34,
-built every item below; its record among the runs gives the course of the run.
+Release 1.1 (``release_5``, commit 9595be0) is the last release whose items
+were all built and signed off in one make run from an empty build folder. The
+current RTL differs from it in the window tracker, record formatter, slot
+strobe and core reset, and the partition's flow constraints time scan data in
+one period; for it only the partition is rebuilt so far.
 
 .. list-table::
    :header-rows: 1
@@ -477,23 +480,24 @@ built every item below; its record among the runs gives the course of the run.
      - State
      - Run
    * - RTL function checks (lock, design, testbench, coverage, mutants)
-     - pass at both levels
-     - ``release_3``
+     - pass, 16 of 16 bench items
+     - ``function_checks_4``
    * - Partition A0 (GDS, netlist, views, SPEF)
-     - SIGNOFF PASS, databases byte-equal to those of ``release_2``
-     - ``release_3``
+     - SIGNOFF PASS, setup +84.9 ps, hold +9.4 ps
+     - ``rebuild_5``
    * - Partition B0
-     - 715 of 1,271 cells, SIGNOFF PASS
-     - ``release_3``
-   * - Top A0
-     - SIGNOFF PASS, setup +7.0 ps, hold +3.1 ps
-     - ``release_3``
-   * - Top B0
-     - 1,061 of 1,239 cells, SIGNOFF PASS, setup +8.9 ps, hold +5.7 ps
-     - ``release_3``
+     - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
+     - ``rebuild_5``
+   * - Top A0 and B0 of the current RTL
+     - not laid out; placement read -92.7 ps of setup
+     - ``rebuild_5``
+   * - Top A0 and B0 of release 1.1
+     - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
+       +1.9 / +6.0 ps
+     - ``release_5``
    * - Hand-off sets of both levels, A0 and B0 (``make handoff``)
-     - built in the build folder of ``release_3`` once its databases existed
-     - ``release_3_handoff``
+     - built for release 1.1
+     - ``release_5``
 
 Timing figures of paths through the macros rest on typical-only macro models
 and are estimates.
@@ -517,6 +521,10 @@ are closed:
      - The locked limits plan 54,000 cells for ``sme_partition`` and 32,000
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
+   * - Top of the current RTL
+     - Not yet routed or signed off (``top_release_1_2``). Its placement read
+       -92.7 ps of setup on the record formatter's release path and the
+       tracker's queue head (run ``rebuild_5``).
    * - Hold through the partition's views
      - The partition's timing views state each output at its latest
        arrival, so the top's A0 flow and the level sign-off runs read hold
