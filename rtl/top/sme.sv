@@ -94,6 +94,12 @@ module sme (
   logic                  rpt_drop;
   logic                  list_start;
   logic [3:0]            list_tag;
+  logic                  port0_live;
+  logic                  port0_valid;
+  logic                  port0_ready;
+  logic                  port0_last;
+  logic [3:0]            port0_subcarrier;
+  logic [3:0]            port0_tag;
 
   // core reset
   sme_reset_sync u_core_reset_sync (
@@ -275,17 +281,28 @@ module sme (
 
   // last subcarrier of a segment at port 0
   // The tracker fetches the segment's user list from here, while the partitions still hold the
-  // segment, so that the whole list is decoded before tap 0 arrives.
+  // segment, so that the whole list is decoded before tap 0 arrives. The port is sampled before the
+  // signals are combined, and port0_live drops a sample taken while the core was held in reset.
+  always_ff @(posedge clk) begin
+    port0_live <= core_rst_n;
+    port0_valid <= smp0_tvalid;
+    port0_ready <= smp0_tready;
+    port0_last <= smp0_tlast;
+    port0_subcarrier <= smp0_tuser[3:0];
+    port0_tag <= smp0_tuser[9:6];
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       list_start <= 1'b0;
     end else begin
-      list_start <= smp0_tvalid && smp0_tready && smp0_tlast && (smp0_tuser[3:0] == 4'hf);
+      list_start <= port0_live && port0_valid && port0_ready && port0_last
+                 && (port0_subcarrier == 4'hf);
     end
   end
 
   always_ff @(posedge clk) begin
-    list_tag <= smp0_tuser[9:6];
+    list_tag <= port0_tag;
   end
 
   // tap combiner, window tracker and histories

@@ -34,9 +34,15 @@ module sme_record_format (
   logic [SLOTS-1:0] result_ready;
   logic [SLOTS-1:0] result_missed;
   logic [6:0]  read_slot;
-  logic        result_not_empty;
-  logic        result_is_missed;
-  logic [21:0] result_head;
+  logic [6:0]  following_slot;
+  logic [SLOTS-1:0] read_select;
+  logic [SLOTS-1:0] following_select;
+  logic [21:0] following_entry;
+  logic        following_ready;
+  logic        following_missed;
+  logic        head_ready;
+  logic        head_missed;
+  logic [21:0] head_entry;
 
   logic        push_user;
   logic [7:0]  push_index;
@@ -48,6 +54,18 @@ module sme_record_format (
   logic        list_ended;
 
   logic [7:0]  scan_index;
+  logic [7:0]  scan_following;
+  logic [7:0]  scan_first;
+  logic [15:0] scan_following_low;
+  logic [15:0] scan_following_high;
+  logic        scan_following_listed;
+  logic        scan_following_windowed;
+  logic        scan_following_pushed;
+  logic        scan_index_pushed;
+  logic        scan_next_listed;
+  logic        scan_next_windowed;
+  logic        scan_kept_listed;
+  logic        scan_kept_windowed;
   logic        scan_look;
   logic        scan_listed;
   logic        scan_windowed;
@@ -57,6 +75,10 @@ module sme_record_format (
   logic        user_windowed;
   logic [3:0]  region;
   logic [7:0]  region_taken;
+  logic [3:0]  region_following;
+  logic [15:0][7:0] region_users_next;
+  logic [7:0]  region_total;
+  logic        region_heard;
   logic        region_done;
   logic        marker_due;
   logic        pop;
@@ -69,9 +91,8 @@ module sme_record_format (
   logic [7:0]  pop_user;
   logic [13:0] pop_signal;
   logic [7:0]  pop_offset;
-  logic [3:0]  pop_region;
+  logic [13:0] pop_noise;
 
-  logic [13:0] region_noise;
   logic signed [14:0] difference;
   logic [13:0] sinr;
   logic [63:0] formed;
@@ -97,42 +118,69 @@ module sme_record_format (
       if (push_user) begin
         listed[push_index] <= 1'b1;
         windowed[push_index] <= !list_entry[4];
-        region_users[list_entry[3:0]] <= region_users[list_entry[3:0]] + 8'd1;
         frontier <= push_index + 8'd1;
         list_started <= 1'b1;
       end
       if (list_push && list_entry[13]) begin
         list_ended <= 1'b1;
       end
+      region_users <= region_users_next;
     end
   end
 
   // list scan, one entry a cycle behind the fetch
+  // The listed and windowed bits of the scanned entry are held in registers, and those of the entry
+  // after it are selected a cycle ahead by one-hot row and column registers, so that a step reads
+  // no 256-way select.
   assign scan_look = list_started && (scan_index != frontier);
 
   always_comb begin
-    scan_listed = 1'b0;
-    scan_windowed = 1'b0;
+    scan_following_listed = 1'b0;
+    scan_following_windowed = 1'b0;
     for (int i = 0; i < 256; i++) begin
-      if (scan_index == 8'(i)) begin
-        scan_listed = listed[i];
-        scan_windowed = windowed[i];
-      end
+      scan_following_listed = scan_following_listed
+                            | (scan_following_high[i / 16] & scan_following_low[i % 16] & listed[i]);
+      scan_following_windowed = scan_following_windowed
+                              | (scan_following_high[i / 16] & scan_following_low[i % 16] & windowed[i]);
     end
   end
 
+  assign scan_following_pushed = push_user && (push_index == scan_following);
+  assign scan_next_listed = scan_following_pushed || scan_following_listed;
+  assign scan_next_windowed = scan_following_pushed ? !list_entry[4] : scan_following_windowed;
+
+  assign scan_index_pushed = push_user && (!list_started || (push_index == scan_index));
+  assign scan_kept_listed = scan_index_pushed || scan_listed;
+  assign scan_kept_windowed = scan_index_pushed ? !list_entry[4] : scan_windowed;
+
   assign scan_step = scan_look && (!scan_listed || !user_valid || pop);
+  assign scan_first = push_index + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort || list_clear) begin
       scan_index <= '0;
+      scan_following <= 8'd1;
+      scan_following_low <= 16'd2;
+      scan_following_high <= 16'd1;
+      scan_listed <= 1'b0;
+      scan_windowed <= 1'b0;
       user_valid <= 1'b0;
     end else begin
-      if (push_user && !list_started) begin
+      if (scan_step) begin
+        scan_index <= scan_following;
+        scan_following <= scan_following + 8'd1;
+        scan_following_low <= {scan_following_low[14:0], scan_following_low[15]};
+        if (scan_following_low[15]) begin
+          scan_following_high <= {scan_following_high[14:0], scan_following_high[15]};
+        end
+      end else if (push_user && !list_started) begin
         scan_index <= push_index;
-      end else if (scan_step) begin
-        scan_index <= scan_index + 8'd1;
+        scan_following <= scan_first;
+        scan_following_low <= 16'd1 << scan_first[3:0];
+        scan_following_high <= 16'd1 << scan_first[7:4];
       end
+      scan_listed <= scan_step ? scan_next_listed : scan_kept_listed;
+      scan_windowed <= scan_step ? scan_next_windowed : scan_kept_windowed;
       if (scan_step && scan_listed) begin
         user_valid <= 1'b1;
       end else if (pop) begin
@@ -150,19 +198,33 @@ module sme_record_format (
 
   // region of the next user
   // A region's count is final once a later user has been listed, and the regions with no users are
-  // passed one a cycle.
-  assign region_done = (region_taken == region_users[region]);
+  // passed one a cycle. The count of the current region is also held in region_total, so that the
+  // comparison reads no table select.
+  assign region_done = (region_taken == region_total);
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      region_users_next[i] = region_users[i] + 8'((push_user && (list_entry[3:0] == 4'(i))));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort || list_clear) begin
       region <= '0;
+      region_following <= 4'd1;
       region_taken <= '0;
+      region_total <= '0;
     end else begin
       if (user_valid && region_done) begin
-        region <= region + 4'd1;
+        region <= region_following;
+        region_following <= region_following + 4'd1;
         region_taken <= '0;
-      end else if (pop) begin
-        region_taken <= region_taken + 8'd1;
+        region_total <= region_users_next[region_following];
+      end else begin
+        if (pop) begin
+          region_taken <= region_taken + 8'd1;
+        end
+        region_total <= region_users_next[region];
       end
     end
   end
@@ -176,6 +238,13 @@ module sme_record_format (
     end
   end
 
+  // slot decode
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      read_select[i] = (read_slot == 7'(i));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || seg_abort || list_clear) begin
       result_ready <= '0;
@@ -183,7 +252,7 @@ module sme_record_format (
       read_slot <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (pop_result && (read_slot == 7'(i))) begin
+        if (pop_result && read_select[i]) begin
           result_ready[i] <= 1'b0;
         end else if ((result_push && (result_slot == 7'(i))) || (miss_push && (miss_slot == 7'(i)))) begin
           result_ready[i] <= 1'b1;
@@ -201,25 +270,55 @@ module sme_record_format (
   end
 
   // head of the slots
-  // Slots are read through a decoded select rather than an array index, since the index maps to
-  // a wider multiplexer tree.
+  // The read slot's entry and flags are held in registers, and those of the slot after it are
+  // selected a cycle ahead, so that a pop reads no 128-way select. A result or miss written to
+  // either slot in the same cycle is taken directly.
   always_comb begin
-    result_head = '0;
+    following_entry = '0;
+    following_ready = 1'b0;
+    following_missed = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (read_slot == 7'(i)) begin
-        result_head = result_table[i];
+      following_entry = following_entry | ({22{following_select[i]}} & result_table[i]);
+      following_ready = following_ready | (following_select[i] & result_ready[i]);
+      following_missed = following_missed | (following_select[i] & result_missed[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || list_clear) begin
+      following_slot <= 7'd1;
+      following_select <= SLOTS'(2);
+      head_ready <= 1'b0;
+      head_missed <= 1'b0;
+    end else if (pop_result) begin
+      following_slot <= following_slot + 7'd1;
+      following_select <= {following_select[SLOTS-2:0], following_select[SLOTS-1]};
+      head_ready <= following_ready || (result_push && (result_slot == following_slot))
+                 || (miss_push && (miss_slot == following_slot));
+      if (miss_push && (miss_slot == following_slot)) begin
+        head_missed <= 1'b1;
+      end else if (result_push && (result_slot == following_slot)) begin
+        head_missed <= 1'b0;
+      end else begin
+        head_missed <= following_missed;
+      end
+    end else begin
+      if ((result_push && (result_slot == read_slot)) || (miss_push && (miss_slot == read_slot))) begin
+        head_ready <= 1'b1;
+      end
+      if (miss_push && (miss_slot == read_slot)) begin
+        head_missed <= 1'b1;
+      end else if (result_push && (result_slot == read_slot)) begin
+        head_missed <= 1'b0;
       end
     end
   end
 
-  always_comb begin
-    result_not_empty = 1'b0;
-    result_is_missed = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (read_slot == 7'(i)) begin
-        result_not_empty = result_ready[i];
-        result_is_missed = result_missed[i];
-      end
+  always_ff @(posedge clk) begin
+    if (pop_result) begin
+      head_entry <= (result_push && (result_slot == following_slot)) ? result_entry : following_entry;
+    end else if (result_push && (result_slot == read_slot)) begin
+      head_entry <= result_entry;
     end
   end
 
@@ -236,6 +335,17 @@ module sme_record_format (
     end
   end
 
+  // noise flag of the current region
+  always_ff @(posedge clk) begin
+    if (!rst_n || seg_abort || seg_start || list_clear) begin
+      region_heard <= 1'b0;
+    end else if (user_valid && region_done) begin
+      region_heard <= noise_ready[region_following] || (noise_valid && (noise_region == region_following));
+    end else begin
+      region_heard <= region_heard || (noise_valid && (noise_region == region));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (seg_start) begin
       tag <= seg_tag;
@@ -248,8 +358,8 @@ module sme_record_format (
   // release in user order once the region noise is known
   assign marker_due = armed && list_ended && !user_valid && !scan_look;
 
-  assign pop = armed && !finished && user_valid && !region_done && noise_ready[region]
-            && (!user_windowed || result_not_empty);
+  assign pop = armed && !finished && user_valid && !region_done && region_heard
+            && (!user_windowed || head_ready);
   assign pop_result = pop && user_windowed;
 
   // the list can be complete before its segment opens
@@ -277,14 +387,18 @@ module sme_record_format (
 
   always_ff @(posedge clk) begin
     pop_user <= user_index;
-    pop_signal <= (pop_result && !result_is_missed) ? result_head[21:8] : 14'd0;
-    pop_offset <= (pop_result && !result_is_missed) ? result_head[7:0] : 8'd0;
-    pop_region <= region;
+    pop_signal <= (pop_result && !head_missed) ? head_entry[21:8] : 14'd0;
+    pop_offset <= (pop_result && !head_missed) ? head_entry[7:0] : 8'd0;
+    if (!seg_start && noise_valid && (noise_region == region)) begin
+      // a noise written in the pop cycle is the one the record uses
+      pop_noise <= noise_log;
+    end else begin
+      pop_noise <= noise_table[region];
+    end
   end
 
   // record fields
-  assign region_noise = noise_table[pop_region];
-  assign difference = $signed({1'b0, pop_signal}) - $signed({1'b0, region_noise});
+  assign difference = $signed({1'b0, pop_signal}) - $signed({1'b0, pop_noise});
 
   always_comb begin
     if (difference > 15'sd8191) begin
@@ -296,7 +410,7 @@ module sme_record_format (
     end
   end
 
-  assign formed = {pop_user, tag, pop_offset, sinr, pop_signal, region_noise, format, 1'b0};
+  assign formed = {pop_user, tag, pop_offset, sinr, pop_signal, pop_noise, format, 1'b0};
 
   // one record held back until the next user or the end marker shows it is not the last
   always_ff @(posedge clk) begin

@@ -214,6 +214,16 @@ module sme_window_tracker (
   logic [7:0]  queue_count;
   logic [7:0]  write_place;
   logic [7:0]  next_place;
+  logic [7:0]  place_after;
+  logic [QUEUE_DEPTH-1:0] after_select;
+  logic [13:0] after_window;
+  logic [3:0]  after_extension;
+  logic        queue_one;
+  logic        queue_two;
+  logic [13:0] after_window_taken;
+  logic [3:0]  after_extension_taken;
+  logic [13:0] next_window_kept;
+  logic [3:0]  next_extension_kept;
   logic        head_from_push;
   logic        head_load;
   logic [13:0] next_window;
@@ -716,13 +726,17 @@ module sme_window_tracker (
       queue_count <= '0;
       write_place <= '0;
       next_place <= 8'd1;
+      place_after <= 8'd2;
+      after_select <= QUEUE_DEPTH'(4);
     end else begin
       queue_count <= queue_count + 8'(queue_push) - 8'(queue_pop);
       if (queue_push) begin
         write_place <= (write_place == 8'(QUEUE_DEPTH - 1)) ? 8'd0 : write_place + 8'd1;
       end
       if (queue_pop) begin
-        next_place <= (next_place == 8'(QUEUE_DEPTH - 1)) ? 8'd0 : next_place + 8'd1;
+        next_place <= place_after;
+        place_after <= (place_after == 8'(QUEUE_DEPTH - 1)) ? 8'd0 : place_after + 8'd1;
+        after_select <= {after_select[QUEUE_DEPTH-2:0], after_select[QUEUE_DEPTH-1]};
       end
     end
   end
@@ -733,19 +747,52 @@ module sme_window_tracker (
   assign head_from_push = (queue_count == 8'd0) || (queue_count == 8'd1);
   assign head_load = queue_pop || (queue_push && (queue_count == 8'd0));
 
+  // user after the head
+  // The user at the place after the head is held in registers, and the one at the place after
+  // that is selected a cycle ahead by a one-hot register, so that loading the head reads no
+  // 144-way select. While the queue holds one or two users, the place that a push writes is the
+  // one loaded, so queue_in is taken whether or not a push comes; the registers are not read until
+  // a push has filled them.
   always_comb begin
-    next_window = '0;
-    next_extension = '0;
+    after_window = '0;
+    after_extension = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (next_place == 8'(i)) begin
-        next_window = queue_window[i];
-      end
+      after_window = after_window | ({14{after_select[i]}} & queue_window[i]);
     end
     for (int i = 0; i < SRS_USERS; i++) begin
-      if (next_place == 8'(i)) begin
-        next_extension = queue_extension[i];
-      end
+      after_extension = after_extension | ({4{after_select[i]}} & queue_extension[i]);
     end
+  end
+
+  assign queue_one = (queue_count == 8'd1);
+  assign queue_two = (queue_count == 8'd2);
+
+  assign after_window_taken = queue_two ? {queue_in.start, queue_in.length, queue_in.lag} : after_window;
+  assign next_window_kept = queue_one ? {queue_in.start, queue_in.length, queue_in.lag} : next_window;
+
+  always_comb begin
+    if (place_after >= 8'(SRS_USERS)) begin
+      after_extension_taken = '0;
+    end else if (queue_two) begin
+      after_extension_taken = queue_in.ext_count;
+    end else begin
+      after_extension_taken = after_extension;
+    end
+  end
+
+  always_comb begin
+    if (!queue_one) begin
+      next_extension_kept = next_extension;
+    end else if (next_place >= 8'(SRS_USERS)) begin
+      next_extension_kept = '0;
+    end else begin
+      next_extension_kept = queue_in.ext_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_window <= queue_pop ? after_window_taken : next_window_kept;
+    next_extension <= queue_pop ? after_extension_taken : next_extension_kept;
   end
 
   assign next_head = head_from_push ? queue_in : '{start: next_window[13:6], length: next_window[5:2],
