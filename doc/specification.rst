@@ -457,14 +457,14 @@ Window tracker
 --------------
 
 The tracker fetches a segment's user list while the partitions still hold
-the segment. In the cycle in which port 0 takes the segment's last subcarrier,
-the top registers its tag, and the tracker takes every field of descriptors A
-and B of that tag that the segment uses (format, comb period, ``N_prb``,
+the segment. The top samples port 0 in the cycle in which it takes the
+segment's last subcarrier and registers the segment's tag one cycle later. In
+the cycle after that the tracker takes every field of descriptors A and B of
+that tag that the segment uses (format, comb period, ``N_prb``,
 ``cs_step``, base, user count, ``ext_thr`` and the leak bit) and holds them
 until the segment closes. It then reads the list's context entries, one a
 cycle to the end of the list, about 300 cycles before tap 0 reaches the
-classifier. It classifies the 256
-combined taps ``E[t]`` one a cycle. The taps pass a 12-cycle delay, and the
+classifier. It classifies the 256 combined taps ``E[t]`` one a cycle. The taps pass a 12-cycle delay, and the
 history of each tap is read three taps ahead.
 
 Decoded users enter a queue of 144 users that can still get a window. A user
