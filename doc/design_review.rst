@@ -4,7 +4,7 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S16, S15 and S16 from
+or in the runs and design changes that followed (S7 to S17, S15 and S16 from
 a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
@@ -350,3 +350,14 @@ the status says so.
        its start.
      - tracker
      - fixed; the run fails without the fix
+   * - S17
+     - The top's placement of the redesigned tracker read -227 ps of setup
+       on the record formatter's release path (a 128:1 select of the result
+       table between two registers), -135 ps on the tracker's queue head and
+       -130 ps on ``list_start``, and -92.7 ps after repair.
+     - serious
+     - The release reads a result word, ready bits and scan bits selected a
+       cycle ahead; the next user of the queue is a register; port 0 is
+       sampled in plain flops before ``list_start`` is formed.
+     - rebuild_5 (placement), tracker
+     - fixed in the RTL; the top's routing has not run on it

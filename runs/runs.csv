@@ -159,3 +159,4 @@ sme,ci_full_13,ci (.ci/run),,,,,,,,22cb249,"fresh clone with an empty HOME and o
 sme_partition,rebuild_5,"make -j2 -k partition-views partition-b0-views FLOW_CORES=8, fresh clone of 1ca98a7, empty build; signoff --record at 4 threads",84.9,,9.4,,0,13790,42312,a4a9c37,"partition flow with scan data in one period: SIGNOFF PASS sme_partition (+84.9 / +9.4 ps, IR 0.30%, 25.8 mW) and sme_partition_b0 (700 of 1,269 cells, +66.1 / +4.1 ps); partition stages unchanged from 1ca98a7 to a4a9c37"
 sme,rebuild_5_top_place,"top flow to placement at a4a9c37, FLOW_CORES=8",-92.7,-12699.3,-8.2,,,135750,43159,a4a9c37,"43,159 synthesized cells (025bcad: 48,725 over the limit of 48,000), 51% utilization; formatter release path -227 ps and tracker head -135 ps before repair; not routed"
 sme,function_checks_4,make func THREADS=4,,,,,,,,d5da29b,"bench 16 of 16, coverage 98.87% / 98.57%, mutants 93.3% / 90%; the four new cases fail on the RTL of 1507d48"
+sme,ci_full_14,ci (.ci/run),,,,,,,,0b1b26a,"fresh clone with an empty HOME and only PATH, beside the partition sign-off and the top placement: make ci passes in 28 min 57 s"
