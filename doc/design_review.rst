@@ -360,4 +360,5 @@ the status says so.
        cycle ahead; the next user of the queue is a register; port 0 is
        sampled in plain flops before ``list_start`` is formed.
      - rebuild_5 (placement), tracker
-     - fixed in the RTL; the top's routing has not run on it
+     - fixed in the RTL; the top's placement reads +1.4 ps, its routing has
+       not run

@@ -489,7 +489,7 @@ one period; for it only the partition is rebuilt so far.
      - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
      - ``rebuild_5``
    * - Top A0 and B0 of the current RTL
-     - not laid out; placement read -92.7 ps of setup
+     - placed only: setup +1.4 ps, placement check passes
      - ``rebuild_5``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
@@ -522,9 +522,9 @@ are closed:
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
    * - Top of the current RTL
-     - Not yet routed or signed off (``top_release_1_2``). Its placement read
-       -92.7 ps of setup on the record formatter's release path and the
-       tracker's queue head (run ``rebuild_5``).
+     - Not yet routed or signed off (``top_release_1_2``). Its placement
+       reads +1.4 ps of setup with the release path and queue head
+       pipelined (run ``rebuild_5``).
    * - Hold through the partition's views
      - The partition's timing views state each output at its latest
        arrival, so the top's A0 flow and the level sign-off runs read hold

@@ -87,5 +87,21 @@ Before the placement repair the worst groups were the record formatter's
 release path (``pop_signal`` -227 ps, ``result_ready`` -221 ps, ``read_slot``
 -218 ps: a 128:1 select of the result table between two registers), the
 tracker's queue head (-135 ps) and ``list_start`` (-130 ps). The repair left
--92.7 ps. These paths are pipelined in the RTL next; the top's A0 and B0 have
-not been routed or signed off with the mended RTL.
+-92.7 ps. a337610 pipelines these paths (the release reads registered words
+and bits selected a cycle ahead, the queue's next user is a register, port 0
+is sampled before ``list_start`` is formed), and the top's flow ran again to
+placement at 2d4a5a6:
+
+.. code-block:: text
+
+   synthesis: 42,159 cells
+   Design area 67991 um^2 51% utilization.
+   [INFO RSZ-0099] Repairing 25 out of 25 (100.00%) violating endpoints...
+   worst slack max 1.38
+   worst slack min -9.45
+   tns max 0.00
+   PLACE CHECK PASS: constraints, endpoints, placement, macros and supplies
+
+release_5's top read +2.63 / -7.34 ps at the same step (top_place_5 figures
+for its flow), and its hold was repaired after the clock tree. The top's A0
+and B0 have not been routed or signed off with the mended RTL.

@@ -39,8 +39,10 @@ rebuild_5 (runs/rebuild_5.rst) rebuilt the partition from an empty build folder 
 **SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps) **and `sme_partition_b0`** (700 of 1,269 ECO cells,
 +66.1 / +4.1 ps), recorded in `runs/signoff.csv`. The top has not been laid out with the mended RTL: its
 placement at a4a9c37 read -92.7 ps of setup on the record formatter's release path and the tracker's queue
-head, which are pipelined next. Until the top is rebuilt and signed off, the top's figures below are those of
-release 1.1 (RTL of 9595be0) and do not describe main's RTL.
+head; with those paths pipelined (a337610) its placement at 2d4a5a6 reads +1.4 ps of setup, no negative slack
+in total and the placement check passing (42,159 synthesized cells), but it has not been routed. Until the top is
+rebuilt and signed off, the top's figures below are those of release 1.1 (RTL of 9595be0) and do not describe
+main's RTL.
 
 ### Release 1.1
 
@@ -179,7 +181,8 @@ Closed in 1.0:
 Open on main (each is a row of `signoff/pending`):
 
 - the top has not been routed or signed off with the mended RTL (A0 and B0), and flat timing, the scan shift
-  simulations and the own checks have not run on it; its placement read -92.7 ps of setup (rebuild_5);
+  simulations and the own checks have not run on it; its placement at 2d4a5a6 reads +1.4 ps of setup
+  (rebuild_5);
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
@@ -208,7 +211,7 @@ RTL and the partition's layout of this build. The top of main has not been laid 
 | line / branch coverage, top / partition | 90% / 90% | 98.87% / 98.57% (function_checks_4, d5da29b); 99.89% / 99.66% (rebuild_5, a4a9c37) | | |
 | mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_5 | 9595be0 |
 | partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
-| top cells (estimate) | about 16,000 | 43,159 synthesized (release_5: 30,562) | rebuild_5_top_place | a4a9c37 |
+| top cells (estimate) | about 16,000 | 42,159 synthesized (release_5: 30,562) | rebuild_5_top_place_2 | 2d4a5a6 |
 | partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | rebuild_5 | a4a9c37 |
 | top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_5 | 9595be0 |
 | SLVT share, partition | at most 25% | 13.7% | release_5 | 9595be0 |
