@@ -102,6 +102,6 @@ placement at 2d4a5a6:
    tns max 0.00
    PLACE CHECK PASS: constraints, endpoints, placement, macros and supplies
 
-release_5's top read +2.63 / -7.34 ps at the same step (top_place_5 figures
-for its flow), and its hold was repaired after the clock tree. The top's A0
+top_place_5 read +2.63 / -7.34 ps at the same step of the earlier RTL, whose
+hold was repaired after the clock tree. The top's A0
 and B0 have not been routed or signed off with the mended RTL.
