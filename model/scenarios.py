@@ -1245,7 +1245,7 @@ def tracker_lists(run):
     # a user of PRB 0 (tag 3). With cs_step 0 the last crowd user is an SRS user on tap 0, followed by 47
     # disabled entries (tag 4) and by 7 (tag 5). Then six SRS users share tap 0 ahead of one on tap 16
     # (tag 6), and tag 2 plays the PUCCH list of 12 users in each of 16 PRBs with entry 35 disabled,
-    # from base 0 and from base 130.
+    # from base 0, 130 and 32.
     # The contexts are written while no segment reads any list.
     crowd = crowd_contexts()
     assert len(crowd) == 65
@@ -1270,10 +1270,19 @@ def tracker_lists(run):
     run.segment("random", 2, at=end + 100)
 
     # the same list from base 130, so that the entries that wait for a queue place and are read again
-    # lie past context index 255
-    wrapped = {(130 + i) % 256: word for i, word in enumerate(full)}
+    # lie past context index 255, and from base 32, where they hold context indices 176 to 223
+    for base in (130, 32):
+        moved = {(base + i) % 256: word for i, word in enumerate(full)}
+        end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10,
+                              [write(seg_b(2), sm.encode_b(base, 192, PUCCH_STEP, 0))] + program({}, moved),
+                              spacing=BULK_CYCLES)
+        run.segment("random", 2, at=end + 100)
+
+    # a user with a window at context index 232, the ninth of its group of 16, followed by a user
+    # whose window is empty and one that shares its start
+    close = [sm.encode_context(1, cs=0), sm.encode_context(1, cs=3), sm.encode_context(1, cs=3)]
     end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10,
-                          [write(seg_b(2), sm.encode_b(130, 192, PUCCH_STEP, 0))] + program({}, wrapped),
+                          [write(seg_b(2), sm.encode_b(232, 3, PUCCH_STEP, 0))] + program({}, place(232, close)),
                           spacing=BULK_CYCLES)
     run.segment("random", 2, at=end + 100)
 
