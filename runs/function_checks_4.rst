@@ -68,3 +68,18 @@ At 025bcad the mutant run had left one new survivor, bit 24 of the tracker's
 deferral map inverted, because every deferring list started at base 0; d5da29b
 plays the 192-entry PUCCH list from base 130 as well, and the survivors are
 the four listed before (signoff/pending, mutant_survivors).
+
+Later runs (function_checks_5)
+------------------------------
+
+The pipelined release path (a337610) changed the record formatter and the
+tracker again. The mutant run of ci_full_15 at 2d4a5a6 caught 26 of 30
+(86.7%, limit 85%) and 18 of 20 control mutants, with two new survivors: bit
+0 of byte 24 of the tracker's deferral map inverted (context index 192) and
+the formatter's look-ahead select taking bit 8 of its row as set for the
+windowed map. 67da9c7 adds the 192-entry list from base 32 and a three-user
+list from context index 232 to the tracker run to catch them;
+``signoff run signoff/sme.toml -j 12 --only lock,design,bench,coverage,mutants``
+(run ``function_checks_5``, 67da9c7) passes with the same 26 of 30, and both
+survive. Why the cases miss them was not found; both stand in
+``signoff/pending``.

@@ -33,7 +33,8 @@ eased settings:
 - the B0 sign-off's cap of ECO cells is written from the A0 database of the same build (`eco/write_eco_cap.tcl`).
 
 The testbench's tracker, pucch16, registers and reset_pulse runs fail on the RTL of 1507d48 and pass on main
-(function_checks_4: 16 of 16 items, coverage 98.87% / 98.57%, mutants 93.3% / 90%, at d5da29b).
+(function_checks_4 at d5da29b). After the pipelining the function checks read 16 of 16 bench items, coverage
+98.77% / 98.45% and mutants 86.7% / 90% with two new survivors (function_checks_5 at 67da9c7).
 
 rebuild_5 (runs/rebuild_5.rst) rebuilt the partition from an empty build folder with the new constraints:
 **SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps) **and `sme_partition_b0`** (700 of 1,269 ECO cells,
@@ -186,7 +187,8 @@ Open on main (each is a row of `signoff/pending`):
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
-- five mutant survivors are neither killed by a case nor proved equivalent;
+- seven mutant survivors are neither killed by a case nor proved equivalent, two of them in the redesigned window
+  tracker and record formatter (function_checks_5: 26 of 30 caught at the top, 86.7%, limit 85%);
 - the partition's timing views state each output at its latest arrival, so the top's A0 flow, the level sign-off
   runs of `sme` and `sme_b0` and the hand-off views read hold on paths from partition outputs 17.4 to 24.3 ps
   optimistically; only the top's B0 rounds derate for it, and flat timing decides;
@@ -207,9 +209,9 @@ RTL and the partition's layout of this build. The top of main has not been laid 
 |---|---|---|---|---|
 | throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_5 | 9595be0 |
 | report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_5 | 9595be0 |
-| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | function_checks_4 | d5da29b |
-| line / branch coverage, top / partition | 90% / 90% | 98.87% / 98.57% (function_checks_4, d5da29b); 99.89% / 99.66% (rebuild_5, a4a9c37) | | |
-| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90%; 96.7% / 85% | release_5 | 9595be0 |
+| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | function_checks_5 | 67da9c7 |
+| line / branch coverage, top / partition | 90% / 90% | 98.77% / 98.45% (function_checks_5, 67da9c7); 99.89% / 99.66% (rebuild_5, a4a9c37) | | |
+| mutants caught, all / control, top / partition | 85% / 70% | 86.7% / 90% (function_checks_5, 67da9c7); 96.7% / 85% (rebuild_5, a4a9c37) | | |
 | partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
 | top cells (estimate) | about 16,000 | 42,159 synthesized (release_5: 30,562) | rebuild_5_top_place_2 | 2d4a5a6 |
 | partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | rebuild_5 | a4a9c37 |
