@@ -163,3 +163,4 @@ sme,ci_full_14,ci (.ci/run),,,,,,,,0b1b26a,"fresh clone with an empty HOME and o
 sme,rebuild_5_top_place_2,"top flow to placement at 2d4a5a6 (pipelined release path, queue head and list start), FLOW_CORES=8",1.4,0.0,-9.5,,,135750,42159,2d4a5a6,"42,159 synthesized cells, 51% utilization; 25 endpoints repaired at placement; PLACE CHECK PASS; not routed"
 sme,ci_full_15,ci (.ci/run),,,,,,,,2d4a5a6,"fresh clone with an empty HOME and only PATH, beside the top placement: make ci passes in 26 min 48 s"
 sme,function_checks_5,"signoff run signoff/sme.toml -j 12 --only lock,design,bench,coverage,mutants",,,,,,,,67da9c7,"bench 16 of 16; mutants 26 of 30 (86.7%) and 18 of 20: two new survivors in the tracker's deferral map and the formatter's look-ahead select, not caught by the lists added for them"
+sme,ci_full_16,ci (.ci/run),,,,,,,,67da9c7,"fresh clone with an empty HOME and only PATH, beside a mutant run: make ci passes in 27 min 34 s"

@@ -285,8 +285,8 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 2d4a5a6 with an empty home folder and only PATH in 26 min 48 s beside
-a layout run (run ci_full_15); later commits change the README, documents and records.
+`.ci/run` passed on a fresh clone of commit 67da9c7 with an empty home folder and only PATH in 27 min 34 s beside
+a mutant run (run ci_full_16); later commits change the README, records and open items.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
