@@ -1245,7 +1245,7 @@ def tracker_lists(run):
     # a user of PRB 0 (tag 3). With cs_step 0 the last crowd user is an SRS user on tap 0, followed by 47
     # disabled entries (tag 4) and by 7 (tag 5). Then six SRS users share tap 0 ahead of one on tap 16
     # (tag 6), and tag 2 plays the PUCCH list of 12 users in each of 16 PRBs with entry 35 disabled,
-    # from base 0, 130 and 32.
+    # from base 0, 130, 131 and 32, then lists of three users in each row of 16 context indices.
     # The contexts are written while no segment reads any list.
     crowd = crowd_contexts()
     assert len(crowd) == 65
@@ -1270,8 +1270,10 @@ def tracker_lists(run):
     run.segment("random", 2, at=end + 100)
 
     # the same list from base 130, so that the entries that wait for a queue place and are read again
-    # lie past context index 255, and from base 32, where they hold context indices 176 to 223
-    for base in (130, 32):
+    # lie past context index 255, from base 131, where each of them is read again in another cycle
+    # relative to its first read than from base 130, and from base 32, where they hold context indices
+    # 176 to 223
+    for base in (130, 131, 32):
         moved = {(base + i) % 256: word for i, word in enumerate(full)}
         end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10,
                               [write(seg_b(2), sm.encode_b(base, 192, PUCCH_STEP, 0))] + program({}, moved),
@@ -1285,6 +1287,24 @@ def tracker_lists(run):
                           [write(seg_b(2), sm.encode_b(232, 3, PUCCH_STEP, 0))] + program({}, place(232, close)),
                           spacing=BULK_CYCLES)
     run.segment("random", 2, at=end + 100)
+
+    # In every row of 16 context indices, a user with a window at column 8 is followed by two users
+    # that share a start, the first of which gets no window; the other entries are disabled. The
+    # record formatter reads the second user's windowed bit from its map while the user before it
+    # waits for its record, and the lists from base 0 and 184 give every row a user before it.
+    for base in (0, 184):
+        rows = {}
+        for position in range(192):
+            index = (base + position) % 256
+            column = index % 16
+            if column in (8, 9, 10):
+                rows[index] = sm.encode_context(1, cs=0 if column == 8 else 6, prb=position // 16)
+            else:
+                rows[index] = 0
+        end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10,
+                              [write(seg_b(2), sm.encode_b(base, 192, PUCCH_STEP, 0))] + program({}, rows),
+                              spacing=BULK_CYCLES)
+        run.segment("random", 2, at=end + 100)
 
 
 def shared_start(run):
