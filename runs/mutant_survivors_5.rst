@@ -76,3 +76,14 @@ The list from base 0 alone catches mutant 3 (34 of 36 records), so its row
 lies in rows 1 to 11; the list from base 184 is kept so that rows 0 and 12 to
 15 are tested as well. The tracker run grows from 26 to 29 segments and from
 161,206 to 199,984 bench cycles.
+
+The tool's mutant check
+-----------------------
+
+The function checks of ci_full_17 (``make ci`` on a fresh clone of 29d2e85,
+which holds the cases of 8485c4c) drew the same 30 and 20 mutants at the top
+and caught 28 of 30 (93.3%) and 18 of 20 (90%). The survivors are the four
+listed before the redesign: ``sme_noise_floor.sv:108`` and ``:128`` (proved
+equivalent by ``make mutant-proofs``), ``sme_pipe_delay.sv:18`` and
+``sme_zc_phase.sv:134`` (proved equivalent). The bench runs took 53 s of
+simulation in that run.

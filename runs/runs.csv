@@ -164,3 +164,5 @@ sme,rebuild_5_top_place_2,"top flow to placement at 2d4a5a6 (pipelined release p
 sme,ci_full_15,ci (.ci/run),,,,,,,,2d4a5a6,"fresh clone with an empty HOME and only PATH, beside the top placement: make ci passes in 26 min 48 s"
 sme,function_checks_5,"signoff run signoff/sme.toml -j 12 --only lock,design,bench,coverage,mutants",,,,,,,,67da9c7,"bench 16 of 16; mutants 26 of 30 (86.7%) and 18 of 20: two new survivors in the tracker's deferral map and the formatter's look-ahead select, not caught by the lists added for them"
 sme,ci_full_16,ci (.ci/run),,,,,,,,67da9c7,"fresh clone with an empty HOME and only PATH, beside a mutant run: make ci passes in 27 min 34 s"
+sme,mutant_survivors_5,"the tool's mutated bench of function_checks_5 run by hand on the tracker case files of 8485c4c (+signoff_mutant=150, 3, 4)",,,,,,,,8485c4c,"unmutated tracker run passes (29 segments, 199,984 cycles); mutant 3 (formatter look-ahead row term) fails 1007 of 1452 records; mutant 4 (deferral map bit of context index 24) fails on record 736"
+sme,ci_full_17,ci (.ci/run),,,,,,,,29d2e85,"fresh clone with an empty HOME and only PATH, beside the top's tree and global route of release_6: make ci passes in 25 min 35 s; its function checks (sme.func): bench 16 of 16 (runs 53 s), coverage 98.77% / 98.45%, mutants 28 of 30 (93.3%) and 18 of 20 (90%), survivors sme_noise_floor.sv:108 and :128, sme_pipe_delay.sv:18, sme_zc_phase.sv:134"
