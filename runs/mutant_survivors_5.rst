@@ -83,7 +83,7 @@ The tool's mutant check
 The function checks of ci_full_17 (``make ci`` on a fresh clone of 29d2e85,
 which holds the cases of 8485c4c) drew the same 30 and 20 mutants at the top
 and caught 28 of 30 (93.3%) and 18 of 20 (90%). The survivors are the four
-listed before the redesign: ``sme_noise_floor.sv:108`` and ``:128`` (proved
-equivalent by ``make mutant-proofs``), ``sme_pipe_delay.sv:18`` and
-``sme_zc_phase.sv:134`` (proved equivalent). The bench runs took 53 s of
-simulation in that run.
+listed before the redesign: ``sme_noise_floor.sv:108`` and ``:128`` and
+``sme_zc_phase.sv:134``, which ``make mutant-proofs`` proves equivalent, and
+``sme_pipe_delay.sv:18`` (the first-flag reset of stage 5), which stays open
+in the pending list. The bench runs took 53 s of simulation in that run.
