@@ -104,7 +104,21 @@ place_pin_row $reports east [expr {$report_y + $height / 2 - ([llength $reports]
 place_pin_row clk south $centre $pitch
 place_pin_row [concat [port_names fabric_clk] [port_names fabric_rst_n] [port_names h*]] \
   south [expr {$centre - 2 * $pitch}] -$pitch
-place_pin_row [concat rst_n [port_names test_mode] [port_names scan_en] [port_names scan_in*] \
+place_pin_row [concat rst_n [port_names test_mode] [port_names scan_en] [port_names {scan_in[8]}] \
   [port_names scan_out*]] south [expr {$centre + 2 * $pitch}] $pitch
+
+# scan inputs of the core chains under partition 0's scan inputs
+# Every core chain enters partition 0 first. From the centre of the south edge
+# that path crossed about 360 um of the top and missed func-mode setup by
+# 77.2 ps at global route (run release_6, scan_in[1]); below partition 0's pins
+# it crosses the 138 um of the strip.
+foreach index {0 1 2 3 4 5 6 7} {
+  set mterm [$partition_master findMTerm "scan_in\[$index\]"]
+  if { $mterm eq "NULL" } {
+    error "sme_partition has no scan_in\[$index\] pin"
+  }
+  set pin_x [expr {[[$mterm getBBox] xMin] / double($dbu)}]
+  place_pin_row [list "scan_in\[$index\]"] south [expr {$partition_left + $pin_x}] $pitch
+}
 
 check_pins_placed
