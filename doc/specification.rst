@@ -1215,8 +1215,13 @@ faces the centre of the die.
 
 The report stream and ``slot_strobe`` pins are on the east edge. AHB-Lite,
 ``fabric_clk`` and ``fabric_rst_n`` are on the south edge west of ``clk``, and
-``rst_n`` and the test pins east of it. The top routes signals up to M7, over
-the partitions too, and M8 and M9 carry power only.
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8]`` and the scan outputs
+east of it. ``scan_in[7:0]`` sit on the south edge under partition 0's scan
+inputs, since every core chain enters partition 0 first: from beside ``clk``
+the path to partition 0 crossed about 360 um and missed func-mode setup by
+77.2 ps at global route (``release_6``), while the port's budget and the
+partition's clock pin leave it about 158 ps. The top routes signals up to M7,
+over the partitions too, and M8 and M9 carry power only.
 
 Power
 =====

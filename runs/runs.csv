@@ -166,3 +166,5 @@ sme,function_checks_5,"signoff run signoff/sme.toml -j 12 --only lock,design,ben
 sme,ci_full_16,ci (.ci/run),,,,,,,,67da9c7,"fresh clone with an empty HOME and only PATH, beside a mutant run: make ci passes in 27 min 34 s"
 sme,mutant_survivors_5,"the tool's mutated bench of function_checks_5 run by hand on the tracker case files of 8485c4c (+signoff_mutant=150, 3, 4)",,,,,,,,8485c4c,"unmutated tracker run passes (29 segments, 199,984 cycles); mutant 3 (formatter look-ahead row term) fails 1007 of 1452 records; mutant 4 (deferral map bit of context index 24) fails on record 736"
 sme,ci_full_17,ci (.ci/run),,,,,,,,29d2e85,"fresh clone with an empty HOME and only PATH, beside the top's tree and global route of release_6: make ci passes in 25 min 35 s; its function checks (sme.func): bench 16 of 16 (runs 53 s), coverage 98.77% / 98.45%, mutants 28 of 30 (93.3%) and 18 of 20 (90%), survivors sme_noise_floor.sv:108 and :128, sme_pipe_delay.sv:18, sme_zc_phase.sv:134"
+sme_partition,release_6,"make -j1 -k signoff-partition signoff-partition-b0 FLOW_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record, build folder of rebuild_5 (partition stages kept by their digests)",84.9,,9.4,,0,,,8485c4c,"SIGNOFF PASS sme_partition (28 passed; IR 0.30%, 25.8 mW, coverage 99.89% / 99.66%, mutants 96.7% / 85%) and sme_partition_b0 (29 passed; 700 of 1,269 cells, +66.1 / +4.1 ps); recorded figures equal rebuild_5's"
+sme,release_6_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 (tree and global route; synthesis, floorplan and placement kept from rebuild_5_top_place_2)",-77.2,,,0,,,,8485c4c,"tree: -5.12 ps setup, +6.13 ps hold on placement parasitics, 70 min; global route: no overflow, repair_design 3,557 buffers in 1,581 nets (32 min), setup repair left 6 endpoints, all scan inputs of partition 0 (-77.2 to -14.6 ps on the saved database), hold within 5.2 ps of its 16 ps margin; stopped in detailed route; the ports moved in 359a7c3"

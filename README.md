@@ -33,17 +33,21 @@ eased settings:
 - the B0 sign-off's cap of ECO cells is written from the A0 database of the same build (`eco/write_eco_cap.tcl`).
 
 The testbench's tracker, pucch16, registers and reset_pulse runs fail on the RTL of 1507d48 and pass on main
-(function_checks_4 at d5da29b). After the pipelining the function checks read 16 of 16 bench items, coverage
-98.77% / 98.45% and mutants 86.7% / 90% with two new survivors (function_checks_5 at 67da9c7).
+(function_checks_4 at d5da29b). The tracker run also plays lists that catch the two mutants that the tracker's
+and formatter's redesign had left alive (8485c4c, runs/mutant_survivors_5.rst); the function checks of
+ci_full_17 (29d2e85) read 16 of 16 bench items, coverage 98.77% / 98.45% and mutants 93.3% / 90% at the top.
 
-rebuild_5 (runs/rebuild_5.rst) rebuilt the partition from an empty build folder with the new constraints:
-**SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps) **and `sme_partition_b0`** (700 of 1,269 ECO cells,
-+66.1 / +4.1 ps), recorded in `runs/signoff.csv`. The top has not been laid out with the mended RTL: its
-placement at a4a9c37 read -92.7 ps of setup on the record formatter's release path and the tracker's queue
-head; with those paths pipelined (a337610) its placement at 2d4a5a6 reads +1.4 ps of setup, no negative slack
-in total and the placement check passing (42,159 synthesized cells), but it has not been routed. Until the top is
-rebuilt and signed off, the top's figures below are those of release 1.1 (RTL of 9595be0) and do not describe
-main's RTL.
+release_6 (runs/release_6.rst) signed the partition off again at 8485c4c, with the top RTL of main in its bench:
+**SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps, IR 0.30%, 25.8 mW) **and `sme_partition_b0`** (700 of
+1,269 ECO cells, +66.1 / +4.1 ps), the same recorded figures as rebuild_5.
+
+**The top has not been routed or signed off with the mended RTL.** In release_6 the top's global route at
+8485c4c read -77.2 ps of func-mode setup from `scan_in[1]`, beside `clk` on the south edge, to partition 0's
+scan input about 360 um away (five more scan inputs of partition 0 from -43.9 to -14.6 ps), which its repair
+could not mend: the partition's views now time scan data in one period, and the port's budget leaves that path
+about 158 ps. 359a7c3 places `scan_in[7:0]` under partition 0's scan inputs, and the top is being built again
+from its floorplan. Until it is rebuilt and signed off, the top's figures below are those of release 1.1 (RTL of
+9595be0) and do not describe main's RTL.
 
 ### Release 1.1
 
@@ -182,13 +186,13 @@ Closed in 1.0:
 Open on main (each is a row of `signoff/pending`):
 
 - the top has not been routed or signed off with the mended RTL (A0 and B0), and flat timing, the scan shift
-  simulations and the own checks have not run on it; its placement at 2d4a5a6 reads +1.4 ps of setup
-  (rebuild_5);
+  simulations and the own checks have not run on it; release_6's global route at 8485c4c missed setup on the
+  scan inputs of partition 0 by up to 77.2 ps, and the top is being built again with those ports moved (359a7c3);
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
-- seven mutant survivors are neither killed by a case nor proved equivalent, two of them in the redesigned window
-  tracker and record formatter (function_checks_5: 26 of 30 caught at the top, 86.7%, limit 85%);
+- five mutant survivors are neither killed by a case nor proved equivalent (one at the top, four in the
+  partition; ci_full_17 catches 28 of 30 at the top, release_6 29 of 30 in the partition);
 - the partition's timing views state each output at its latest arrival, so the top's A0 flow, the level sign-off
   runs of `sme` and `sme_b0` and the hand-off views read hold on paths from partition outputs 17.4 to 24.3 ps
   optimistically; only the top's B0 rounds derate for it, and flat timing decides;
@@ -202,16 +206,17 @@ Open on main (each is a row of `signoff/pending`):
 
 ## Targets and measured results
 
-Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of rebuild_5 and function_checks_4 describe main's
-RTL and the partition's layout of this build. The top of main has not been laid out.
+Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of release_6, rebuild_5 and ci_full_17 describe main's
+RTL and the partition's layout of this build (the partition's layout inputs are unchanged since rebuild_5). The top
+of main has not been routed.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_5 | 9595be0 |
 | report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_5 | 9595be0 |
-| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | function_checks_5 | 67da9c7 |
-| line / branch coverage, top / partition | 90% / 90% | 98.77% / 98.45% (function_checks_5, 67da9c7); 99.89% / 99.66% (rebuild_5, a4a9c37) | | |
-| mutants caught, all / control, top / partition | 85% / 70% | 86.7% / 90% (function_checks_5, 67da9c7); 96.7% / 85% (rebuild_5, a4a9c37) | | |
+| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | ci_full_17 | 29d2e85 |
+| line / branch coverage, top / partition | 90% / 90% | 98.77% / 98.45% (ci_full_17, 29d2e85); 99.89% / 99.66% (release_6, 8485c4c) | | |
+| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90% (ci_full_17, 29d2e85); 96.7% / 85% (release_6, 8485c4c) | | |
 | partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
 | top cells (estimate) | about 16,000 | 42,159 synthesized (release_5: 30,562) | rebuild_5_top_place_2 | 2d4a5a6 |
 | partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | rebuild_5 | a4a9c37 |
@@ -221,17 +226,17 @@ RTL and the partition's layout of this build. The top of main has not been laid 
 | top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_5 | 9595be0 |
 | hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_5 | 9595be0 |
 | routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_5 | 9595be0 |
-| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +84.9 ps / +9.4 ps | rebuild_5 | a4a9c37 |
+| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +84.9 ps / +9.4 ps | release_6 | 8485c4c |
 | clock slew / port-register skew, partition | 60 ps / 44.4 ps | 33.9 ps / 21.2 ps | rebuild_5 | a4a9c37 |
 | gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | rebuild_5 | a4a9c37 |
 | scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_5 | 9595be0 |
 | DRC and LVS, partition | clean, pass | pass, pass | rebuild_5 | a4a9c37 |
-| power on the workload, partition | see the specification | 25.8 mW at SS (estimate: typical-only register files) | rebuild_5 | a4a9c37 |
-| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | rebuild_5 | a4a9c37 |
+| power on the workload, partition | see the specification | 25.8 mW at SS (estimate: typical-only register files) | release_6 | 8485c4c |
+| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_6 | 8485c4c |
 | B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_5 | 9595be0 |
 | B0 ECO cells added or resized, partition | at most 1,269 (3% of its A0) | 700 (655 added, 45 resized; 13 moved; 1,050 and 10 nets rerouted) | rebuild_5 | a4a9c37 |
 | data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_5 | 9595be0 |
-| setup / hold, B0 sign-off, partition | at least 0 | +66.1 ps / +4.1 ps | rebuild_5 | a4a9c37 |
+| setup / hold, B0 sign-off, partition | at least 0 | +66.1 ps / +4.1 ps | release_6 | 8485c4c |
 | B0 ECO cells added or resized, top | at most 1,212 | 1,050 (942 added, 108 resized; 26 moved; 1,591 and 209 nets rerouted) | release_5 | 9595be0 |
 | data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +1.9 ps / +6.0 ps | release_5 | 9595be0 |
 | top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_5 | 9595be0 |
@@ -285,8 +290,8 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 67da9c7 with an empty home folder and only PATH in 27 min 34 s beside
-a mutant run (run ci_full_16); later commits change the README, records and open items.
+`.ci/run` passed on a fresh clone of commit 29d2e85 with an empty home folder and only PATH in 25 min 35 s beside
+the top's global route (run ci_full_17).
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
