@@ -104,3 +104,14 @@ Second top pass at 359a7c3
 inputs (x = 35.7 to 39.7 um), so the path crosses the 138 um of the strip;
 ``scan_in[8]`` stays beside ``clk``. The same make command started again
 from the top's floorplan, which then ran again with every later top stage.
+
+The floorplan and placement of the second pass finished: 46,283 cells after
+placement, setup -0.05 ps with -0.05 ps in total and hold -9.44 ps before the
+tree, PLACE CHECK PASS. On placement parasitics with ideal clocks the paths
+from ``scan_in[0]``, ``[1]`` and ``[4]`` to partition 0 take 105 to 109 ps
+from the port to the pin, through two buffers, where the first pass's path
+from ``scan_in[1]`` took 232 ps. The placement is drawn in
+``runs/release_6_top_place.png`` (``flow/scripts/render_layout.py`` on the
+placed database): the four partitions along the north edge, the memories and
+the top's logic in the strip below, with the strip under partition 0 left
+to the scan input wires.

@@ -168,3 +168,5 @@ sme,mutant_survivors_5,"the tool's mutated bench of function_checks_5 run by han
 sme,ci_full_17,ci (.ci/run),,,,,,,,29d2e85,"fresh clone with an empty HOME and only PATH, beside the top's tree and global route of release_6: make ci passes in 25 min 35 s; its function checks (sme.func): bench 16 of 16 (runs 53 s), coverage 98.77% / 98.45%, mutants 28 of 30 (93.3%) and 18 of 20 (90%), survivors sme_noise_floor.sv:108 and :128, sme_pipe_delay.sv:18, sme_zc_phase.sv:134"
 sme_partition,release_6,"make -j1 -k signoff-partition signoff-partition-b0 FLOW_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record, build folder of rebuild_5 (partition stages kept by their digests)",84.9,,9.4,,0,,,8485c4c,"SIGNOFF PASS sme_partition (28 passed; IR 0.30%, 25.8 mW, coverage 99.89% / 99.66%, mutants 96.7% / 85%) and sme_partition_b0 (29 passed; 700 of 1,269 cells, +66.1 / +4.1 ps); recorded figures equal rebuild_5's"
 sme,release_6_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 (tree and global route; synthesis, floorplan and placement kept from rebuild_5_top_place_2)",-77.2,,,0,,,,8485c4c,"tree: -5.12 ps setup, +6.13 ps hold on placement parasitics, 70 min; global route: no overflow, repair_design 3,557 buffers in 1,581 nets (32 min), setup repair left 6 endpoints, all scan inputs of partition 0 (-77.2 to -14.6 ps on the saved database), hold within 5.2 ps of its 16 ps margin; stopped in detailed route; the ports moved in 359a7c3"
+sme,release_6_top_place,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass from the floorplan",-0.05,-0.05,-9.44,,,,46283,359a7c3,"PLACE CHECK PASS; scan_in[7:0] under partition 0's scan inputs, port to pin 105 to 109 ps on placement parasitics (first pass: 232 ps for scan_in[1]); picture runs/release_6_top_place.png"
+sme,ci_full_18,ci (.ci/run),,,,,,,,63499eb,"fresh clone with an empty HOME and only PATH, beside the top's placement of release_6: make ci passes in 22 min 15 s"

@@ -290,8 +290,8 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 29d2e85 with an empty home folder and only PATH in 25 min 35 s beside
-the top's global route (run ci_full_17).
+`.ci/run` passed on a fresh clone of commit 63499eb with an empty home folder and only PATH in 22 min 15 s beside
+the top's placement (run ci_full_18); later commits change the README and records.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
