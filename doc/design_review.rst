@@ -4,7 +4,7 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S17, S15 and S16 from
+or in the runs and design changes that followed (S7 to S18, S15 and S16 from
 a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
@@ -362,3 +362,16 @@ the status says so.
      - rebuild_5 (placement), tracker
      - fixed in the RTL; the top's placement reads +1.4 ps, its routing has
        not run
+   * - S18
+     - The top's global route read -77.2 ps of func-mode setup from
+       ``scan_in[1]`` to partition 0's scan input, and -43.9 to -14.6 ps on
+       five more of its scan inputs, which the repair could not mend. The
+       ports stood beside ``clk`` at the centre of the south edge, about
+       360 um from partition 0's pins, and the port's budget leaves the path
+       about 158 ps once the partition's views time scan data in one period.
+     - serious
+     - ``scan_in[7:0]`` sit on the south edge under partition 0's scan
+       inputs, where every core chain enters.
+     - release_6 (global route, then placement of the moved ports)
+     - fixed in the floorplan; the placement reads 105 to 109 ps from port
+       to pin, the tree, routing and sign-off have not run
