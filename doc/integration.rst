@@ -480,17 +480,19 @@ one period; for it only the partition is rebuilt so far.
      - State
      - Run
    * - RTL function checks (lock, design, testbench, coverage, mutants)
-     - pass, 16 of 16 bench items
-     - ``function_checks_4``
+     - pass, 16 of 16 bench items, mutants 93.3% / 90% at the top
+     - ``ci_full_17``
    * - Partition A0 (GDS, netlist, views, SPEF)
      - SIGNOFF PASS, setup +84.9 ps, hold +9.4 ps
-     - ``rebuild_5``
+     - ``release_6`` (layout of ``rebuild_5``)
    * - Partition B0
      - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
-     - ``rebuild_5``
+     - ``release_6`` (layout of ``rebuild_5``)
    * - Top A0 and B0 of the current RTL
-     - placed only: setup +1.4 ps, placement check passes
-     - ``rebuild_5``
+     - placed only, with ``scan_in[7:0]`` under partition 0: setup -0.05 ps
+       before the tree, placement check passes; the first placement's global
+       route missed setup on partition 0's scan inputs by up to 77.2 ps
+     - ``release_6``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
        +1.9 / +6.0 ps
