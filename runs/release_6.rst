@@ -115,3 +115,11 @@ from ``scan_in[1]`` took 232 ps. The placement is drawn in
 placed database): the four partitions along the north edge, the memories and
 the top's logic in the strip below, with the strip under partition 0 left
 to the scan input wires.
+
+The second pass's tree step took 51 minutes (port groups of 1 to 24
+registers, 5 to 20 delay buffers, every group within 17.5 ps of the mean).
+Before its repair it read -204.6 ps of setup and -163.0 ps of hold with the
+tree's latencies; after the repair, on placement parasitics: setup +0.35 ps,
+no negative slack in total, hold +9.44 ps (margin 10 ps). Mean register
+arrival 449.0 ps at SS and 276.3 ps at FF, partition clock pins 268.3 to
+270.4 ps, balanced registers 437.1 to 596.7 ps.

@@ -170,3 +170,4 @@ sme_partition,release_6,"make -j1 -k signoff-partition signoff-partition-b0 FLOW
 sme,release_6_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 (tree and global route; synthesis, floorplan and placement kept from rebuild_5_top_place_2)",-77.2,,,0,,,,8485c4c,"tree: -5.12 ps setup, +6.13 ps hold on placement parasitics, 70 min; global route: no overflow, repair_design 3,557 buffers in 1,581 nets (32 min), setup repair left 6 endpoints, all scan inputs of partition 0 (-77.2 to -14.6 ps on the saved database), hold within 5.2 ps of its 16 ps margin; stopped in detailed route; the ports moved in 359a7c3"
 sme,release_6_top_place,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass from the floorplan",-0.05,-0.05,-9.44,,,,46283,359a7c3,"PLACE CHECK PASS; scan_in[7:0] under partition 0's scan inputs, port to pin 105 to 109 ps on placement parasitics (first pass: 232 ps for scan_in[1]); picture runs/release_6_top_place.png"
 sme,ci_full_18,ci (.ci/run),,,,,,,,63499eb,"fresh clone with an empty HOME and only PATH, beside the top's placement of release_6: make ci passes in 22 min 15 s"
+sme,release_6_top_cts,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass, tree step",0.35,0.0,9.44,,,,,359a7c3,"51 min; after the tree's repair on placement parasitics (first pass at 8485c4c: -5.12 ps setup); partition clock pins 268.3 to 270.4 ps, registers 437.1 to 596.7 ps"
