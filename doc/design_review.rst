@@ -374,4 +374,5 @@ the status says so.
        inputs, where every core chain enters.
      - release_6 (global route, then placement of the moved ports)
      - fixed in the floorplan; the placement reads 105 to 109 ps from port
-       to pin, the tree, routing and sign-off have not run
+       to pin, and the global route's setup repair ends at +0.15 ps with no
+       violating endpoint; routing and sign-off have not run

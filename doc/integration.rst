@@ -489,9 +489,11 @@ one period; for it only the partition is rebuilt so far.
      - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
      - ``release_6`` (layout of ``rebuild_5``)
    * - Top A0 and B0 of the current RTL
-     - placed only, with ``scan_in[7:0]`` under partition 0: setup -0.05 ps
-       before the tree, placement check passes; the first placement's global
-       route missed setup on partition 0's scan inputs by up to 77.2 ps
+     - placed and through the tree, with ``scan_in[7:0]`` under partition 0:
+       placement check passes, setup +0.35 ps and hold +9.44 ps after the
+       tree, global-route setup repair +0.15 ps; not routed. The first
+       placement's global route missed setup on partition 0's scan inputs by
+       up to 77.2 ps
      - ``release_6``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,

@@ -123,3 +123,14 @@ tree's latencies; after the repair, on placement parasitics: setup +0.35 ps,
 no negative slack in total, hold +9.44 ps (margin 10 ps). Mean register
 arrival 449.0 ps at SS and 276.3 ps at FF, partition clock pins 268.3 to
 270.4 ps, balanced registers 437.1 to 596.7 ps.
+
+Its global route (started 07:17 UTC) has no overflow (10.6% of the
+resources used, 712,828 um of wire). repair_design found 1,714 slew
+violations and inserted 3,445 buffers in 1,549 nets (29 minutes). The setup
+repair then went from -73.5 ps over 417 endpoints (worst
+``u_tap_path.u_tracker.fetch_left[4]``) to +0.15 ps with no violating
+endpoint (18 buffers removed, 26 inserted, 223 cells resized); the scan
+inputs of partition 0 are no longer among the misses. Its hold repair had
+found 3,281 endpoints under the 16 ps margin and was running when the session
+stopped, which ends the run; the next pass starts again from the saved tree
+database.

@@ -171,3 +171,4 @@ sme,release_6_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 (tree and glo
 sme,release_6_top_place,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass from the floorplan",-0.05,-0.05,-9.44,,,,46283,359a7c3,"PLACE CHECK PASS; scan_in[7:0] under partition 0's scan inputs, port to pin 105 to 109 ps on placement parasitics (first pass: 232 ps for scan_in[1]); picture runs/release_6_top_place.png"
 sme,ci_full_18,ci (.ci/run),,,,,,,,63499eb,"fresh clone with an empty HOME and only PATH, beside the top's placement of release_6: make ci passes in 22 min 15 s"
 sme,release_6_top_cts,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass, tree step",0.35,0.0,9.44,,,,,359a7c3,"51 min; after the tree's repair on placement parasitics (first pass at 8485c4c: -5.12 ps setup); partition clock pins 268.3 to 270.4 ps, registers 437.1 to 596.7 ps"
+sme,release_6_top_grt_2,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass, global route (stopped in its hold repair)",0.15,0.0,,0,,,,359a7c3,"no overflow, 712,828 um; repair_design 3,445 buffers in 1,549 nets; setup repair -73.5 ps over 417 endpoints to +0.15 ps with none violating; hold repair (3,281 endpoints under 16 ps) not finished; no database saved"

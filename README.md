@@ -45,9 +45,11 @@ release_6 (runs/release_6.rst) signed the partition off again at 8485c4c, with t
 8485c4c read -77.2 ps of func-mode setup from `scan_in[1]`, beside `clk` on the south edge, to partition 0's
 scan input about 360 um away (five more scan inputs of partition 0 from -43.9 to -14.6 ps), which its repair
 could not mend: the partition's views now time scan data in one period, and the port's budget leaves that path
-about 158 ps. 359a7c3 places `scan_in[7:0]` under partition 0's scan inputs, and the top is being built again
-from its floorplan. Until it is rebuilt and signed off, the top's figures below are those of release 1.1 (RTL of
-9595be0) and do not describe main's RTL.
+about 158 ps. 359a7c3 places `scan_in[7:0]` under partition 0's scan inputs. Built again from its floorplan, the
+top passes its placement check, its tree step ends at +0.35 ps of setup and +9.44 ps of hold, and the setup repair
+of its global route ends at +0.15 ps with no violating endpoint; the global route's hold repair had not finished
+when this session stopped, so no routed top exists yet (runs/release_6.rst). Until the top is rebuilt and signed
+off, the top's figures below are those of release 1.1 (RTL of 9595be0) and do not describe main's RTL.
 
 ### Release 1.1
 
@@ -187,7 +189,8 @@ Open on main (each is a row of `signoff/pending`):
 
 - the top has not been routed or signed off with the mended RTL (A0 and B0), and flat timing, the scan shift
   simulations and the own checks have not run on it; release_6's global route at 8485c4c missed setup on the
-  scan inputs of partition 0 by up to 77.2 ps, and the top is being built again with those ports moved (359a7c3);
+  scan inputs of partition 0 by up to 77.2 ps; with those ports moved (359a7c3) the second pass's global route
+  meets setup (+0.15 ps) but its hold repair, routing and everything after it have not run to the end;
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
