@@ -131,6 +131,5 @@ repair then went from -73.5 ps over 417 endpoints (worst
 ``u_tap_path.u_tracker.fetch_left[4]``) to +0.15 ps with no violating
 endpoint (18 buffers removed, 26 inserted, 223 cells resized); the scan
 inputs of partition 0 are no longer among the misses. Its hold repair had
-found 3,281 endpoints under the 16 ps margin and was running when the session
-stopped, which ends the run; the next pass starts again from the saved tree
-database.
+found 3,281 endpoints under the 16 ps margin and was running when the run was
+stopped; the next pass starts again from the saved tree database.

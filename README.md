@@ -48,7 +48,7 @@ could not mend: the partition's views now time scan data in one period, and the 
 about 158 ps. 359a7c3 places `scan_in[7:0]` under partition 0's scan inputs. Built again from its floorplan, the
 top passes its placement check, its tree step ends at +0.35 ps of setup and +9.44 ps of hold, and the setup repair
 of its global route ends at +0.15 ps with no violating endpoint; the global route's hold repair had not finished
-when this session stopped, so no routed top exists yet (runs/release_6.rst). Until the top is rebuilt and signed
+when the run was stopped, so no routed top exists yet (runs/release_6.rst). Until the top is rebuilt and signed
 off, the top's figures below are those of release 1.1 (RTL of 9595be0) and do not describe main's RTL.
 
 ### Release 1.1
