@@ -294,7 +294,7 @@ side by side, each with its own log in `build/`:
   check after a self-test that shows it failing on three damaged copies.
 
 `.ci/run` passed on a fresh clone of commit 63499eb with an empty home folder and only PATH in 22 min 15 s beside
-the top's placement (run ci_full_18); later commits change the README and records.
+the top's placement (run ci_full_18); later commits change documents and records only.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
