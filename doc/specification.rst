@@ -468,8 +468,14 @@ classifier. It classifies the 256 combined taps ``E[t]`` one a cycle. The taps p
 history of each tap is read three taps ahead.
 
 Decoded users enter a queue of 144 users that can still get a window. A user
-whose window is empty (the next user of its region starts at or below its
-start) takes no place once it leaves the pipeline. The four stages between
+whose window is certain to be empty takes no place once it leaves the
+pipeline. That is the case when the next user of its region starts at or
+below its start, when its start lies below every cursor that the users before
+it can leave, and when a queued user of its region starts at or above its
+start, since the cursor passes that user's start whether or not it gets its
+window. Queued users of a region therefore have rising starts, so each of them
+reaches the head of the queue by its start tap, however many users ahead of
+it leave without a window. The four stages between
 the context decode and the queue, the held user among them, also take
 places. When every place is taken, the first user without a place and every
 enabled entry after it are marked in a 256-entry map by context index, and

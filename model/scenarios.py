@@ -1226,6 +1226,7 @@ def run_tracker():
     run.segment("tone", 1)
     tracker_lists(run)
     shared_start(run)
+    queued_below(run)
     return run
 
 
@@ -1325,6 +1326,31 @@ def shared_start(run):
     shorter = {2: (LIST_PUCCH, sm.encode_b(0, 109, PUCCH_STEP, 0))}
     end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10, program(shorter, {108: last}), spacing=BULK_CYCLES)
     run.segment("random", 2, at=end + 100)
+
+
+def queued_below(run):
+    # SRS lists on comb code 1 (P = 128) with cs_step 2730, so cs 0, 1 and 2 start at taps 0, 11 and 21.
+    # The first user's extension may take the start of a user that follows one with an empty window,
+    # and users after it start at or below that start. They leave the tracker's queue without a window,
+    # and must not delay the last user, which starts one tap after the first of them (tag 3, twice, so
+    # that the second segment extends against the history), or two taps after 20 of them (tag 4).
+    first = [sm.encode_context(1, cs=0, len_m1=8, ext_max=7), sm.encode_context(1, cs=1, pre=1, len_m1=15),
+             sm.encode_context(1, cs=1, pre=2, len_m1=13), sm.encode_context(1, cs=2, pre=1, len_m1=3),
+             sm.encode_context(1, cs=2, pre=2, len_m1=5), sm.encode_context(1, cs=2, pre=1, len_m1=2),
+             sm.encode_context(1, cs=2, pre=2, len_m1=1), sm.encode_context(1, cs=2, pre=1, len_m1=5)]
+    chain = [sm.encode_context(1, cs=0, len_m1=8, ext_max=7), sm.encode_context(1, cs=1, pre=1, len_m1=3),
+             sm.encode_context(1, cs=1, pre=2, len_m1=3)]
+    for _ in range(20):
+        chain += [sm.encode_context(1, cs=1, len_m1=3), sm.encode_context(1, cs=1, pre=2, len_m1=3)]
+    chain += [sm.encode_context(1, cs=1, len_m1=5)]
+    assert len(chain) == 44
+    tags = {3: (LIST_SRS | 4, sm.encode_b(0, 8, 2730, 3)), 4: (LIST_SRS | 4, sm.encode_b(8, 44, 2730, 3))}
+    end = run.accesses_at(run.last_sample + SEGMENT_BUSY + 10, program(tags, place(0, first + chain)),
+                          spacing=BULK_CYCLES)
+    run.segment("random", 3, at=end + 100)
+    run.segment("random", 3)
+    run.segment("random", 4)
+    run.segment("random", 4)
 
 
 def run_block_queue():

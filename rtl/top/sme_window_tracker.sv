@@ -657,6 +657,9 @@ module sme_window_tracker (
   // The cursor is kept as a range because an extension ends only in the tap loop. A user at or
   // above the high bound is certain to get its window, one below the low bound certain not to, and
   // one in between is decided by the classifier.
+  // A queued user in between still raises the low bound past its start, since the cursor passes
+  // that start whether or not it gets its window. Queued starts then rise, so that every user
+  // reaches the head by its start tap however many users before it leave without a window.
   assign new_region = !cursor_valid || (format && (bound_prb != cursor_prb));
   assign region_low = new_region ? (format ? {1'b0, bound_prb, 4'd0} : 9'd0) : cursor_low;
   assign region_high = new_region ? (format ? {1'b0, bound_prb, 4'd0} : 9'd0) : cursor_high;
@@ -685,9 +688,7 @@ module sme_window_tracker (
         cursor_low <= region_low;
         cursor_high <= region_high;
         if (!bound_empty) begin
-          if (bound_settled) begin
-            cursor_low <= {1'b0, bound_window_end} + 9'd1;
-          end
+          cursor_low <= bound_settled ? {1'b0, bound_window_end} + 9'd1 : {1'b0, bound_start} + 9'd1;
           if (bound_reach > region_high) begin
             cursor_high <= bound_reach;
           end
