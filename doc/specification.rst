@@ -692,17 +692,32 @@ separate them:
 
 For one windowed user in the PRB, on a cyclic shift that is a multiple of 3
 with a one-tap window at its nominal tap, a timing offset below half a tap,
-independent fading on the 64 antennas, no clipped sample and noise of at least
-1,600 rms in each of I and Q of a sample, the reported SINR is within 256 (one
-octave, 3.0 dB) of the true SINR for a true SINR up to 22 dB, and within 512
-(6.0 dB) up to 30 dB. The noise level is the same at every ``IDFT_WIDTH``,
-because the tap energies keep the same step relative to the samples at every
-width. Below it the rounding of each antenna's tap energy dominates and the
-bound does not hold. The model's test of the bound
-(``make model-test``) plays 576 such users at true SINRs from 16.8 to 34.1 dB.
-It sees at most 133 (1.6 dB) for the 175 users up to 22 dB and 369 (4.3 dB) for
-the 344 users from 22 to 30 dB, while without the correction the same users
-are off by up to 411 and 1,034 (12.1 dB).
+independent fading on the 64 antennas and no clipped sample, the reported SINR
+is within 256 (one octave, 3.0 dB) of the true SINR up to a true SINR of 22 dB
+when the noise is at least 2,500 rms in each of I and Q of a sample. From 22
+to 30 dB it is within 512 (6.0 dB) when the noise is at least 2,000 rms. The
+noise levels are the same at every ``IDFT_WIDTH``, because the tap energies
+keep the same step relative to the samples at every width. At lower noise the
+rounding of each antenna's tap energy dominates.
+
+Both levels are measured, not proven. Run ``leak_bound_1`` played at least
+16,000 users up to 22 dB and 10,500 from 22 to 30 dB at each of 1,600, 2,000,
+2,500 and 3,000 rms and at each ``IDFT_WIDTH`` from 10 to 14. At and above the
+two stated levels no user exceeded its bound, and the largest errors were 241
+(2.8 dB) and 416 (4.9 dB). At 2,000 rms one of 16,755 users up to 22 dB was
+off by 259 (at ``IDFT_WIDTH`` 13). The band from 22 to 30 dB rests mainly on
+2,000 rms, because the strongest users played without clipping reached
+27.5 dB at 2,500 rms and 25.1 dB at 3,000 rms. At 1,600 rms, 6 to 13 of about
+16,500 users up to 22 dB were off by more than 256 (at most 347, 4.1 dB), and
+up to 5 of about 13,800 from 22 to 30 dB by more than 512 (at most 924,
+10.9 dB), which leaves at least 99.92% and 99.96% within the bounds.
+
+The model's test (``make model-test``) checks the same arithmetic more quickly.
+It plays 576 users at noise from 1,600 to 2,500 rms and true SINRs from 16.8
+to 34.1 dB, with fading that is not drawn again at large gains, so that 209 of
+them have a clipped sample. It sees at most 133 (1.6 dB) for the 175 users up
+to 22 dB and 369 (4.3 dB) for the 344 users from 22 to 30 dB, while without
+the correction the same users are off by up to 411 and 1,034 (12.1 dB).
 
 In the RTL the tracker follows the peak of each PRB in its accumulator stage.
 Whenever the peak moves, it keeps the energies of the two taps before it, of the
