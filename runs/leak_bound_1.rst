@@ -2,7 +2,7 @@ Leakage correction against the true SINR (leak_bound_1)
 =======================================================
 
 The leakage correction of the PUCCH null taps was measured on the reference
-model with ``python3 model/leak_bound.py`` at commit bdf3aed, with its default
+model with ``python3 model/leak_bound.py`` at commit b0c178f, with its default
 settings. Each segment is PUCCH with the ``leak`` bit and 16 PRBs of one user
 each, on cyclic shift 0, 3, 6 or 9 with ``cs_step`` 341 and a one-tap window at
 its nominal tap. The timing offset is uniform within half a tap. The Rayleigh
