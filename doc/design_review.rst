@@ -4,7 +4,7 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S18, S15 and S16 from
+or in the runs and design changes that followed (S7 to S19, S15 and S16 from
 a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
@@ -376,3 +376,15 @@ the status says so.
      - fixed in the floorplan; the placement reads 105 to 109 ps from port
        to pin, and the global route's setup repair ends at +0.15 ps with no
        violating endpoint; routing and sign-off have not run
+   * - S19
+     - SRS users queued after a user whose start an extension may take, that
+       start at or below a queued user's start (starts 0, 10, 9, 20, 19, 20,
+       19, 20 on comb code 1): each took a cycle at the head of the queue as
+       a missed user, so the last user reached the head after its start tap
+       and lost its window, with its taps counted as noise.
+     - serious
+     - A queued user raises the cursor's low bound past its start, so later
+       users at or below it are settled as empty at decode and queued starts
+       rise within a region.
+     - tracker
+     - fixed; the run fails without the fix (tracker_queued_below_1)

@@ -19,7 +19,7 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), about 124,000 cells and 23
 **Release 1.1 is the commit 9595be0** (release_5) and is the last signed-off release. **Release 1.0 was the
 commit 21efa34** (release_3).
 
-**Release 1.2 is in progress on main and is not signed off.** Main mends four RTL defects and restores two
+**Release 1.2 is in progress on main and is not signed off.** Main mends five RTL defects and restores two
 eased settings:
 
 - the window tracker reads a segment's user list from its last subcarrier at the ports, about 300 cycles before
@@ -29,13 +29,17 @@ eased settings:
 - a segment whose list holds no user still updates the noise floor and the power-delay profile;
 - the copy to `SLOT_STATUS` and the partitions' clear divide status events at one cycle;
 - a core reset of any length is seen by the fabric side, and a request held across it is never applied twice;
+- a user that may still get its window raises the cursor's low bound past its start, so users at or below a queued
+  start take no queue place and no user loses its start tap behind users that leave the queue without a window
+  (e407fcc, runs/tracker_queued_below_1.rst);
 - the partition's flow constraints time scan data in one period, as the sign-off modes do;
 - the B0 sign-off's cap of ECO cells is written from the A0 database of the same build (`eco/write_eco_cap.tcl`).
 
 The testbench's tracker, pucch16, registers and reset_pulse runs fail on the RTL of 1507d48 and pass on main
-(function_checks_4 at d5da29b). The tracker run also plays lists that catch the two mutants that the tracker's
-and formatter's redesign had left alive (8485c4c, runs/mutant_survivors_5.rst); the function checks of
-ci_full_17 (29d2e85) read 16 of 16 bench items, coverage 98.77% / 98.45% and mutants 93.3% / 90% at the top.
+(function_checks_4 at d5da29b), and its queued_below lists fail on the RTL of acecde4 and pass on main
+(tracker_queued_below_1). The tracker run also plays lists that catch the two mutants that the tracker's
+and formatter's redesign had left alive (8485c4c, runs/mutant_survivors_5.rst); the function checks at e407fcc
+(function_checks_6) read 16 of 16 bench items, coverage 98.77% / 98.45% and mutants 93.3% / 90% at the top.
 
 release_6 (runs/release_6.rst) signed the partition off again at 8485c4c, with the top RTL of main in its bench:
 **SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps, IR 0.30%, 25.8 mW) **and `sme_partition_b0`** (700 of
@@ -266,7 +270,7 @@ of main has not been routed.
 |---|---|
 | `rtl/` | SystemVerilog: `sme_pkg.sv`, `lib/` (wrappers of macros, clock gates, synchronizers), `partition/`, `top/` |
 | `tb/` | the self-checking top-level testbench `sme_tb.sv` and the behavioural models of the register-file macros |
-| `model/` | the bit-accurate reference model, the scenario definitions and the vector generator |
+| `model/` | the bit-accurate reference model, the scenario definitions, the vector generator and the leakage-bound measurement (`leak_bound.py`) |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `doc/` | specification, interface, design review table and integration notes (reStructuredText) |
 | `flow/` | OpenROAD-flow-scripts configurations, the project's Tcl and Python hooks, constraints and scan scripts |
