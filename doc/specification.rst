@@ -1396,9 +1396,9 @@ asserts, so those records must be lost. The run ends with a functional reset
 between segments, after which the first sample of the next segment is offered
 one cycle before the ports take samples again. That segment must be dropped by
 every partition with a framing error. Each run prints ``BENCH PASS`` as its
-last line. Together they took 53 s of simulation in the function checks of
-ci_full_17 (commit 29d2e85), more than the 40 s that the sign-off tool advises,
-which it reports as a note.
+last line. Together they took 61 s of simulation in function_checks_6
+(commit e407fcc), more than the 40 s that the sign-off tool advises, which it
+reports as a note.
 
 Vectors
 -------
