@@ -176,3 +176,5 @@ sme,tracker_queued_below_1,"bench (tracker run, Verilator)",,,,,,,,e407fcc,queue
 sme,leak_bound_1,model (python3 model/leak_bound.py),,,,,,,,b0c178f,"leakage correction against the true SINR, IDFT_WIDTH 10 to 14 at 1,600 to 3,000 rms, about 31,000 users a level and width: up to 22 dB within 256 from 2,500 rms (worst 241), 22 to 30 dB within 512 from 2,000 rms (worst 416); at 1,600 rms 6 to 13 users over 256 (worst 347) and up to 5 over 512 (worst 924); 168 s with 6 workers; see runs/leak_bound_1.rst"
 sme,function_checks_6,"signoff run signoff/sme.toml -j 4 --only lock,design,bench,coverage,mutants",,,,,,,,e407fcc,"bench 16 of 16 (61 s of simulation, tool note over 40 s); coverage 98.77% lines, 98.45% branches; mutants 28 of 30 (93.3%) and 18 of 20 (90%), survivors 10, 20, 91 and 99 as listed before"
 sme,ci_full_19,ci (.ci/run),,,,,,,,3dc551e,"fresh clone with an empty HOME and only PATH, beside the top's tree step and the partition's sign-off of release_7: make ci passes in 31 min 12 s; function checks bench 16 of 16, coverage and mutants pass"
+sme_partition,release_7,"make -j1 -k signoff-partition signoff-partition-b0 FLOW_CORES=8 THREADS=4 SIGNOFF_FLAGS=--record, build folder of release_6 (partition stages kept by their digests)",84.9,,9.4,,0,,,e407fcc,"SIGNOFF PASS sme_partition (28 passed; IR 0.30%, 25.8 mW, coverage 99.89% / 99.66%, mutants 96.7% / 85%, bench 58.8 s) and sme_partition_b0 (29 passed; 700 of 1,269 ECO cells, +66.1 / +4.1 ps); recorded figures unchanged; runs/release_7.rst"
+sme,release_7_top_cts,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, tree step",-0.54,-0.70,9.17,,,,,e407fcc,"synthesis 42,172 cells; placement PLACE CHECK PASS at -6.64 ps setup / -8.68 ps hold before the tree; tree step 72 min; partition clock pins 284.8 to 286.9 ps, registers 422.2 to 605.3 ps"

@@ -1,0 +1,74 @@
+Release 1.2 build, second pass (release_7)
+==========================================
+
+Build folder ``/var/cache/cavaillon-sme/rel6/build`` of the clone
+``/work/rel6``, the folder of release_6, brought forward to commit e407fcc
+(the tracker's queued-below mend). Every flow stage is kept or run again by
+the content digests of its inputs. The partition's A0 and B0 stages were kept
+(their inputs are unchanged since 1ca98a7). The top's RTL changed, so the top
+was built again from synthesis. Flow runs used 8 threads (``FLOW_CORES=8``),
+the partition's sign-off runs 4 (``THREADS=4``).
+
+Partition sign-off at e407fcc
+-----------------------------
+
+``make -j1 -k signoff-partition signoff-partition-b0 FLOW_CORES=8 THREADS=4
+SIGNOFF_FLAGS=--record``. The partition's sign-off bench simulates the top's
+RTL and the case files of e407fcc around the partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS sme_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sme_partition_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sme_partition``
+     - ``sme_partition_b0``
+   * - setup / hold, worst over modes and corners
+     - +84.9 / +9.4 ps
+     - +66.1 / +4.1 ps
+   * - ECO cells
+     -
+     - 700 (cap 1,269)
+   * - IR drop, power
+     - 0.30%, 25.8 mW
+     - 0.30%, 25.9 mW
+   * - coverage, lines / branches
+     - 99.89% / 99.66%
+     - 99.89% / 99.66%
+   * - mutants, all / control
+     - 96.7% / 85%
+     - 96.7% / 85%
+   * - bench simulation
+     - 58.8 s
+     - 53.4 s
+
+The recorded figures equal those of release_6, so ``runs/signoff.csv`` did
+not change. The bench runs took longer than in release_6 (45.9 s) because the
+tracker run grew by four segments and the machine also ran the top's flow.
+
+Top at e407fcc
+--------------
+
+``make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 THREADS=8``, from an empty top
+folder apart from the stages' digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis
+     - 42,172 cells (42,159 at 8485c4c)
+     -
+   * - placement
+     - PLACE CHECK PASS; setup -6.64 ps, hold -8.68 ps before the tree
+     - 09:26 to 10:03
+   * - tree
+     - setup -0.54 ps, hold +9.17 ps after its repair; partition clock pins
+       284.8 to 286.9 ps, balanced registers 422.2 to 605.3 ps
+     - 72 min
