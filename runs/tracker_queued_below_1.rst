@@ -52,5 +52,18 @@ with the tag 3 segments left out and are not kept. The other eleven bench runs
 pass on e407fcc in the same build. The tracker run grows from 29 to 33
 segments and from 199,984 to 218,242 bench cycles.
 
+Random SRS lists
+----------------
+
+A scratch copy of the scenarios replaced the tracker run with 20 random SRS
+lists a seed, each played twice on one tag: comb code 0 or 1, ``cs_step`` from
+600 to 4,095 (to 2,099 on comb code 1), 8 to 48 entries in rising ``cs``, each
+enabled with probability 0.9, with random ``pre``, ``len_m1``, ``ext_max``
+and ``ext_thr``, on the ``random`` sample set. The copy is not kept. Seeds 1 to
+16 (320 lists, 640 segments) all pass on e407fcc. On acecde4 seed 3 fails
+(``BENCH FAIL cycle 68239: record 268 mismatch: got 00600cc2000033e0 expected
+00600cc0c00033f4``) and the other 15 pass; the bench stops at its first
+mismatch, so later lists of seed 3 were not compared there.
+
 Not run here: the sign-off tool's gate simulation, coverage and mutant check on
 the new RTL, which the level sign-off of the release runs.
