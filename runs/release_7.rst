@@ -72,3 +72,27 @@ folder apart from the stages' digests:
      - setup -0.54 ps, hold +9.17 ps after its repair; partition clock pins
        284.8 to 286.9 ps, balanced registers 422.2 to 605.3 ps
      - 72 min
+   * - global route
+     - no overflow, 707,157 um of wire; repair_design added 3,663 buffers
+       in 1,628 nets; the setup repair took 314 violating endpoints to
+       +0.25 ps, and the hold repair 3,494 endpoints under its 16 ps
+       margin to +4.38 ps (RSZ-0064, 24 hold buffers)
+     - 2 h 6 min
+
+The saved global-route database, read again with the global route's
+parasitics at SS and FF (a scratch OpenROAD session, report_checks), gives
+lower figures than the repair's own last line, because the stage places
+the repaired cells and routes them again after the repair:
+
+.. code-block:: text
+
+   _71201_/ENA (ICGx1_ASAP7_75t_R)      1175.66 1196.22  -20.56 (VIOLATED)
+   u_tap_path.u_noise_floor.u_leakage.numerator[35]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1283.13 1286.49   -3.36 (VIOLATED)
+   u_tap_path.u_record_format.result_table[60][16]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  353.12  335.37  -17.75 (VIOLATED)
+
+The setup miss runs from the tracker's ``bound_prb`` through the region
+compare, ``queue_push`` and the 144-way place decode (fanout 39) to the
+clock gate of one queue place. The hold misses are scan inputs of the
+result table at FF. The routed repair after the detailed route repairs both
+kinds again.
+
