@@ -213,19 +213,19 @@ Open on main (each is a row of `signoff/pending`):
 
 ## Targets and measured results
 
-Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of release_6, rebuild_5 and ci_full_17 describe main's
-RTL and the partition's layout of this build (the partition's layout inputs are unchanged since rebuild_5). The top
-of main has not been routed.
+Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of release_7, rebuild_5 and function_checks_6 describe
+main's RTL and the partition's layout of this build (the partition's layout inputs are unchanged since rebuild_5). The
+top of main has not been signed off.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, cycles between segments | at most 4,096 | 4,081 (RTL and the final A0 and B0 netlists of both levels) | release_5 | 9595be0 |
 | report latency after the last subcarrier | at most 700 cycles | 598 (the same runs) | release_5 | 9595be0 |
-| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | ci_full_17 | 29d2e85 |
-| line / branch coverage, top / partition | 90% / 90% | 98.77% / 98.45% (ci_full_17, 29d2e85); 99.89% / 99.66% (release_6, 8485c4c) | | |
-| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90% (ci_full_17, 29d2e85); 96.7% / 85% (release_6, 8485c4c) | | |
+| bench runs against the model | all pass | 12 of 12 (16 of 16 items) | function_checks_6 | e407fcc |
+| line / branch coverage, top / partition | 90% / 90% | 98.77% / 98.45% (function_checks_6, e407fcc); 99.89% / 99.66% (release_7, e407fcc) | | |
+| mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90% (function_checks_6, e407fcc); 96.7% / 85% (release_7, e407fcc) | | |
 | partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
-| top cells (estimate) | about 16,000 | 42,159 synthesized (release_5: 30,562) | rebuild_5_top_place_2 | 2d4a5a6 |
+| top cells (estimate) | about 16,000 | 42,172 synthesized (release_5: 30,562) | release_7 | e407fcc |
 | partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | rebuild_5 | a4a9c37 |
 | top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_5 | 9595be0 |
 | SLVT share, partition | at most 25% | 13.7% | release_5 | 9595be0 |
@@ -233,17 +233,17 @@ of main has not been routed.
 | top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_5 | 9595be0 |
 | hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_5 | 9595be0 |
 | routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_5 | 9595be0 |
-| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +84.9 ps / +9.4 ps | release_6 | 8485c4c |
+| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +84.9 ps / +9.4 ps | release_7 | e407fcc |
 | clock slew / port-register skew, partition | 60 ps / 44.4 ps | 33.9 ps / 21.2 ps | rebuild_5 | a4a9c37 |
 | gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | rebuild_5 | a4a9c37 |
 | scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_5 | 9595be0 |
 | DRC and LVS, partition | clean, pass | pass, pass | rebuild_5 | a4a9c37 |
-| power on the workload, partition | see the specification | 25.8 mW at SS (estimate: typical-only register files) | release_6 | 8485c4c |
-| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_6 | 8485c4c |
+| power on the workload, partition | see the specification | 25.8 mW at SS (estimate: typical-only register files) | release_7 | e407fcc |
+| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_7 | e407fcc |
 | B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_5 | 9595be0 |
 | B0 ECO cells added or resized, partition | at most 1,269 (3% of its A0) | 700 (655 added, 45 resized; 13 moved; 1,050 and 10 nets rerouted) | rebuild_5 | a4a9c37 |
 | data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_5 | 9595be0 |
-| setup / hold, B0 sign-off, partition | at least 0 | +66.1 ps / +4.1 ps | release_6 | 8485c4c |
+| setup / hold, B0 sign-off, partition | at least 0 | +66.1 ps / +4.1 ps | release_7 | e407fcc |
 | B0 ECO cells added or resized, top | at most 1,212 | 1,050 (942 added, 108 resized; 26 moved; 1,591 and 209 nets rerouted) | release_5 | 9595be0 |
 | data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +1.9 ps / +6.0 ps | release_5 | 9595be0 |
 | top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_5 | 9595be0 |
