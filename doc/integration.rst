@@ -470,7 +470,8 @@ Release 1.1 (``release_5``, commit 9595be0) is the last release whose items
 were all built and signed off in one make run from an empty build folder. The
 current RTL differs from it in the window tracker, record formatter, slot
 strobe and core reset, and the partition's flow constraints time scan data in
-one period; for it only the partition is rebuilt so far.
+one period. For it the partition is rebuilt and signed off, and the top is
+being laid out.
 
 .. list-table::
    :header-rows: 1
@@ -481,20 +482,20 @@ one period; for it only the partition is rebuilt so far.
      - Run
    * - RTL function checks (lock, design, testbench, coverage, mutants)
      - pass, 16 of 16 bench items, mutants 93.3% / 90% at the top
-     - ``ci_full_17``
+     - ``function_checks_6``
    * - Partition A0 (GDS, netlist, views, SPEF)
      - SIGNOFF PASS, setup +84.9 ps, hold +9.4 ps
-     - ``release_6`` (layout of ``rebuild_5``)
+     - ``release_7`` (layout of ``rebuild_5``)
    * - Partition B0
      - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
-     - ``release_6`` (layout of ``rebuild_5``)
+     - ``release_7`` (layout of ``rebuild_5``)
    * - Top A0 and B0 of the current RTL
-     - placed and through the tree, with ``scan_in[7:0]`` under partition 0:
-       placement check passes, setup +0.35 ps and hold +9.44 ps after the
-       tree, global-route setup repair +0.15 ps; not routed. The first
-       placement's global route missed setup on partition 0's scan inputs by
-       up to 77.2 ps
-     - ``release_6``
+     - through the global route, with ``scan_in[7:0]`` under partition 0:
+       placement check passes, setup -0.54 ps and hold +9.17 ps after the
+       tree, no global-route overflow, -20.56 ps of setup and -17.75 ps of
+       hold at FF on the global-route database before the routed repair;
+       not routed to the end, not signed off
+     - ``release_7``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
        +1.9 / +6.0 ps

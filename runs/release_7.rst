@@ -96,3 +96,20 @@ clock gate of one queue place. The hold misses are scan inputs of the
 result table at FF. The routed repair after the detailed route repairs both
 kinds again.
 
+
+Detailed route
+--------------
+
+The detailed route started from 27,464 violations after its first pass (21
+minutes), 5,931 after the first optimization pass (33 minutes) and about
+4,400 in the second. The run was stopped there at the end of the session, so
+no routed database was saved. The global-route database and its digest are
+kept in the build folder, and the next pass starts with the detailed route.
+
+Not run
+-------
+
+The routed repair, final report, GDS and B0 ECO of the top, the sign-off of
+``sme`` and ``sme_b0``, flat timing, the scan shift simulations, the own
+checks, the leakage range check on the netlists, the hand-off and the mutant
+proofs.

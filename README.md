@@ -41,19 +41,26 @@ The testbench's tracker, pucch16, registers and reset_pulse runs fail on the RTL
 and formatter's redesign had left alive (8485c4c, runs/mutant_survivors_5.rst); the function checks at e407fcc
 (function_checks_6) read 16 of 16 bench items, coverage 98.77% / 98.45% and mutants 93.3% / 90% at the top.
 
-release_6 (runs/release_6.rst) signed the partition off again at 8485c4c, with the top RTL of main in its bench:
+release_7 (runs/release_7.rst) signed the partition off again at e407fcc, with the top RTL of main in its bench:
 **SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps, IR 0.30%, 25.8 mW) **and `sme_partition_b0`** (700 of
-1,269 ECO cells, +66.1 / +4.1 ps), the same recorded figures as rebuild_5.
+1,269 ECO cells, +66.1 / +4.1 ps), the same recorded figures as rebuild_5 and release_6.
 
-**The top has not been routed or signed off with the mended RTL.** In release_6 the top's global route at
-8485c4c read -77.2 ps of func-mode setup from `scan_in[1]`, beside `clk` on the south edge, to partition 0's
-scan input about 360 um away (five more scan inputs of partition 0 from -43.9 to -14.6 ps), which its repair
-could not mend: the partition's views now time scan data in one period, and the port's budget leaves that path
-about 158 ps. 359a7c3 places `scan_in[7:0]` under partition 0's scan inputs. Built again from its floorplan, the
-top passes its placement check, its tree step ends at +0.35 ps of setup and +9.44 ps of hold, and the setup repair
-of its global route ends at +0.15 ps with no violating endpoint; the global route's hold repair had not finished
-when the run was stopped, so no routed top exists yet (runs/release_6.rst). Until the top is rebuilt and signed
-off, the top's figures below are those of release 1.1 (RTL of 9595be0) and do not describe main's RTL.
+**The top has not been routed to the end or signed off with the mended RTL.** release_6 found that the top's
+global route at 8485c4c missed func-mode setup by 77.2 ps from `scan_in[1]`, beside `clk`, to partition 0's scan
+input about 360 um away, once the partition's views time scan data in one period; 359a7c3 places `scan_in[7:0]`
+under partition 0's scan inputs (review row S18). release_7 built the top again from synthesis at e407fcc: 42,172
+cells, placement check pass, the tree step at -0.54 ps of setup and +9.17 ps of hold, and a global route with no
+overflow whose repair ended at +0.25 ps of setup and +4.38 ps of hold. Read again on its saved database, the global
+route gives -20.56 ps of setup (a queue place's clock gate enable in the tracker) and -17.75 ps of hold at FF
+(scan inputs of the record formatter's result table), which the routed repair after the detailed route is there to
+mend. release_7 was stopped in the detailed route's second optimization pass, so no routed top, B0, top sign-off,
+flat timing, scan shift or own check of main's RTL exists yet; the next pass goes on from the saved global-route
+database, whose stage digest is kept. Until they do, the top's figures below are those of release 1.1
+(RTL of 9595be0) and do not describe main's RTL.
+
+Every ECO script in `eco/` runs in the build: a search of `eco/` for instance names finds only a comment, so none of
+them edits a cell of an earlier layout, and none has been taken out of the build for release 1.2. The fallback
+steps of the touched-net routes are still in the build and have not been needed on the top (row b0_data_reroute).
 
 ### Release 1.1
 
@@ -191,10 +198,10 @@ Closed in 1.0:
 
 Open on main (each is a row of `signoff/pending`):
 
-- the top has not been routed or signed off with the mended RTL (A0 and B0), and flat timing, the scan shift
-  simulations and the own checks have not run on it; release_6's global route at 8485c4c missed setup on the
-  scan inputs of partition 0 by up to 77.2 ps; with those ports moved (359a7c3) the second pass's global route
-  meets setup (+0.15 ps) but its hold repair, routing and everything after it have not run to the end;
+- the top has not been routed to the end or signed off with the mended RTL (A0 and B0), and flat timing, the scan
+  shift simulations, the own checks, the hand-off and the mutant proofs have not run on it; release_7's global
+  route at e407fcc has no overflow and reads -20.56 ps of setup and -17.75 ps of hold at FF on its saved database,
+  for the routed repair to mend;
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
