@@ -490,11 +490,11 @@ being laid out.
      - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
      - ``release_7`` (layout of ``rebuild_5``)
    * - Top A0 and B0 of the current RTL
-     - through the global route, with ``scan_in[7:0]`` under partition 0:
+     - through the detailed route, with ``scan_in[7:0]`` under partition 0:
        placement check passes, setup -0.54 ps and hold +9.17 ps after the
        tree, no global-route overflow, -20.56 ps of setup and -17.75 ps of
-       hold at FF on the global-route database before the routed repair;
-       not routed to the end, not signed off
+       hold at FF on the global-route database, detailed route without
+       violations; no routed repair, B0 or sign-off yet
      - ``release_7``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,

@@ -100,16 +100,17 @@ kinds again.
 Detailed route
 --------------
 
-The detailed route started from 27,464 violations after its first pass (21
-minutes), 5,931 after the first optimization pass (33 minutes) and about
-4,400 in the second. The run was stopped there at the end of the session, so
-no routed database was saved. The global-route database and its digest are
-kept in the build folder, and the next pass starts with the detailed route.
+The detailed route went from 27,464 violations after its first pass (21
+minutes) to 5,931 after the first optimization pass (33 minutes), then 4,675,
+243, 13 and none, in 1 h 17 min in all (``Took 4489 seconds: detailed_route``,
+peak 14.7 GB). Its database and the fill stage's are kept by their digests.
+The run was stopped at the end of the session in the routed repair's pin
+access, so the next pass starts with the routed repair.
 
 Not run
 -------
 
-The routed repair, final report, GDS and B0 ECO of the top, the sign-off of
+The routed repair's result, final report, GDS and B0 ECO of the top, the sign-off of
 ``sme`` and ``sme_b0``, flat timing, the scan shift simulations, the own
 checks, the leakage range check on the netlists, the hand-off and the mutant
 proofs.

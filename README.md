@@ -53,9 +53,9 @@ cells, placement check pass, the tree step at -0.54 ps of setup and +9.17 ps of 
 overflow whose repair ended at +0.25 ps of setup and +4.38 ps of hold. Read again on its saved database, the global
 route gives -20.56 ps of setup (a queue place's clock gate enable in the tracker) and -17.75 ps of hold at FF
 (scan inputs of the record formatter's result table), which the routed repair after the detailed route is there to
-mend. release_7 was stopped in the detailed route's second optimization pass, so no routed top, B0, top sign-off,
-flat timing, scan shift or own check of main's RTL exists yet; the next pass goes on from the saved global-route
-database, whose stage digest is kept. Until they do, the top's figures below are those of release 1.1
+mend. The detailed route ended with no violation after 1 h 17 min, and its database is kept by its digest.
+release_7 was stopped in the routed repair that follows, so no repaired routed top, B0, top sign-off, flat timing,
+scan shift or own check of main's RTL exists yet; the next pass goes on from the routed repair. Until they do, the top's figures below are those of release 1.1
 (RTL of 9595be0) and do not describe main's RTL.
 
 Every ECO script in `eco/` runs in the build: a search of `eco/` for instance names finds only a comment, so none of
@@ -201,7 +201,7 @@ Open on main (each is a row of `signoff/pending`):
 - the top has not been routed to the end or signed off with the mended RTL (A0 and B0), and flat timing, the scan
   shift simulations, the own checks, the hand-off and the mutant proofs have not run on it; release_7's global
   route at e407fcc has no overflow and reads -20.56 ps of setup and -17.75 ps of hold at FF on its saved database,
-  for the routed repair to mend;
+  and its detailed route ends with no violation, but the routed repair that is to mend those misses has not run;
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
