@@ -114,3 +114,9 @@ The routed repair's result, final report, GDS and B0 ECO of the top, the sign-of
 ``sme`` and ``sme_b0``, flat timing, the scan shift simulations, the own
 checks, the leakage range check on the netlists, the hand-off and the mutant
 proofs.
+
+The detailed-routed top before its routed repair (``5_3_fillcell.odb``,
+drawn by ``flow/scripts/render_layout.py``) is
+``runs/release_7_top_route.png``: the four partitions along the north edge,
+the seven memories and the top logic below them, the report output stage at
+the east edge.

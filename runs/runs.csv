@@ -179,4 +179,4 @@ sme,ci_full_19,ci (.ci/run),,,,,,,,3dc551e,"fresh clone with an empty HOME and o
 sme_partition,release_7,"make -j1 -k signoff-partition signoff-partition-b0 FLOW_CORES=8 THREADS=4 SIGNOFF_FLAGS=--record, build folder of release_6 (partition stages kept by their digests)",84.9,,9.4,,0,,,e407fcc,"SIGNOFF PASS sme_partition (28 passed; IR 0.30%, 25.8 mW, coverage 99.89% / 99.66%, mutants 96.7% / 85%, bench 58.8 s) and sme_partition_b0 (29 passed; 700 of 1,269 ECO cells, +66.1 / +4.1 ps); recorded figures unchanged; runs/release_7.rst"
 sme,release_7_top_cts,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, tree step",-0.54,-0.70,9.17,,,,,e407fcc,"synthesis 42,172 cells; placement PLACE CHECK PASS at -6.64 ps setup / -8.68 ps hold before the tree; tree step 72 min; partition clock pins 284.8 to 286.9 ps, registers 422.2 to 605.3 ps"
 sme,release_7_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, global route",-20.56,,-17.75,0,,70009,,e407fcc,"2 h 6 min; no overflow, 707,157 um; repair_design 3,663 buffers in 1,628 nets; setup repair 314 endpoints to +0.25 ps with none violating; hold repair 3,494 endpoints (margin 16 ps) to +4.38 ps, 24 hold buffers; the saved database read again on global-route parasitics: setup -20.56 ps at SS (an ICG enable fed by the tracker's bound_prb through the queue push), -3.36 ps (leakage numerator[35]); hold -17.75 ps at FF on result_table scan inputs"
-sme,release_7_top_route,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, detailed route",,,,,0,,,e407fcc,"1 h 17 min, peak 14.7 GB; violations 27,464 after the first pass, 5,931, 4,675, 243, 13, 0; the run was stopped in the routed repair's pin access at the end of the session"
+sme,release_7_top_route,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, detailed route",,,,,0,,,e407fcc,"1 h 17 min, peak 14.7 GB; violations 27,464 after the first pass, 5,931, 4,675, 243, 13, 0; the run was stopped in the routed repair's pin access at the end of the session; picture runs/release_7_top_route.png"
