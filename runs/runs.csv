@@ -180,3 +180,4 @@ sme_partition,release_7,"make -j1 -k signoff-partition signoff-partition-b0 FLOW
 sme,release_7_top_cts,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, tree step",-0.54,-0.70,9.17,,,,,e407fcc,"synthesis 42,172 cells; placement PLACE CHECK PASS at -6.64 ps setup / -8.68 ps hold before the tree; tree step 72 min; partition clock pins 284.8 to 286.9 ps, registers 422.2 to 605.3 ps"
 sme,release_7_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, global route",-20.56,,-17.75,0,,70009,,e407fcc,"2 h 6 min; no overflow, 707,157 um; repair_design 3,663 buffers in 1,628 nets; setup repair 314 endpoints to +0.25 ps with none violating; hold repair 3,494 endpoints (margin 16 ps) to +4.38 ps, 24 hold buffers; the saved database read again on global-route parasitics: setup -20.56 ps at SS (an ICG enable fed by the tracker's bound_prb through the queue push), -3.36 ps (leakage numerator[35]); hold -17.75 ps at FF on result_table scan inputs"
 sme,release_7_top_route,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, detailed route",,,,,0,,,e407fcc,"1 h 17 min, peak 14.7 GB; violations 27,464 after the first pass, 5,931, 4,675, 243, 13, 0; the run was stopped in the routed repair's pin access at the end of the session; picture runs/release_7_top_route.png"
+sme,ci_full_20,ci (.ci/run),,,,,,,,5275cd1,"fresh clone with an empty HOME and only PATH, beside the top's routed repair of release_7: make ci passes in 32 min 14 s; function checks bench 16 of 16 (runs 50 s), coverage and mutants pass"
