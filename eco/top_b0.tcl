@@ -38,10 +38,14 @@ puts "b0 port buffers: $port_buffers outputs driven by a partition"
 unset_case_analysis [get_ports test_mode]
 
 # data transitions
-# A margin of 10% (90 ps) covers the difference between the Steiner estimate
-# of a new net and its routed wire. At 5% the partition's routed B0 had 12
-# pins at up to 104.7 ps (partition_b0_1).
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The margin of 5% (95 ps) is the extracted rounds' own. It leaves a few
+# routed pins over the limit (12 pins at up to 104.7 ps in the partition's
+# routed B0 of partition_b0_1), which those rounds repair on the extracted
+# wires. A margin of 10% repaired every net over 90 ps: on the A0 top of
+# release_7, 1,255 nets of which 509 were over the limit, and 1,839 added and
+# 187 resized cells in all, over the cap of 1,929; at 5% the first round
+# placed 1,152 added and 100 resized cells (top_b0_margin_1).
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
 # hold at both corners, then setup
@@ -53,7 +57,7 @@ b0_hold_leftovers 3 40
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # slew again on the nets that the hold buffers loaded
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 b0_report_paths repaired
 

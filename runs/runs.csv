@@ -181,3 +181,6 @@ sme,release_7_top_cts,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from syn
 sme,release_7_top_grt,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, global route",-20.56,,-17.75,0,,70009,,e407fcc,"2 h 6 min; no overflow, 707,157 um; repair_design 3,663 buffers in 1,628 nets; setup repair 314 endpoints to +0.25 ps with none violating; hold repair 3,494 endpoints (margin 16 ps) to +4.38 ps, 24 hold buffers; the saved database read again on global-route parasitics: setup -20.56 ps at SS (an ICG enable fed by the tracker's bound_prb through the queue push), -3.36 ps (leakage numerator[35]); hold -17.75 ps at FF on result_table scan inputs"
 sme,release_7_top_route,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, top from synthesis at e407fcc, detailed route",,,,,0,,,e407fcc,"1 h 17 min, peak 14.7 GB; violations 27,464 after the first pass, 5,931, 4,675, 243, 13, 0; the run was stopped in the routed repair's pin access at the end of the session; picture runs/release_7_top_route.png"
 sme,ci_full_20,ci (.ci/run),,,,,,,,5275cd1,"fresh clone with an empty HOME and only PATH, beside the top's routed repair of release_7: make ci passes in 32 min 14 s; function checks bench 16 of 16 (runs 50 s), coverage and mutants pass"
+sme,release_7_top_a0,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass: routed repair, final and GDS of the top",2.86,0.0,5.27,,,,64331,e407fcc,"routed repair: setup 73 endpoints to +10.2 ps, 640 hold buffers to +6.0 ps, 703 cells added and 39 resized, 1,455 touched nets routed clean at step 0; extracted after: +2.86 / +5.27 ps; 64,331 instances without fill and taps (B0 cap 1,929)"
+sme,release_7_top_b0_cap,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, first B0 round of the top (failed)",-5.7,,-12.6,,,,,e407fcc,"A0 at the B0 limits: 1,974 pins over 100 ps in 509 nets; the 10% slew margin repaired 1,255 nets (1,656 buffers) and the round placed 1,839 added and 187 resized cells, over the cap of 1,929: stopped before routing"
+sme,top_b0_margin_1,"scratch first B0 round on release_7's A0 top with both slew repairs at a 5% margin, stopped after placement, 4 threads",0.1,,3.0,,,,,e407fcc,"799 slew violations at 95 ps, 972 buffers in 796 nets; 180 hold buffers; 1,152 added and 100 resized cells (cap 1,929); placed: 21 pins over the slew limit (-28.3 ps), left to the extracted rounds"
