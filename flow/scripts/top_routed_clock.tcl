@@ -137,6 +137,146 @@ dict for {leaf_name members} $leaves {
     [llength $members] $leaf_name $start $offset $change]
 }
 
+# registers that sample input ports
+# The list start samples port 0 in registers of its own (port0_*), which the
+# tree builder clusters like any other register. Sign-off holds every
+# register on a port path, the input side too, within 5% of the period of the
+# mean arrival (44.4 ps); release_7's A0 top had port0_subcarrier[3] 65.6 ps
+# after the mean at SS, 6 of 92 port registers over. A register in the
+# fan-out of a sample, strobe or report input that is more than the tolerance
+# off the mean at either corner moves to the clock net, among those driven by
+# a buffer within 100 um whose clock path holds no gate and inverts as its
+# own, whose buffer output is nearest the mean; it stays where none is nearer.
+# Leaves near port 0 arrived about 60 ps late in release_7, so the port
+# branches' leaves and the tree's inner nets are candidates too.
+
+# the clock gates and the inversion parity above a clock net
+proc clock_path_signature {net} {
+  set gates 0
+  set inversions 0
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [list $gates [expr {$inversions % 2}]]
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      incr gates
+      set input [$inst findITerm CLK]
+    } else {
+      if { [string match INV* $master_name] } {
+        incr inversions
+      }
+      set input [$inst findITerm A]
+    }
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      error "routed clock: no clock input on [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  error "routed clock: no clock source above [$net getName]"
+}
+
+# the clock pins of the sequential cells on a net, with their iterms
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$iterm isInputSignal] && [$master getType] eq "CORE" && [$master isSequential] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc iterm_pin_name {iterm} {
+  return [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+}
+
+# the worst distance of a pin from the mean over both corners
+proc mean_offset {pin_name means} {
+  set worst 0.0
+  dict for {corner mean} $means {
+    set worst [expr {max($worst, abs([corner_arrival $pin_name $corner] - $mean))}]
+  }
+  return $worst
+}
+
+set input_registers {}
+foreach pin [get_fanout -from [get_ports {smp*_tdata* smp*_tvalid smp*_tuser* smp*_tlast slot_strobe rpt_tready}] \
+    -flat -endpoints_only] {
+  if { [$pin is_top_level_port] } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" || ![$master isSequential] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+    error "routed clock: input register [$inst getName] has no clock pin"
+  }
+  if { [string match clkbuf_port* [[[[$clock_iterm getNet] getFirstOutput] getInst] getName]] } {
+    continue
+  }
+  dict set input_registers [$inst getName] $clock_iterm
+}
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if { [string match BUF* [[$driver getMaster] getName]] } {
+    lappend clock_nets [list $net $driver [$driver getName]/Y]
+  }
+}
+set input_moves 0
+dict for {name clock_iterm} $input_registers {
+  set pin_name [iterm_pin_name $clock_iterm]
+  set start [mean_offset $pin_name $means]
+  if { $start <= $tolerance } {
+    continue
+  }
+  set from_net [$clock_iterm getNet]
+  set signature [clock_path_signature $from_net]
+  lassign [[$clock_iterm getInst] getLocation] x y
+  set best ""
+  set best_offset $start
+  foreach entry $clock_nets {
+    lassign $entry net driver sample
+    if { $net eq $from_net } {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 100.0 } {
+      continue
+    }
+    if { [clock_path_signature $net] ne [list 0 [lindex $signature 1]] } {
+      continue
+    }
+    set offset [mean_offset $sample $means]
+    if { $offset < $best_offset } {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  if { [lindex $signature 0] != 0 || $best eq "" } {
+    puts [format "routed clock: input register %s %.1f ps off the mean, no nearer leaf" $name $start]
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  lappend ::routed_touched_nets $from_net $best
+  incr input_moves
+  puts [format "routed clock: input register %s from %s, %.1f ps off the mean, to %s (%.1f ps)" \
+    $name [$from_net getName] $start [$best getName] [mean_offset $pin_name $means]]
+}
+puts "routed clock: $input_moves of [dict size $input_registers] input registers moved"
+
 # registers far from their leaf buffer
 # The tree builder clustered part_rst_n[0], below partition 0, with registers
 # 93 um away, and its clock pin came out at 110.5 ps at TT against 60 ps
@@ -174,6 +314,90 @@ foreach sink $far_sinks {
   puts [format "routed clock: %s %.1f um from its leaf, buffered half-way at (%.1f, %.1f) um" \
     $pin_name $distance $x $y]
 }
+
+# clock pins over the typical slew limit
+# Sign-off holds each clock pin to 60 ps at TT. Release_7's A0 top had 111
+# pins over it, up to 120.6 ps at result_table[68][18]: its leaf buffer drives
+# 42.6 ps, and the routed leaf, 172 um of wire with 100 vias for ten registers
+# within 60 um, adds 84 ps to the far pins at SS. TT lies below SS, so every
+# pin over 60 ps at SS on the extracted wires is taken. Its registers move to
+# a copy of their leaf buffer, driven from the leaf's own input and placed
+# among them, so that they keep the leaf's depth and get a short net of their
+# own. Where every register of a leaf is over, the half farther from the
+# buffer moves. Pins over 55 ps are taken, a margin for the estimate of the
+# new nets against their routed wires. On release_7's final database, 168 pins
+# were over 60 ps at SS (the estimate's harness of top_clock_slew_1); one pass
+# left 4, up to 68.6 ps, on the estimate.
+set slew_limit 55.0
+set split_index 0
+# a second pass takes the pins that the first left over on the estimate
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set slew_splits {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set driver_master [[$driver getMaster] getName]
+    if { !([string match BUF* $driver_master] || [string match INV* $driver_master]) } {
+      continue
+    }
+    set sinks [clock_sinks $net]
+    set over {}
+    foreach iterm $sinks {
+      if { [get_property [get_pins [iterm_pin_name $iterm]] slew_max] > $slew_limit } {
+        lappend over $iterm
+      }
+    }
+    if { ![llength $over] } {
+      continue
+    }
+    if { [llength $over] == [llength $sinks] } {
+      if { [llength $sinks] < 2 } {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set ranked {}
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+      }
+      set ranked [lsort -integer -index 0 $ranked]
+      set over {}
+      foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+        lappend over [lindex $entry 1]
+      }
+    }
+    lappend slew_splits [list $net $driver $over]
+  }
+  foreach split $slew_splits {
+    lassign $split net driver over
+    set input_net [[$driver findITerm A] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $over {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_$split_index]
+    set copy_net [odb::dbNet_create $block clknet_slew_$split_index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $over {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {int($sum_x / [llength $over])}] [expr {int($sum_y / [llength $over])}]
+    $copy setPlacementStatus PLACED
+    lappend ::routed_touched_nets $net $input_net $copy_net
+    puts [format "routed clock: %d of %d registers of %s to a copy of %s" \
+      [llength $over] [expr {[llength [clock_sinks $net]] + [llength $over]}] [$net getName] [$driver getName]]
+    incr split_index
+  }
+}
+puts "routed clock: $split_index leaf buffers copied for clock pins over $slew_limit ps at slow"
 
 # reset inputs' hold, asked 15 ps tighter in this repair
 # Shift mode times rst_n and fabric_rst_n as ordinary inputs into the reset
