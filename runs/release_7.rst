@@ -107,6 +107,83 @@ peak 14.7 GB). Its database and the fill stage's are kept by their digests.
 The run was stopped at the end of the session in the routed repair's pin
 access, so the next pass starts with the routed repair.
 
+Routed repair, final and GDS (first A0)
+---------------------------------------
+
+The next session ran ``make -j1 -k top-b0 top-eco-cap FLOW_CORES=8
+THREADS=8`` again in the same folder. It started at the routed repair and
+took 50 minutes (log ``5_4_repair``):
+
+.. code-block:: text
+
+   routed clock: mean register arrival 456.5 ps at slow, 286.8 ps at fast
+   setup repair: 73 endpoints, -31.0 ps to +10.2 ps (49 cells resized, 1 buffer)
+   hold repair: 600 endpoints, 640 hold buffers, to +6.0 ps
+   routed repair: 703 cells added, 39 resized, 1455 nets rerouted
+   routed repair: touched-net route clean after step 0, 1455 nets routed (1455 touched)
+   routed repair: after: worst slack max 2.86, min 5.27
+
+The final database has 64,331 instances without fill and tap cells, and
+the B0 cap written from it is 1,929. Among them are 17,856 BUFx2 cells.
+The tree step's hold repair had inserted 6,225 hold buffers for 4,496
+endpoints, against about 41,300 instances in all on the A0 top of
+release_5.
+
+Sign-off of that A0 (not signed off)
+------------------------------------
+
+``make -j1 -k -o signoff-partition -o signoff-partition-b0 -o
+signoff-status-clear signoff-top signoff-top-b0 FLOW_CORES=8 THREADS=7
+SIGNOFF_FLAGS=--record``. It was stopped in drc, after 25 checks had
+reported. Twenty-four passed: lock, size, placement, structure, design,
+equiv, crossings, bench, coverage, parasitics, electrical, slack, corners,
+grid, constrained, exceptions, sdc, power, macros, lvs, gatesim, rtl, ir
+and routing. One failed:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 16 items passed
+     fail port_skew/func/SS/core_clk: 0.065607 ns (at most 0.044444), port0_subcarrier[3]$_DFF_P_/CLK at 0.5224, mean 0.4568; 6 of 92 port registers over
+     fail slew/func/TT: 120.61 ps (at most 60), u_tap_path.u_record_format.result_table[68][18]$_DFFE_PP_/CLK; 111 of 10996 pins over
+     (and port_skew at TT and FF, slew in shift mode at TT, with the same pins)
+
+There are two causes:
+
+* The list start's registers of port 0 (``port0_*``, new in this release)
+  sample input ports. The tree builder clustered them with other registers
+  on ``clknet_leaf_41_clk_regs``, 65.5 ps after the mean. The flow
+  balanced only the registers that launch output ports.
+* The result table's gated leaves detour when routed. One example is
+  ``clknet_1_0__leaf__39988_``: ten registers within 60 um, 172 um of wire
+  with 100 vias, and 42.6 ps at the buffer but 126.5 ps at the far pins at
+  SS. That gives 168 clock pins over 60 ps at SS.
+
+The routed clock hook of the top (``flow/scripts/top_routed_clock.tcl``)
+now does two more things:
+
+* Each register that samples a sample, strobe or report input and is more
+  than 25 ps off the mean moves to the nearest clock net with the same
+  ungated polarity whose buffer output is nearest the mean.
+* Each leaf buffer with clock pins over 55 ps at SS gets a copy, driven from
+  its own input and placed among those registers, in two passes.
+
+Run top_clock_slew_1 read the hook on the final database in a scratch
+session, with extracted wires and estimated new nets. It moved the six
+registers to ``clknet_port20802`` (19.7 to 20.8 ps off the mean). It
+copied 56 leaf buffers, which left one pin over 60 ps at SS (60.4 ps, a
+clock gate) of 168.
+
+B0 cap on this A0
+-----------------
+
+The first B0 round (``eco/top_b0.tcl``) on this A0 read 1,974 pins over the
+B0 limit of 100 ps, in 509 nets. It repaired slew to a 10% margin. That
+took 1,255 nets and 1,656 buffers, and the round placed 1,839 added and 187
+resized cells, which is over the cap of 1,929, so it stopped before
+routing. In run top_b0_margin_1, a scratch first round with both of its
+slew repairs at 5% (the extracted rounds' own margin) placed 1,152 added
+and 100 resized cells. The round now uses 5%.
+
 Not run
 -------
 

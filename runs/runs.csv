@@ -184,3 +184,5 @@ sme,ci_full_20,ci (.ci/run),,,,,,,,5275cd1,"fresh clone with an empty HOME and o
 sme,release_7_top_a0,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, second pass: routed repair, final and GDS of the top",2.86,0.0,5.27,,,,64331,e407fcc,"routed repair: setup 73 endpoints to +10.2 ps, 640 hold buffers to +6.0 ps, 703 cells added and 39 resized, 1,455 touched nets routed clean at step 0; extracted after: +2.86 / +5.27 ps; 64,331 instances without fill and taps (B0 cap 1,929)"
 sme,release_7_top_b0_cap,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, first B0 round of the top (failed)",-5.7,,-12.6,,,,,e407fcc,"A0 at the B0 limits: 1,974 pins over 100 ps in 509 nets; the 10% slew margin repaired 1,255 nets (1,656 buffers) and the round placed 1,839 added and 187 resized cells, over the cap of 1,929: stopped before routing"
 sme,top_b0_margin_1,"scratch first B0 round on release_7's A0 top with both slew repairs at a 5% margin, stopped after placement, 4 threads",0.1,,3.0,,,,,e407fcc,"799 slew violations at 95 ps, 972 buffers in 796 nets; 180 hold buffers; 1,152 added and 100 resized cells (cap 1,929); placed: 21 pins over the slew limit (-28.3 ps), left to the extracted rounds"
+sme,release_7_top_signoff_1,"signoff run of sme (with --record) on release_7's first A0 top, stopped in drc",,,,,,,,e407fcc,"24 checks passed (lock, size, placement, structure, design, equiv, crossings, bench, coverage, parasitics, electrical, slack, corners, grid, constrained, exceptions, sdc, power, macros, lvs, gatesim, rtl, ir, routing); clocks failed: port0_subcarrier[3] 65.6 ps from the mean at SS (6 of 92 port registers over 44.4 ps) and 111 clock pins over 60 ps at TT (120.6 ps at result_table[68][18])"
+sme,top_clock_slew_1,"scratch session on release_7's final A0 top (extracted wires, new nets estimated) sourcing the top's routed clock hook of 806262b",,,,,,,,806262b,"six port-0 input registers moved from 65.5 ps off the mean to a port branch leaf at 19.7 to 20.8 ps; 56 leaf buffers copied; clock pins over 60 ps at SS from 168 (126.5 ps) to 1 (60.4 ps)"
