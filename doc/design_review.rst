@@ -4,7 +4,7 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S19, S15 and S16 from
+or in the runs and design changes that followed (S7 to S21, S15 and S16 from
 a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
@@ -388,3 +388,26 @@ the status says so.
        rise within a region.
      - tracker
      - fixed; the run fails without the fix (tracker_queued_below_1)
+   * - S20
+     - Release_7's A0 top: the list start's registers of port 0 sample input
+       ports, and they stood 65.6 ps from the mean clock arrival at SS
+       against 44.4 ps. Separately, 111 clock pins of detoured gated leaves
+       of the result table were over 60 ps at TT (120.6 ps).
+     - serious
+     - The top's routed clock hook moves each input-port register that is
+       more than 25 ps off the mean to the clock net nearest the mean with
+       the same ungated polarity. It also copies a leaf buffer for its
+       registers over 55 ps at SS, in two passes.
+     - release_7_top_signoff_1, top_clock_slew_1
+     - open: the estimate on the final database leaves 1 pin at 60.4 ps at
+       SS; no routed A0 with the hook has been signed off
+   * - S21
+     - Release_7's first B0 round of the top repaired slew to a 10% margin,
+       which touched 1,255 nets of which 509 were over the limit. It needed
+       2,026 cells against the cap of 1,929.
+     - moderate
+     - The first round repairs slew to 5%, the extracted rounds' margin, and
+       leaves routed leftovers to those rounds.
+     - top_b0_margin_1
+     - open: 1,252 cells placed in a scratch round; no B0 with it has been
+       routed or signed off

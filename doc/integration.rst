@@ -490,11 +490,12 @@ being laid out.
      - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
      - ``release_7`` (layout of ``rebuild_5``)
    * - Top A0 and B0 of the current RTL
-     - through the detailed route, with ``scan_in[7:0]`` under partition 0:
-       placement check passes, setup -0.54 ps and hold +9.17 ps after the
-       tree, no global-route overflow, -20.56 ps of setup and -17.75 ps of
-       hold at FF on the global-route database, detailed route without
-       violations; no routed repair, B0 or sign-off yet
+     - first A0 with ``scan_in[7:0]`` under partition 0: routed repair
+       clean at +2.86 / +5.27 ps, 64,331 instances. Its sign-off failed in
+       clocks only (input-port register skew 65.6 ps, clock-pin slew
+       120.6 ps at TT), and its first B0 round was over the cap. The
+       routed clock hook and the B0 slew margin were changed. The second
+       routed repair did not end clean. No B0 and no passing sign-off yet
      - ``release_7``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
@@ -527,9 +528,10 @@ are closed:
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
    * - Top of the current RTL
-     - Not yet routed or signed off (``top_release_1_2``). Its placement
-       reads +1.4 ps of setup with the release path and queue head
-       pipelined (run ``rebuild_5``).
+     - Not yet signed off (``top_release_1_2``, run ``release_7``). Its
+       first A0 failed sign-off in clocks, and its second routed repair did
+       not end clean. It carries 11,668 hold buffers, 9.23% of its cell
+       area (``top_hold_buffers``).
    * - Hold through the partition's views
      - The partition's timing views state each output at its latest
        arrival, so the top's A0 flow and the level sign-off runs read hold
@@ -543,8 +545,9 @@ flat timing of the A0 and B0 netlists passing. The chip team should also
 know these weaknesses of the flow: the B0 databases of release 1.0 were
 routed with every data net rerouted in each round, which moved slack and data
 slew at endpoints that a round did not touch; the touched-net route that
-replaces it has run in ``release_4`` and ``release_5`` only on routes that came out clean at
-their first step, so its widening steps and fallback are untried on the top,
-and endpoints outside the changed nets still move by up to 10.5 ps of setup
+replaces it ran in ``release_4`` and ``release_5`` only on routes that came
+out clean at their first step. Its widening steps first ran on the top in
+``release_7`` and left two M3 markers against a supply net. Its fallback,
+a route of the whole top, did not complete there. Endpoints outside the changed nets still move by up to 10.5 ps of setup
 in the first B0 round. Two builds from empty folders give byte-equal A0 and
 B0 databases and GDS at both levels (``top_repeat_3``).

@@ -184,13 +184,66 @@ routing. In run top_b0_margin_1, a scratch first round with both of its
 slew repairs at 5% (the extracted rounds' own margin) placed 1,152 added
 and 100 resized cells. The round now uses 5%.
 
+Routed repair with the clock fixes (second A0)
+----------------------------------------------
+
+The flow command was run again at 806262b. The first B0 round and the
+sign-off run still in progress were stopped. The routed repair started
+again from the detailed-routed database, which its digest had kept:
+
+.. code-block:: text
+
+   routed clock: input register port0_subcarrier\[3\]$_DFF_P_ from clknet_leaf_41_clk_regs, 72.0 ps off the mean, to clknet_port20802 (21.9 ps)
+   routed clock: 6 of 12 input registers moved
+   routed clock: 58 leaf buffers copied for clock pins over 55.0 ps at slow
+   setup repair: 79 endpoints to +10.2 ps; hold repair: 607 endpoints, 772 hold buffers, to +6.0 ps
+   routed repair: 898 cells added, 73 resized, 1900 nets rerouted
+
+The six moved registers are port0_last, port0_subcarrier[3:0] and
+port0_valid. The route of the 1,900 touched nets started at 10,940
+violations and ended its ten passes with 2. Both were on M3, a short and a
+metal spacing between a rerouted net and a supply net. No added, resized or
+moved cell lay near either. The fallback steps then ran on the top for the
+first time:
+
+.. code-block:: text
+
+   routed repair step 0: 2 nets in the markers' way (named by the markers) taken out
+   routed repair markers step 1: 1 Metal Spacing on M3, 1 Short on M3, 2 between rerouted+supply nets or objects
+   routed repair step 1: 148 nets in the markers' way (cells within 1 um) taken out
+   routed repair markers step 2: the same two markers
+   routed repair step 2: 864 nets in the markers' way (cells within 3 um) taken out
+   routed repair markers step 3: the same two markers
+   routed repair: markers remain after the touched-net route; the wires of all 64648 signal and clock nets taken out, to be routed again from their guides
+
+Each step took 10 to 25 minutes. The route of the whole top from its guides
+began at 20:27 and was still running when this record was written, and the end of the session stops it. The
+sign-off run behind it was waiting on the stage's lock. Neither the markers'
+report nor their coordinates were read: the repair deletes the report
+before each pass, and its log gives only counts by layer.
+
+The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
+database (``flow/scripts/render_layout.py``), the one that sign-off found
+with the clock misses. The drawing counts 30,473 buffers against 22,480
+logic cells, 10,996 flops and 371 clock gates. The buffers, hold buffers
+for the most part, fill the bands between the memories and along the
+bottom of the die.
+
 Not run
 -------
 
-The routed repair's result, final report, GDS and B0 ECO of the top, the sign-off of
-``sme`` and ``sme_b0``, flat timing, the scan shift simulations, the own
-checks, the leakage range check on the netlists, the hand-off and the mutant
-proofs.
+A routed repair that ends clean, and from it the top's final A0, GDS and B0
+ECO. Also the sign-off of ``sme`` and ``sme_b0`` on them, flat timing, the
+scan shift simulations, the own checks other than those below, the leakage
+range check on the netlists, the hand-off and the mutant proofs.
+
+These own checks were run on the first A0's final database, by hand with
+``make -f scripts/checks/checks.mk``:
+
+* insertion delay: largest 564.5 ps against 595 ps, PASS;
+* SLVT share: 9.4% against 25%, PASS;
+* hold-buffer share: 9.23% against 10%, PASS. There were 11,668 hold
+  buffers, against 6.82% in release_5, with the 6,225 of the tree step.
 
 The detailed-routed top before its routed repair (``5_3_fillcell.odb``,
 drawn by ``flow/scripts/render_layout.py``) is

@@ -186,3 +186,5 @@ sme,release_7_top_b0_cap,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8, first B0 
 sme,top_b0_margin_1,"scratch first B0 round on release_7's A0 top with both slew repairs at a 5% margin, stopped after placement, 4 threads",0.1,,3.0,,,,,e407fcc,"799 slew violations at 95 ps, 972 buffers in 796 nets; 180 hold buffers; 1,152 added and 100 resized cells (cap 1,929); placed: 21 pins over the slew limit (-28.3 ps), left to the extracted rounds"
 sme,release_7_top_signoff_1,"signoff run of sme (with --record) on release_7's first A0 top, stopped in drc",,,,,,,,e407fcc,"24 checks passed (lock, size, placement, structure, design, equiv, crossings, bench, coverage, parasitics, electrical, slack, corners, grid, constrained, exceptions, sdc, power, macros, lvs, gatesim, rtl, ir, routing); clocks failed: port0_subcarrier[3] 65.6 ps from the mean at SS (6 of 92 port registers over 44.4 ps) and 111 clock pins over 60 ps at TT (120.6 ps at result_table[68][18])"
 sme,top_clock_slew_1,"scratch session on release_7's final A0 top (extracted wires, new nets estimated) sourcing the top's routed clock hook of 806262b",,,,,,,,806262b,"six port-0 input registers moved from 65.5 ps off the mean to a port branch leaf at 19.7 to 20.8 ps; 56 leaf buffers copied; clock pins over 60 ps at SS from 168 (126.5 ps) to 1 (60.4 ps)"
+sme,release_7_top_repair_2,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 THREADS=8 at 806262b, routed repair with the clock fixes (stopped in its fallback route)",10.2,,6.0,,2,,,806262b,"6 of 12 input registers moved to clknet_port20802 (21.7 to 22.8 ps from the mean, estimated); 58 leaf buffers copied; 898 cells added, 73 resized, 1,900 nets rerouted; route 10,940 violations after the first pass, 2 M3 markers (short, spacing) between a rerouted net and a supply net after ten passes and after each widening step (2, 148 and 864 nets); fallback route of all 64,648 nets started at 20:27 and was stopped by the end of the session"
+sme,release_7_top_checks_1,"own checks by hand (make -f scripts/checks/checks.mk) on release_7's first A0 final database",,,,,,,64320,e407fcc,"insertion delay largest 564.5 ps (limit 595) PASS; SLVT share 9.4% PASS; hold-buffer share 9.23% (limit 10%, 11,668 hold buffers, 856.5 of 9,278.1 um2) PASS"

@@ -45,18 +45,31 @@ release_7 (runs/release_7.rst) signed the partition off again at e407fcc, with t
 **SIGNOFF PASS for `sme_partition`** (+84.9 / +9.4 ps, IR 0.30%, 25.8 mW) **and `sme_partition_b0`** (700 of
 1,269 ECO cells, +66.1 / +4.1 ps), the same recorded figures as rebuild_5 and release_6.
 
-**The top has not been routed to the end or signed off with the mended RTL.** release_6 found that the top's
-global route at 8485c4c missed func-mode setup by 77.2 ps from `scan_in[1]`, beside `clk`, to partition 0's scan
-input about 360 um away, once the partition's views time scan data in one period; 359a7c3 places `scan_in[7:0]`
-under partition 0's scan inputs (review row S18). release_7 built the top again from synthesis at e407fcc: 42,172
-cells, placement check pass, the tree step at -0.54 ps of setup and +9.17 ps of hold, and a global route with no
-overflow whose repair ended at +0.25 ps of setup and +4.38 ps of hold. Read again on its saved database, the global
-route gives -20.56 ps of setup (a queue place's clock gate enable in the tracker) and -17.75 ps of hold at FF
-(scan inputs of the record formatter's result table), which the routed repair after the detailed route is there to
-mend. The detailed route ended with no violation after 1 h 17 min, and its database is kept by its digest.
-release_7 was stopped in the routed repair that follows, so no repaired routed top, B0, top sign-off, flat timing,
-scan shift or own check of main's RTL exists yet; the next pass goes on from the routed repair. Until they do, the top's figures below are those of release 1.1
-(RTL of 9595be0) and do not describe main's RTL.
+**The top has not been signed off with the mended RTL.**
+
+- release_6 found that the top's global route at 8485c4c missed func-mode setup by 77.2 ps, from `scan_in[1]`
+  (beside `clk`) to partition 0's scan input about 360 um away, once the partition's views time scan data in one
+  period. 359a7c3 places `scan_in[7:0]` under partition 0's scan inputs (review row S18).
+- release_7 built the top again from synthesis at e407fcc: 42,172 cells, placement check pass, tree step
+  -0.54 / +9.17 ps, a global route with no overflow, and a detailed route with no violation. Its routed repair
+  ended clean at +2.86 / +5.27 ps on the extracted wires. The final A0 has 64,331 instances, so its B0 cap is
+  1,929.
+- Sign-off of that A0 failed in clocks only (24 other checks passed before the run was stopped in drc):
+  - six registers that sample port 0 for the list start were 65.6 ps from the mean clock arrival at SS, against
+    44.4 ps;
+  - 111 clock pins were over 60 ps at TT, up to 120.6 ps, on detoured gated leaves of the result table.
+- Its first B0 round needed 2,026 cells against the cap.
+- 806262b moves such input registers to a clock net at the mean and copies slow leaf buffers in the top's routed
+  clock hook. On the final database, as an estimate, 168 clock pins over 60 ps at SS fell to 1 (60.4 ps).
+- ece13d6 gives the first B0 round the extracted rounds' slew margin of 5%, which placed 1,252 cells in a scratch
+  round.
+- The second routed repair left two M3 markers against a supply net through every widening step of the
+  touched-net route, and its fallback route of the whole top was stopped by the end of the session.
+  (runs/release_7.rst)
+
+No final A0 or B0 of main's top, no top sign-off, flat timing, scan shift, hand-off or mutant proof of main's RTL
+exists yet. The next pass goes on from the routed repair. Until then, the top's figures below are those of release
+1.1 (RTL of 9595be0) and do not describe main's RTL.
 
 Every ECO script in `eco/` runs in the build: a search of `eco/` for instance names finds only a comment, so none of
 them edits a cell of an earlier layout, and none has been taken out of the build for release 1.2. The fallback
@@ -198,10 +211,14 @@ Closed in 1.0:
 
 Open on main (each is a row of `signoff/pending`):
 
-- the top has not been routed to the end or signed off with the mended RTL (A0 and B0), and flat timing, the scan
-  shift simulations, the own checks, the hand-off and the mutant proofs have not run on it; release_7's global
-  route at e407fcc has no overflow and reads -20.56 ps of setup and -17.75 ps of hold at FF on its saved database,
-  and its detailed route ends with no violation, but the routed repair that is to mend those misses has not run;
+- the top has not been signed off with the mended RTL (A0 and B0):
+  - flat timing, the scan shift simulations, most own checks, the hand-off and the mutant proofs have not run on it;
+  - release_7's first A0 failed sign-off in clocks (port registers and clock-pin slew), which 806262b mends in
+    the routed clock hook;
+  - the second routed repair's route did not come out clean, and its fallback did not complete;
+- the top's final A0 in release_7 carries 11,668 hold buffers, 9.23% of its cell area against the own check's 10%;
+  the tree step's hold repair, which inserted 6,225 of them, has not been looked into;
+- registers that sample input ports are balanced at the routed repair and not in the tree step;
 
 - the partition (37,047 synthesized cells) and the top (30,562) are larger than the specification's estimates,
   and the locked limits plan twice those estimates;
@@ -210,8 +227,10 @@ Open on main (each is a row of `signoff/pending`):
 - the partition's timing views state each output at its latest arrival, so the top's A0 flow, the level sign-off
   runs of `sme` and `sme_b0` and the hand-off views read hold on paths from partition outputs 17.4 to 24.3 ps
   optimistically; only the top's B0 rounds derate for it, and flat timing decides;
-- the touched-net routes of the top have only met routes that were clean at their first step, so their widening
-  steps and fallback have not run on the top, and slack outside the changed nets still moves by up to 10.5 ps;
+- the top's touched-net route widened for the first time in release_7's second routed repair. Two M3 markers
+  against a supply net stayed through all three steps. The fallback route of every net from its guides did not
+  complete, and the markers' cause is not known. Slack outside the changed nets still moves by up to 10.5 ps in
+  the B0 rounds;
 - the global-route databases of two builds from empty folders differ in bytes with equal instances, nets and
   guides (at the top, one instance's preferred access points; the cause inside the stage was not found), and
   their SDC files list the same lines in another order;
