@@ -217,7 +217,7 @@ first time:
    routed repair: markers remain after the touched-net route; the wires of all 64648 signal and clock nets taken out, to be routed again from their guides
 
 Each step took 10 to 25 minutes. The route of the whole top from its guides
-began at 20:27 and was still running when this record was written, and the end of the session stops it. The
+began at 20:27. Its first pass ended with 21,539 violations after 31 minutes, and it was still in its optimization passes when this record was written. The end of the session stops it. The
 sign-off run behind it was waiting on the stage's lock. Neither the markers'
 report nor their coordinates were read: the repair deletes the report
 before each pass, and its log gives only counts by layer.
