@@ -113,6 +113,15 @@ foreach net [get_nets *] {
 source [file join $::env(PROJECT_ROOT) eco top_b0_common.tcl]
 set ::top_route_radii {0 1 3}
 set ::top_route_full 0
+# passes of each touched-net route
+# Release_7's second routed repair reached 2 markers in the eighth of its ten
+# passes and held them through the ninth and tenth, in each of its four
+# steps: an M3 wire of a data net 3 nm into, or 3 nm from, the M3 landing of a
+# supply via stack on the next track. The router's later passes rip up more
+# and weigh markers higher; once the markers are few they take seconds. The
+# touched-net route therefore runs up to 30 passes, and the router stops at
+# the first clean one.
+set ::top_touched_route_passes 30
 
 proc top_touched_route {report pass_args} {
   set ::clock_net_names $::top_cleanup_clock_nets
@@ -125,6 +134,11 @@ proc top_touched_route {report pass_args} {
   if { ![info exists ::top_route_touched] } {
     set ::top_route_touched [dict size $::touched]
   }
+  set index [lsearch -exact $pass_args -droute_end_iter]
+  if { $index < 0 } {
+    error "routed repair: a touched-net route without a pass count"
+  }
+  lset pass_args [expr { $index + 1 }] $::top_touched_route_passes
   set steps [llength $::top_route_radii]
   for {set step 0} {$step <= $steps} {incr step} {
     file delete -force $report
@@ -132,6 +146,8 @@ proc top_touched_route {report pass_args} {
     if { ![file exists $report] } {
       error "routed repair: the router wrote no marker report $report"
     }
+    # each step's markers stay for reading after the run
+    file copy -force $report $report.step_$step
     set markers [b0_read_markers $report]
     set bins [b0_bin_cells 5.0]
     b0_report_markers "step $step" $markers $bins $reference "routed repair markers"
