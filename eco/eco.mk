@@ -79,7 +79,11 @@ TOP_B0_FIRST_RESULTS = $(call results_variant,sme,b0_first)
 TOP_B0_RESULTS = $(call results_variant,sme,b0)
 TOP_B0_START ?= top-final
 TOP_B0_FIRST ?= top-b0-first
-TOP_B0_ROUTE_PASSES = $(PARTITION_ROUTE_PASSES)
+# The router stops at its first clean pass. Release_7's routed repair at the
+# top held 2 markers from its eighth to its tenth pass, which later passes,
+# ripping up more and weighing markers higher, are there to clear; the top's
+# rounds therefore allow 30, as its routed repair does.
+TOP_B0_ROUTE_PASSES = 30
 top_b0_orfs = $(call orfs,sme,SDC_FILE=$(CURDIR)/$(TOP_SDC) PARTITION_VIEWS=$(CURDIR)/$(PARTITION_B0_VIEWS) $(1))
 
 .PHONY: top-b0-first top-b0-extracted
