@@ -218,9 +218,31 @@ first time:
 
 Each step took 10 to 25 minutes. The route of the whole top from its guides
 began at 20:27. Its first pass ended with 21,539 violations after 31 minutes, and it was still in its optimization passes when this record was written. The end of the session stops it. The
-sign-off run behind it was waiting on the stage's lock. Neither the markers'
-report nor their coordinates were read: the repair deletes the report
-before each pass, and its log gives only counts by layer.
+sign-off run behind it was waiting on the stage's lock.
+
+The marker report of step 3 stayed in the build folder, since the route of
+the whole top had not yet written its own. It was read in the next session:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VDD net:net15813
+           bbox = (421.1640, 55.8730) - (421.1670, 55.9070) on Layer M3
+   violation type: Metal Spacing
+           srcs: net:net12963 net:VDD
+           bbox = (412.9740, 43.9930) - (412.9770, 44.0270) on Layer M3
+
+Both lie on the M3 landing of a supply via stack, where a VDD row rail
+meets an M5 strap (421.077 to 421.167 um and 412.977 to 413.067 um wide,
+34 nm tall). Each data net ran an M3 wire on the track next to the landing,
+3 nm into it or 3 nm from it. Neither net had a wire within 0.3 um of its
+marker in the detailed route before the repair; both are buffered data nets
+of the result table's read logic at the south edge, the area where the
+hook placed its leaf-buffer copies. In every step the route reached 2
+violations by its eighth pass and held them through its ninth and tenth.
+7932d39 lets each touched-net route run up to 30 passes (the router stops
+at its first clean pass) and keeps each step's marker report beside the
+report; 589be27 gives the top's B0 rounds the same 30 passes.
 
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
