@@ -238,8 +238,8 @@ meets an M5 strap (421.077 to 421.167 um and 412.977 to 413.067 um wide,
 3 nm into it or 3 nm from it. In the detailed route before the repair,
 net15813 had no wire within 0.3 um of its marker, and net12963 had an M3
 via landing on the landing's own track, 52 nm below it. Both are buffer-driven data nets
-into OAI22 cells among the result table's registers near the south edge, where the
-hook placed its leaf-buffer copies. In every step the route reached 2
+into OAI22 cells among the result table's registers near the south edge.
+Whether the hook's leaf-buffer copies stand near them was not read. In every step the route reached 2
 violations by its eighth pass and held them through its ninth and tenth.
 7932d39 lets each touched-net route run up to 30 passes (the router stops
 at its first clean pass) and keeps each step's marker report beside the
