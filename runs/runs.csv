@@ -189,3 +189,4 @@ sme,top_clock_slew_1,"scratch session on release_7's final A0 top (extracted wir
 sme,release_7_top_repair_2,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 THREADS=8 at 806262b, routed repair with the clock fixes (stopped in its fallback route)",10.2,,6.0,,2,,,806262b,"6 of 12 input registers moved to clknet_port20802 (21.7 to 22.8 ps from the mean, estimated); 58 leaf buffers copied; 898 cells added, 73 resized, 1,900 nets rerouted; route 10,940 violations after the first pass, 2 M3 markers (short, spacing) between a rerouted net and a supply net after ten passes and after each widening step (2, 148 and 864 nets); fallback route of all 64,648 nets started at 20:27 and was stopped by the end of the session"
 sme,release_7_top_checks_1,"own checks by hand (make -f scripts/checks/checks.mk) on release_7's first A0 final database",,,,,,,64320,e407fcc,"insertion delay largest 564.5 ps (limit 595) PASS; SLVT share 9.4% PASS; hold-buffer share 9.23% (limit 10%, 11,668 hold buffers, 856.5 of 9,278.1 um2) PASS"
 sme,ci_full_21,ci (.ci/run),,,,,,,,a7adc91,"fresh clone with an empty HOME and only PATH, beside the top's fallback route of release_7: make ci passes in 24 min 34 s; function checks bench 16 of 16, coverage and mutants pass"
+sme,ci_full_22,ci (.ci/run),,,,,,,,7932d39,"fresh clone with an empty HOME and only PATH, beside the top's third routed repair of release_7: make ci passes in 22 min 9 s; function checks bench 16 of 16, coverage and mutants pass; the own checks' self-tests fail on their bad inputs as they should"
