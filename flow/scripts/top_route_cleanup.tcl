@@ -231,6 +231,90 @@ proc top_touched_route {report pass_args} {
   return 0
 }
 
+# rounds on the extracted wires
+# The repair's edits are timed on estimated wires for the nets that they
+# change, and its route takes up wires of nets that it did not change. In
+# release_7's third routed repair, the route of the 1,900 touched nets ended
+# clean, and the extracted wires then read hold at -45.8 ps at the fast
+# corner (158 endpoints, scan inputs of the result table for the most part)
+# and 71 clock pins over 60 ps at slow. The worst leaf, which the repair had
+# not changed, had been taken up by the route and came back with 180 um of
+# wire where it had 112, and the copies of leaf buffers drove 50 to 154 um.
+# After a clean touched-net route the database is therefore extracted, and
+# while setup is under 0, hold under 2 ps or a clock pin over 60 ps at slow, up to
+# two more rounds split those clock pins' leaves, repair design, setup and
+# hold on the extracted wires, and route the nets that they touched.
+set ::top_extracted_rounds 2
+proc top_extracted_rounds {report pass_args} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::top_extracted_rounds} {incr round} {
+    set odb $::env(RESULTS_DIR)/5_4_round_$round.odb
+    write_db $odb
+    read_extracted $odb round_$round
+    est::set_parasitics_src placement
+    set over [top_clock_pins_over 60.0]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "routed repair round %d on the extracted wires: setup %.2f ps, hold %.2f ps,\
+      %d clock pins over 60 ps at slow" $round $setup $hold [llength $over]]
+    if { $setup >= 0 && $hold >= 2.0 && ![llength $over] } {
+      return
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    global_route -start_incremental
+    set ::routed_touched_nets {}
+    if { [llength $over] } {
+      puts "routed repair round $round: [top_slew_split 55.0 1] leaf buffer copies"
+    }
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
+    if { [worst_slack -max] < 5 } {
+      repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -verbose
+    }
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
+    legalize_changed $before
+    set ::touched [dict create]
+    set added 0
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $before $name] } {
+        lassign [dict get $before $name] master x y
+        if { $master eq [$inst getMaster] && [list $x $y] eq [$inst getLocation] } {
+          continue
+        }
+        incr changed
+      } else {
+        incr added
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set ::touched [$net getName] $net
+        }
+      }
+    }
+    foreach net $::routed_touched_nets {
+      dict set ::touched [$net getName] $net
+    }
+    dict for {name net} $::touched {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "routed repair round $round: $added cells added, $changed resized or moved,\
+      [dict size $::touched] nets rerouted"
+    global_route -end_incremental
+    set ::before $before
+    unset -nocomplain ::top_route_touched
+    if { ![top_touched_route $report $pass_args] } {
+      error "routed repair round $round: markers remain after the touched-net route"
+    }
+  }
+}
+
 rename ::detailed_route ::top_detailed_route_pass
 proc ::detailed_route {args} {
   set index [lsearch -exact $args -output_drc]
@@ -240,6 +324,7 @@ proc ::detailed_route {args} {
   set report [lindex $args [expr { $index + 1 }]]
   if { !$::top_route_full } {
     if { [top_touched_route $report $args] } {
+      top_extracted_rounds $report $args
       return
     }
     set ::top_route_full 1

@@ -321,83 +321,138 @@ foreach sink $far_sinks {
 # 42.6 ps, and the routed leaf, 172 um of wire with 100 vias for ten registers
 # within 60 um, adds 84 ps to the far pins at SS. TT lies below SS, so every
 # pin over 60 ps at SS on the extracted wires is taken. Its registers move to
-# a copy of their leaf buffer, driven from the leaf's own input and placed
-# among them, so that they keep the leaf's depth and get a short net of their
-# own. Where every register of a leaf is over, the half farther from the
-# buffer moves. Pins over 55 ps are taken, a margin for the estimate of the
-# new nets against their routed wires. On release_7's final database, 168 pins
-# were over 60 ps at SS (the estimate's harness of top_clock_slew_1); one pass
-# left 4, up to 68.6 ps, on the estimate.
-set slew_limit 55.0
-set split_index 0
-# a second pass takes the pins that the first left over on the estimate
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set slew_splits {}
-  foreach net [$block getNets] {
+# copies of their leaf buffer, driven from the leaf's own input, so that they
+# keep the leaf's depth and get short nets of their own. Where every register
+# of a leaf is over, the half farther from the buffer moves. Pins over 55 ps
+# are taken, a margin for the estimate of the new nets against their routed
+# wires.
+#
+# The registers that move are split into groups of at most 20 um of
+# half-perimeter, each with a copy at its centre. One copy for all of them,
+# at their centroid, gave release_7's third routed repair copy nets of 50 to
+# 154 um for 3 to 9 registers once routed, and with the leaves that its route
+# took up again 71 pins over 60 ps at SS.
+set ::top_group_span 20.0
+set ::top_split_index 0
+
+# registers in groups of at most the span, split at the median of the longer side
+proc top_register_groups {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if { [llength $iterms] < 2 || $width + $height <= $::top_group_span * $dbu } {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+  set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
+  return [concat [top_register_groups $low] [top_register_groups $high]]
+}
+
+# clock pins over a slew limit at slow, by the net that drives them
+proc top_clock_pins_over {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
-    set driver_master [[$driver getMaster] getName]
-    if { !([string match BUF* $driver_master] || [string match INV* $driver_master]) } {
-      continue
-    }
-    set sinks [clock_sinks $net]
-    set over {}
-    foreach iterm $sinks {
-      if { [get_property [get_pins [iterm_pin_name $iterm]] slew_max] > $slew_limit } {
+    foreach iterm [clock_sinks $net] {
+      if { [get_property [get_pins [iterm_pin_name $iterm]] slew_max] > $limit } {
         lappend over $iterm
       }
     }
-    if { ![llength $over] } {
-      continue
-    }
-    if { [llength $over] == [llength $sinks] } {
-      if { [llength $sinks] < 2 } {
+  }
+  return $over
+}
+
+proc top_slew_split {limit passes} {
+  set block [ord::get_db_block]
+  set copies 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set slew_splits {}
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
         continue
       }
-      lassign [$driver getLocation] driver_x driver_y
-      set ranked {}
-      foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+      set driver [[$net getFirstOutput] getInst]
+      set driver_master [[$driver getMaster] getName]
+      if { !([string match BUF* $driver_master] || [string match INV* $driver_master]) } {
+        continue
       }
-      set ranked [lsort -integer -index 0 $ranked]
+      set sinks [clock_sinks $net]
       set over {}
-      foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
-        lappend over [lindex $entry 1]
+      foreach iterm $sinks {
+        if { [get_property [get_pins [iterm_pin_name $iterm]] slew_max] > $limit } {
+          lappend over $iterm
+        }
       }
+      if { ![llength $over] } {
+        continue
+      }
+      if { [llength $over] == [llength $sinks] } {
+        if { [llength $sinks] < 2 } {
+          continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set ranked {}
+        foreach iterm $sinks {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set over {}
+        foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+          lappend over [lindex $entry 1]
+        }
+      }
+      lappend slew_splits [list $net $driver $over]
     }
-    lappend slew_splits [list $net $driver $over]
+    foreach split $slew_splits {
+      lassign $split net driver over
+      set input_net [[$driver findITerm A] getNet]
+      set groups [top_register_groups $over]
+      foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set index $::top_split_index
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_$index]
+        set copy_net [odb::dbNet_create $block clknet_slew_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+        $copy setPlacementStatus PLACED
+        lappend ::routed_touched_nets $copy_net
+        incr ::top_split_index
+        incr copies
+      }
+      lappend ::routed_touched_nets $net $input_net
+      puts [format "routed clock: %d of %d registers of %s to %d copies of %s" \
+        [llength $over] [expr {[llength [clock_sinks $net]] + [llength $over]}] [$net getName] \
+        [llength $groups] [$driver getName]]
+    }
   }
-  foreach split $slew_splits {
-    lassign $split net driver over
-    set input_net [[$driver findITerm A] getNet]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $over {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_$split_index]
-    set copy_net [odb::dbNet_create $block clknet_slew_$split_index]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $over {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation [expr {int($sum_x / [llength $over])}] [expr {int($sum_y / [llength $over])}]
-    $copy setPlacementStatus PLACED
-    lappend ::routed_touched_nets $net $input_net $copy_net
-    puts [format "routed clock: %d of %d registers of %s to a copy of %s" \
-      [llength $over] [expr {[llength [clock_sinks $net]] + [llength $over]}] [$net getName] [$driver getName]]
-    incr split_index
-  }
+  return $copies
 }
-puts "routed clock: $split_index leaf buffers copied for clock pins over $slew_limit ps at slow"
+puts "routed clock: [top_slew_split 55.0 2] leaf buffer copies for clock pins over 55.0 ps at slow"
 
 # reset inputs' hold, asked 15 ps tighter in this repair
 # Shift mode times rst_n and fabric_rst_n as ordinary inputs into the reset
