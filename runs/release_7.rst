@@ -245,6 +245,55 @@ violations by its eighth pass and held them through its ninth and tenth.
 at its first clean pass) and keeps each step's marker report beside the
 report; 589be27 gives the top's B0 rounds the same 30 passes.
 
+Third routed repair (7932d39)
+-----------------------------
+
+The flow command ran again at 7932d39 (``make -j1 -k top-b0 top-eco-cap
+FLOW_CORES=8 THREADS=8``, log of the stage ``5_4_repair.log``). The hook did
+as in the second repair (6 registers moved, 58 leaf buffers copied, 898
+cells added, 73 resized, 1,900 nets rerouted). The touched-net route reached
+2 violations at its eighth pass, as before, and 0 at its eleventh:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2.    (passes 8 to 10)
+   [INFO DRT-0199]   Number of violations = 0.    (pass 11)
+   routed repair: touched-net route clean after step 0, 1900 nets routed (1900 touched)
+   routed repair: after
+   worst slack max -2.63
+   worst slack min -45.79
+   tns max -15.77
+
+The repair had ended its hold repair at +6.0 ps on its estimate. A scratch
+session on the written database and its extraction (``5_4_repaired.spef``,
+both corners) read 158 hold endpoints under 0 at the fast corner, scan
+inputs and data inputs of the result table and the report skid buffer for
+the most part, and 71 clock pins over 60 ps at slow on 17 nets. The worst
+path captures at ``result_table[1][11]``, whose clock pin has 132.2 ps of
+slew at the fast corner on ``clknet_1_1__leaf__40055_``. The repair had not
+changed that net, but its route took the net up and routed it again: 180 um
+of wire where the detailed route had 112 um, for 13 registers in a box of
+47 x 21 um. The copies' own nets came out at 50 to 154 um for 3 to 9
+registers, since each copy stood at the centroid of registers spread over
+the far half of a leaf. In the detailed route before the repair,
+``clknet_1_0__leaf__39988_`` already had 172 um for 10 registers in a box
+of 42 x 20 um: the result table's gated leaves detour in the first route
+too.
+
+The run was stopped during its final report. c96daff changes the hook and
+the repair:
+
+* the registers that move off a leaf are split into groups of at most
+  20 um of half-perimeter, each with its own copy at its centre;
+* after a clean touched-net route the database is written and extracted,
+  and while setup is under 0, hold under 2 ps or a clock pin over 60 ps at
+  slow, up to two more rounds split those pins' leaves, repair design,
+  setup and hold on the extracted wires and route what they touched.
+
+A scratch session ran the new procedures on the third repair's database,
+with the route and the database write left out, to see them run before
+the flow reached them.
+
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
 with the clock misses. The drawing counts 30,473 buffers against 22,480
