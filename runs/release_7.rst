@@ -294,6 +294,61 @@ A scratch session ran the new procedures on the third repair's database,
 with the route and the database write left out, to see them run before
 the flow reached them.
 
+Fourth routed repair, with extracted rounds (c96daff)
+-----------------------------------------------------
+
+The flow command ran again at c96daff. The routed repair started from the
+kept detailed route (``5_3_fillcell.odb``); each round's figures below are
+from the stage log, the extracted checks from the rounds themselves:
+
+.. code-block:: text
+
+   routed clock: 131 leaf buffer copies for clock pins over 55.0 ps at slow
+   routed repair: 989 cells added, 73 resized, 2004 nets rerouted
+   routed repair: touched-net route clean after step 0, 2004 nets routed (2004 touched)
+   routed repair round 1 on the extracted wires: setup -0.57 ps, hold -83.04 ps, 54 clock pins over 60 ps at slow
+   routed repair round 1: 37 leaf buffer copies
+   routed repair round 1: 1100 cells added, 27 resized or moved, 2079 nets rerouted
+   routed repair: touched-net route clean after step 0, 2079 nets routed (2079 touched)
+   routed repair round 2 on the extracted wires: setup -5.07 ps, hold -27.43 ps, 4 clock pins over 60 ps at slow
+   routed repair round 2: 10 leaf buffer copies
+   routed repair round 2: 109 cells added, 11 resized or moved, 252 nets rerouted
+   routed repair: touched-net route clean after step 0, 252 nets routed (252 touched)
+   routed repair: after
+   worst slack max -5.47
+   worst slack min -5.87
+
+Of round 1's 1,100 added cells, 1,060 are hold buffers (names ``hold*``,
+``BUFx2_ASAP7_75t_R``), counted by comparing the instance names of the
+databases written before rounds 1 and 2. The three touched-net routes
+ended clean at their first step.
+
+A scratch session on the written database and its extraction
+(``5_4_repaired.spef``, both corners) read:
+
+* setup: one endpoint under 0, ``u_report.stored[6]/D`` at -5.47 ps;
+* hold at the fast corner: two endpoints under 0, scan inputs of
+  ``result_table[13][9]`` (-5.87 ps) and ``result_table[13][1]``
+  (-3.31 ps);
+* clock pins over 60 ps at slow: one, ``_71034_/CLK`` at 60.8 ps, on
+  ``clknet_leaf_10_clk``.
+
+The own check of the hold-buffer share (``scripts/checks/hold_buffer_share.py``)
+on the same database reads 12,974 hold buffers, 951.7 um2 of 9,416.1 um2 of
+cell area in 65,815 cells: **10.11% against the limit of 10%, FAIL**. On the
+database written before round 1 it read 11,818 hold buffers and 9.31%. The
+specification's limit holds after the ECO, and the B0 ECO repairs hold to a
+tighter uncertainty, so this A0 cannot give a B0 within it.
+
+A scratch comparison (``top_split_cmp``) ran the hook alone on the detailed
+route with its extraction, in two sessions, once with the copies driven
+from the leaf's input (as built) and once driven from the leaf's own output
+net, so that the moved registers keep about their old arrival. With
+estimated wires for the changed nets, hold endpoints under 0 at the fast
+corner were 330 and 250 (302 before the hook); worst hold (-125.7 ps) and
+setup (-84.4 ps) were the same in both, from the hook's port-register moves
+before any repair. The cascade was not built.
+
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
 with the clock misses. The drawing counts 30,473 buffers against 22,480
