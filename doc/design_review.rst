@@ -4,7 +4,7 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S21, S15 and S16 from
+or in the runs and design changes that followed (S7 to S22, S15 and S16 from
 a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
@@ -397,10 +397,14 @@ the status says so.
      - The top's routed clock hook moves each input-port register that is
        more than 25 ps off the mean to the clock net nearest the mean with
        the same ungated polarity. It also copies a leaf buffer for its
-       registers over 55 ps at SS, in two passes.
-     - release_7_top_signoff_1, top_clock_slew_1
-     - open: the estimate on the final database leaves 1 pin at 60.4 ps at
-       SS; no routed A0 with the hook has been signed off
+       registers over 55 ps at SS, one copy for each group within 20 um,
+       and the routed repair repeats on its extracted wires while a clock
+       pin is over 60 ps at SS, up to two more rounds.
+     - release_7_top_signoff_1, top_clock_slew_1, release_7 (fourth routed
+       repair)
+     - open: the fourth routed repair ends with one clock pin at 60.8 ps
+       at SS on its extraction, at the cost of hold buffers (S22); no
+       routed A0 with the hook has been signed off
    * - S21
      - Release_7's first B0 round of the top repaired slew to a 10% margin,
        which touched 1,255 nets of which 509 were over the limit. It needed
@@ -411,3 +415,15 @@ the status says so.
      - top_b0_margin_1
      - open: 1,252 cells placed in a scratch round; no B0 with it has been
        routed or signed off
+   * - S22
+     - Release_7's top carries hold buffers over the specification's 10% of
+       cell area: 10.11% after the fourth routed repair (12,974 buffers).
+       The tree step's hold repair inserts 6,225 of them, and the routed
+       repair's leaf-buffer copies clock their registers earlier than the
+       leaves they leave, which costs more.
+     - serious
+     - none yet; the result table's gated rows (22 registers spread over up
+       to 98 x 21 um, two leaves each) are the first candidates, at
+       placement or at the tree step
+     - release_7 (fourth routed repair), top_split_cmp
+     - open

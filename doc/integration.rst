@@ -494,8 +494,11 @@ being laid out.
        clean at +2.86 / +5.27 ps, 64,331 instances. Its sign-off failed in
        clocks only (input-port register skew 65.6 ps, clock-pin slew
        120.6 ps at TT), and its first B0 round was over the cap. The
-       routed clock hook and the B0 slew margin were changed. The second
-       routed repair did not end clean. No B0 and no passing sign-off yet
+       routed clock hook, the routed repair's extracted rounds and the B0
+       slew margin were changed. The fourth routed repair ends at
+       -5.47 / -5.87 ps with one clock pin at 60.8 ps at SS, and its hold
+       buffers are 10.11% of the cell area, over the 10% limit. No B0 and
+       no passing sign-off yet
      - ``release_7``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
@@ -529,9 +532,11 @@ are closed:
        looser than the estimate.
    * - Top of the current RTL
      - Not yet signed off (``top_release_1_2``, run ``release_7``). Its
-       first A0 failed sign-off in clocks, and its second routed repair did
-       not end clean. It carries 11,668 hold buffers, 9.23% of its cell
-       area (``top_hold_buffers``).
+       first A0 failed sign-off in clocks. The fourth routed repair mends
+       the clock pins on the result table's gated leaves with copies of
+       leaf buffers and ends a few ps short of setup and hold, but carries
+       12,974 hold buffers, 10.11% of its cell area against the 10% limit
+       (``top_hold_buffers``, ``top_gated_leaves``).
    * - Hold through the partition's views
      - The partition's timing views state each output at its latest
        arrival, so the top's A0 flow and the level sign-off runs read hold
@@ -547,7 +552,10 @@ routed with every data net rerouted in each round, which moved slack and data
 slew at endpoints that a round did not touch; the touched-net route that
 replaces it ran in ``release_4`` and ``release_5`` only on routes that came
 out clean at their first step. Its widening steps first ran on the top in
-``release_7`` and left two M3 markers against a supply net. Its fallback,
-a route of the whole top, did not complete there. Endpoints outside the changed nets still move by up to 10.5 ps of setup
+``release_7`` and left two M3 markers against a supply net, which more
+passes of the first step then cleared. Its fallback, a route of the whole
+top, has not completed there. The touched-net route also takes up clock
+leaves that the repair did not change, which is why the top's routed repair
+checks its extracted result and repeats. Endpoints outside the changed nets still move by up to 10.5 ps of setup
 in the first B0 round. Two builds from empty folders give byte-equal A0 and
 B0 databases and GDS at both levels (``top_repeat_3``).

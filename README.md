@@ -58,22 +58,30 @@ release_7 (runs/release_7.rst) signed the partition off again at e407fcc, with t
   - six registers that sample port 0 for the list start were 65.6 ps from the mean clock arrival at SS, against
     44.4 ps;
   - 111 clock pins were over 60 ps at TT, up to 120.6 ps, on detoured gated leaves of the result table.
-- Its first B0 round needed 2,026 cells against the cap.
-- 806262b moves such input registers to a clock net at the mean and copies slow leaf buffers in the top's routed
-  clock hook. On the final database, as an estimate, 168 clock pins over 60 ps at SS fell to 1 (60.4 ps).
-- ece13d6 gives the first B0 round the extracted rounds' slew margin of 5%, which placed 1,252 cells in a scratch
-  round.
-- The second routed repair left two M3 markers against a supply net through every widening step of the
-  touched-net route, and its fallback route of the whole top was stopped by the end of the session.
+- Its first B0 round needed 2,026 cells against the cap; ece13d6 gives the first B0 round the extracted rounds'
+  slew margin of 5%, which placed 1,252 cells in a scratch round.
+- The routed clock hook now moves such input registers to a clock net at the mean (806262b) and gives the slow
+  registers of a leaf copies of its buffer, one for each group within 20 um (c96daff). The routed repair then
+  extracts its result and, while setup is under 0, hold under 2 ps or a clock pin over 60 ps at SS, repairs and
+  routes again, up to two more rounds (c96daff). Each touched-net route runs up to 30 passes (7932d39), which
+  cleared the two M3 markers that had held the second routed repair.
+- The fourth routed repair (c96daff) converged in its two extracted rounds to setup -5.47 ps (one endpoint),
+  hold -5.87 ps (two) and one clock pin at 60.8 ps at SS, each read in a scratch session on its extraction, but
+  it holds 12,974 hold buffers, **10.11% of the top's cell area against the specification's 10%** (own check,
+  FAIL). The tree step's hold repair gives about half of them (row `top_hold_buffers`). A B0 ECO, which only adds
+  and resizes cells, would start above the limit, so its B0 was not run.
   (runs/release_7.rst)
 
-No final A0 or B0 of main's top, no top sign-off, flat timing, scan shift, hand-off or mutant proof of main's RTL
-exists yet. The next pass goes on from the routed repair. Until then, the top's figures below are those of release
+No signed-off A0 or B0 of main's top, no flat timing, scan shift, hand-off or mutant proof of main's RTL exists
+yet. The next pass has to bring the top's hold buffers down at the tree step, and the result table's gated leaves
+(22 registers a row, spread over about 98 x 21 um, which detour when routed) into compact clusters, before the
+routed repair. Until then, the top's figures below are those of release
 1.1 (RTL of 9595be0) and do not describe main's RTL.
 
 Every ECO script in `eco/` runs in the build: a search of `eco/` for instance names finds only a comment, so none of
-them edits a cell of an earlier layout, and none has been taken out of the build for release 1.2. The fallback
-steps of the touched-net routes are still in the build and have not been needed on the top (row b0_data_reroute).
+them edits a cell of an earlier layout, and none has been taken out of the build for release 1.2. The widening
+steps and fallback route of the touched-net routes are still in the build; on the top they ran once, in release_7's
+second routed repair, without clearing its two markers (row b0_data_reroute).
 
 ### Release 1.1
 
