@@ -349,6 +349,16 @@ corner were 330 and 250 (302 before the hook); worst hold (-125.7 ps) and
 setup (-84.4 ps) were the same in both, from the hook's port-register moves
 before any repair. The cascade was not built.
 
+The picture ``runs/release_7_top_a0_4.png`` is this repair's final
+database (``make top-routed-picture``, drawn by
+``flow/scripts/render_layout.py``): 31,968 buffers, 22,480 logic cells,
+10,996 flops and 371 clock gates. The top's logic sits in a band below
+and between the memories and along the report stage at the east edge, at
+the placement density of 0.62; the west and middle of the south strip hold
+no logic. Whether a lower density, which would spread the result table's
+rows and the wires between them, costs more in wire and clock latency than
+it saves in detours has not been tried.
+
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
 with the clock misses. The drawing counts 30,473 buffers against 22,480
