@@ -354,8 +354,8 @@ database (``make top-routed-picture``, drawn by
 ``flow/scripts/render_layout.py``): 31,968 buffers, 22,480 logic cells,
 10,996 flops and 371 clock gates. The top's logic sits in a band below
 and between the memories and along the report stage at the east edge, at
-the placement density of 0.62; the west and middle of the south strip hold
-no logic. Whether a lower density, which would spread the result table's
+the placement density of 0.62; the west end of the south strip and much of
+the strip beside the memories hold no logic. Whether a lower density, which would spread the result table's
 rows and the wires between them, costs more in wire and clock latency than
 it saves in detours has not been tried.
 
