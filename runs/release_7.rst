@@ -349,6 +349,34 @@ corner were 330 and 250 (302 before the hook); worst hold (-125.7 ps) and
 setup (-84.4 ps) were the same in both, from the hook's port-register moves
 before any repair. The cascade was not built.
 
+Sign-off of the fourth repair's A0 (release_7_top_signoff_2)
+-------------------------------------------------------------
+
+``make top-gds`` built the GDS of this A0, and ``signoff run signoff/sme.toml
+-j 14 --record --out build/signoff/sme`` signed it off in the release build
+folder (its figures were not copied to the committed ``runs/signoff.csv``,
+since the run does not pass). Each check's line from its log:
+
+.. code-block:: text
+
+   PASS  structure, placement, bench 16 of 16, crossings, design, equiv, coverage, grid, parasitics
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 31 pins over; worst clkbuf_1_0__f__40301_/A 0.2078 ns (at most 0.15), clkbuf_1_0__f__40045_/A 0.2037 ns
+         (the same pins at TT, 25, and FF, 24, and in shift mode)
+   FAIL  slack        42 of 45 items passed
+         fail setup/func/SS: -0.005473 ns, u_report.read_pending/QN to u_report.stored[6]/D; 1 of 23128 endpoints
+         fail hold/func/FF: -0.005869 ns, result_table[41][9]/QN to result_table[13][9]/SI; 2 of 23084 endpoints
+         fail hold/shift/FF: the same two endpoints
+   PASS  corners, gatesim 24 of 24, exceptions, constrained, sdc, macros, power, mutants, rtl, lvs, ir, routing
+   PASS  clocks       16 of 16 items passed
+
+The clocks check, which failed on the first A0 on input-port register skew
+and on clock-pin slew at TT, passes. Setup and hold are what the scratch
+reads of the repair's extraction gave. The electrical misses are new: the
+leaf-buffer copies are driven from the leaf's input net, and the 31 pins
+over 150 ps are inputs of leaf buffers on those nets, which the copies
+placed among far registers lengthened; no repair step looks at clock nets.
+
 The picture ``runs/release_7_top_a0_4.png`` is this repair's final
 database (``make top-routed-picture``, drawn by
 ``flow/scripts/render_layout.py``): 31,968 buffers, 22,480 logic cells,
