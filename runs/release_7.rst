@@ -372,10 +372,12 @@ since the run does not pass). Each check's line from its log:
 
 The clocks check, which failed on the first A0 on input-port register skew
 and on clock-pin slew at TT, passes. Setup and hold are what the scratch
-reads of the repair's extraction gave. The electrical misses are new: the
-leaf-buffer copies are driven from the leaf's input net, and the 31 pins
-over 150 ps are inputs of leaf buffers on those nets, which the copies
-placed among far registers lengthened; no repair step looks at clock nets.
+reads of the repair's extraction gave. The electrical misses are new. Of the
+pins over 150 ps at SS in ``timing/func/SS/max_slew.rpt``, 27 are inputs of
+leaf buffers and of their copies (``clkbuf_slew_*``): the copies are driven
+from the leaf's input net, which the copies, placed among far registers,
+lengthened, and the extracted rounds check only the registers' clock pins.
+The others are two hold buffers and two logic cells.
 
 The picture ``runs/release_7_top_a0_4.png`` is this repair's final
 database (``make top-routed-picture``, drawn by
