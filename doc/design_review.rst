@@ -402,9 +402,10 @@ the status says so.
        pin is over 60 ps at SS, up to two more rounds.
      - release_7_top_signoff_1, top_clock_slew_1, release_7 (fourth routed
        repair)
-     - open: the fourth routed repair ends with one clock pin at 60.8 ps
-       at SS on its extraction, at the cost of hold buffers (S22); no
-       routed A0 with the hook has been signed off
+     - open: the sign-off of the fourth routed repair's A0 passes clocks
+       (release_7_top_signoff_2), at the cost of hold buffers (S22) and of
+       slew at 27 inputs of leaf buffers and their copies, whose input
+       nets the copies lengthen
    * - S21
      - Release_7's first B0 round of the top repaired slew to a 10% margin,
        which touched 1,255 nets of which 509 were over the limit. It needed

@@ -496,9 +496,10 @@ being laid out.
        120.6 ps at TT), and its first B0 round was over the cap. The
        routed clock hook, the routed repair's extracted rounds and the B0
        slew margin were changed. The fourth routed repair ends at
-       -5.47 / -5.87 ps with one clock pin at 60.8 ps at SS, and its hold
-       buffers are 10.11% of the cell area, over the 10% limit. No B0 and
-       no passing sign-off yet
+       -5.47 / -5.87 ps, and its hold buffers are 10.11% of the cell area,
+       over the 10% limit. Its sign-off passes clocks and fails slack and
+       slew at 31 pins, most of them leaf-buffer inputs. No B0 and no
+       passing sign-off yet
      - ``release_7``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,

@@ -70,6 +70,9 @@ release_7 (runs/release_7.rst) signed the partition off again at e407fcc, with t
   it holds 12,974 hold buffers, **10.11% of the top's cell area against the specification's 10%** (own check,
   FAIL). The tree step's hold repair gives about half of them (row `top_hold_buffers`). A B0 ECO, which only adds
   and resizes cells, would start above the limit, so its B0 was not run.
+- Sign-off of that A0 (release_7_top_signoff_2) **passes clocks** (16 of 16) and lvs, ir, routing, power and the
+  rest, and fails slack (setup -5.5 ps at one endpoint, hold -5.9 ps at two) and electrical: 31 pins over 150 ps
+  at SS, 27 of them inputs of leaf buffers and their copies, whose input nets the copies lengthened.
   (runs/release_7.rst)
 
 No signed-off A0 or B0 of main's top, no flat timing, scan shift, hand-off or mutant proof of main's RTL exists
