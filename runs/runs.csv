@@ -190,3 +190,7 @@ sme,release_7_top_repair_2,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 THREADS=
 sme,release_7_top_checks_1,"own checks by hand (make -f scripts/checks/checks.mk) on release_7's first A0 final database",,,,,,,64320,e407fcc,"insertion delay largest 564.5 ps (limit 595) PASS; SLVT share 9.4% PASS; hold-buffer share 9.23% (limit 10%, 11,668 hold buffers, 856.5 of 9,278.1 um2) PASS"
 sme,ci_full_21,ci (.ci/run),,,,,,,,a7adc91,"fresh clone with an empty HOME and only PATH, beside the top's fallback route of release_7: make ci passes in 24 min 34 s; function checks bench 16 of 16, coverage and mutants pass"
 sme,ci_full_22,ci (.ci/run),,,,,,,,7932d39,"fresh clone with an empty HOME and only PATH, beside the top's third routed repair of release_7: make ci passes in 22 min 9 s; function checks bench 16 of 16, coverage and mutants pass; the own checks' self-tests fail on their bad inputs as they should"
+sme,release_7_top_repair_3,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 THREADS=8 at 7932d39, routed repair with touched-net routes of up to 30 passes (stopped in its final report)",-2.63,-15.77,-45.79,,0,,,7932d39,"same edits as release_7_top_repair_2 (58 copies, 898 added, 73 resized, 1,900 nets); route at 2 violations from pass 8 to 10 and 0 at pass 11; extracted: 158 hold endpoints under 0 at FF, 71 clock pins over 60 ps at SS (scratch reads of 5_4_repaired.spef); copy nets 50 to 154 um; clknet_1_1__leaf__40055_ taken up by the route, 112 to 180 um"
+sme,top_split_cmp,"two scratch sessions running the top's routed clock hook alone on release_7's detailed route with its extraction, copies driven from the leaf's input (as built) or from its output",-84.4,,-125.7,,,,,c96daff,"hold endpoints under 0 at FF: 302 before the hook, 330 with copies on the leaf's input, 250 with copies on its output; worst setup and hold the same in both, from the port-register moves before any repair; clock pins over 60 ps at SS: 0 on the estimate in both"
+sme,release_7_top_repair_4,"make -j1 -k top-b0 top-eco-cap FLOW_CORES=8 THREADS=8 at c96daff, routed repair with copies for groups within 20 um and two extracted rounds, then top-final and top-gds",-5.47,-5.47,-5.87,,0,9416.1,65815,c96daff,"round 0: 131 copies, 989 added, 73 resized, 2,004 nets; round 1 on extracted wires: -0.57 / -83.04 ps, 54 clock pins over 60 ps at SS, 37 copies, 1,100 added (1,060 hold buffers), 2,079 nets; round 2: -5.07 / -27.43 ps, 4 pins, 10 copies, 109 added, 252 nets; every touched-net route clean at step 0; hold buffers 12,974, 10.11% of the cell area (own check FAIL); area and cells of the routed top's logic cells (hold_buffer_share.py)"
+sme,release_7_top_signoff_2,"signoff run signoff/sme.toml -j 14 --record --out build/signoff/sme on release_7_top_repair_4's A0 (figures not copied to runs/signoff.csv)",-5.47,,-5.87,,,,,c96daff,"clocks pass 16 of 16; slack fails (setup -5.47 ps at u_report.stored[6]/D, 1 of 23,128 endpoints; hold -5.87 ps at result_table[13][9]/SI, 2 of 23,084, func and shift); electrical fails: 31 pins over 150 ps at SS (27 inputs of leaf buffers and copies, worst clkbuf_1_0__f__40301_/A 207.8 ps); lvs, ir, routing, power, gatesim, rtl and the rest pass"
