@@ -389,6 +389,22 @@ the strip beside the memories hold no logic. Whether a lower density, which woul
 rows and the wires between them, costs more in wire and clock latency than
 it saves in detours has not been tried.
 
+Spread of the gated groups at placement (top_gated_groups_1)
+------------------------------------------------------------
+
+A scratch script (run with ``openroad -python``) read, for every clock gate
+of the top's global placement (``3_3_place_gp.odb``), the registers on its
+gated clock net and the half-perimeter of their box: 371 gated groups,
+median 75.0 um, 90th percentile 107.3 um, largest 130.6 um; the 128 rows of
+the result table, median 101.1 um, 90th percentile 117.0 um. Each row gates
+22 registers, one for each bit, and each bit's registers of all 128 rows
+feed one read multiplexer, so placement gathers the table by bit and spreads
+each row across its width. The tree builder then gives each row two leaves
+of 11, about 36 um wide each, which the router detours. A tree step that
+splits such a gate into copies, each with the registers within a short
+reach, before the tree is built, would give compact gated nets that the
+tree balances; it has not been written or run.
+
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
 with the clock misses. The drawing counts 30,473 buffers against 22,480
