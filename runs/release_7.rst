@@ -369,6 +369,9 @@ since the run does not pass). Each check's line from its log:
          fail hold/shift/FF: the same two endpoints
    PASS  corners, gatesim 24 of 24, exceptions, constrained, sdc, macros, power, mutants, rtl, lvs, ir, routing
    PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3647 s   (the deck on 281 of the die's 1404 windows)
+   figures: ... cell_area_um2=9416.1 wire_length_um=6.2776e+05 power_mw=128.44 setup_slack_ns=-0.005473 hold_slack_ns=-0.005869 ...
+   SIGNOFF FAIL sme (not signed off): 27 passed; failed: slack, electrical
 
 The clocks check, which failed on the first A0 on input-port register skew
 and on clock-pin slew at TT, passes. Setup and hold are what the scratch
@@ -404,6 +407,12 @@ of 11, about 36 um wide each, which the router detours. A tree step that
 splits such a gate into copies, each with the registers within a short
 reach, before the tree is built, would give compact gated nets that the
 tree balances; it has not been written or run.
+
+The same measure on a scratch global placement at a density of 0.45 in
+place of 0.62 (the flow's ``do-3_3_place_gp`` in a flow variant, from the
+same placed inputs and pins) read a median of 83.5 um for all groups and
+121.9 um for the result table's rows: a lower density spreads the rows
+further. Its congestion and timing were not read.
 
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
