@@ -70,15 +70,15 @@ release_7 (runs/release_7.rst) signed the partition off again at e407fcc, with t
   it holds 12,974 hold buffers, **10.11% of the top's cell area against the specification's 10%** (own check,
   FAIL). The tree step's hold repair gives about half of them (row `top_hold_buffers`). A B0 ECO, which only adds
   and resizes cells, would start above the limit, so its B0 was not run.
-- Sign-off of that A0 (release_7_top_signoff_2) **passes clocks** (16 of 16) and lvs, ir, routing, power and the
-  rest, and fails slack (setup -5.5 ps at one endpoint, hold -5.9 ps at two) and electrical: 31 pins over 150 ps
+- Sign-off of that A0 (release_7_top_signoff_2) ends SIGNOFF FAIL with 27 checks passed: it **passes clocks**
+  (16 of 16), drc, lvs, ir, routing and power (128.4 mW), and fails slack (setup -5.5 ps at one endpoint, hold -5.9 ps at two) and electrical: 31 pins over 150 ps
   at SS, 27 of them inputs of leaf buffers and their copies, whose input nets the copies lengthened.
   (runs/release_7.rst)
 
 No signed-off A0 or B0 of main's top, no flat timing, scan shift, hand-off or mutant proof of main's RTL exists
 yet. The next pass has to bring the top's hold buffers down at the tree step, and the result table's gated leaves
-(22 registers a row, spread over about 98 x 21 um, which detour when routed) into compact clusters, before the
-routed repair. Until then, the top's figures below are those of release
+into compact clusters before the routed repair: each row gates 22 registers, one a bit, which placement spreads
+across the table (median 101 um of half-perimeter, run top_gated_groups_1), and routed leaves detour. Until then, the top's figures below are those of release
 1.1 (RTL of 9595be0) and do not describe main's RTL.
 
 Every ECO script in `eco/` runs in the build: a search of `eco/` for instance names finds only a comment, so none of
