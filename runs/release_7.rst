@@ -414,6 +414,21 @@ same placed inputs and pins) read a median of 83.5 um for all groups and
 121.9 um for the result table's rows: a lower density spreads the rows
 further. Its congestion and timing were not read.
 
+What the tree step's hold buffers feed (top_hold_kinds_1)
+--------------------------------------------------------
+
+A scratch script (``openroad -python``) followed each hold buffer of the
+top's tree-step database (``4_cts.odb``) forward through further hold
+buffers to the pins that the chain reaches, and counted each buffer once
+for each such pin: of the 6,225 hold buffers, 4,834 counts end on scan
+inputs (SI), 1,606 on inputs of logic cells, 368 on memory write-data
+pins, 137 on register D pins, 17 on memory address pins and 12 on reset
+pins. By unit, 4,509 lie in the tap path (tracker, formatter, result
+table). The scan chains are stitched by location at global placement,
+before the tree, so neighbours in a chain can hang on leaves clocked tens
+of ps apart, and a Q-to-SI path has almost no delay of its own. Ordering
+each chain by clock leaf after the tree is built has not been tried.
+
 The picture ``runs/release_7_top_a0_first.png`` is the first A0's final
 database (``flow/scripts/render_layout.py``), the one that sign-off found
 with the clock misses. The drawing counts 30,473 buffers against 22,480
