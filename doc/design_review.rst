@@ -423,8 +423,12 @@ the status says so.
        repair's leaf-buffer copies clock their registers earlier than the
        leaves they leave, which costs more.
      - serious
-     - none yet; the result table's gated rows (22 registers spread over up
-       to 98 x 21 um, two leaves each) are the first candidates, at
-       placement or at the tree step
-     - release_7 (fourth routed repair), top_split_cmp
+     - none yet. Of the tree step's 6,225 hold buffers most lead to scan
+       inputs of chains stitched by location before the tree, so ordering
+       the chains by clock leaf after the tree is the first candidate; the
+       result table's gated rows (22 registers spread over a median of
+       101 um of half-perimeter) the second, with copies of each row's
+       clock gate made before the tree
+     - release_7 (fourth routed repair), top_split_cmp, top_hold_kinds_1,
+       top_gated_groups_1
      - open

@@ -76,8 +76,9 @@ release_7 (runs/release_7.rst) signed the partition off again at e407fcc, with t
   (runs/release_7.rst)
 
 No signed-off A0 or B0 of main's top, no flat timing, scan shift, hand-off or mutant proof of main's RTL exists
-yet. The next pass has to bring the top's hold buffers down at the tree step, and the result table's gated leaves
-into compact clusters before the routed repair: each row gates 22 registers, one a bit, which placement spreads
+yet. The next pass has to bring the top's hold buffers down at the tree step, where most of them lead to scan inputs of
+chains stitched by location before the tree (run top_hold_kinds_1), and the result table's gated leaves into compact
+clusters before the routed repair: each row gates 22 registers, one a bit, which placement spreads
 across the table (median 101 um of half-perimeter, run top_gated_groups_1), and routed leaves detour. Until then, the top's figures below are those of release
 1.1 (RTL of 9595be0) and do not describe main's RTL.
 
