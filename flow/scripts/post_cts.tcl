@@ -1,3 +1,36 @@
+# clock port buffer
+# The clk port is driven by the SDC's BUFx2 driving cell. Left to the tree
+# builder, the port drove the tree's root buffers about 58 um away at the
+# partition's centre, and their inputs read up to 87.7 ps at SS against the
+# SDC's 80 ps on clock paths. One buffer beside the port now takes every load
+# of the port's net, so the port drives a single input over a few um, and the
+# buffer drives the wire to the roots. Its delay is the same for every sink.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core_area [$block getCoreArea]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu }]
+set port_y [expr { max([$port_box yMax], [$core_area yMin]) / double($dbu) + 0.3 }]
+estimate_parasitics -placement
+# insert_buffer puts the buffer at the driver: the port moves to a new net
+# into the buffer, and the buffer drives the port's old net and its loads.
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$port_net getName] \
+  -location [list $port_x $port_y] -buffer_name clkbuf_port_clk -net_name clknet_port_clk
+set port_iterms [[$clock_port getNet] getITerms]
+if { [llength $port_iterms] != 1 || [[lindex $port_iterms 0] getInst] eq "NULL" } {
+  error "partition clock tree: the clk port does not drive one port buffer alone"
+}
+set port_buffer [[lindex $port_iterms 0] getInst]
+if { [[$port_buffer findITerm Y] getNet] ne $port_net } {
+  error "partition clock tree: the port buffer does not drive the tree"
+}
+[$clock_port getNet] setSigType CLOCK
+detailed_placement
+puts [format "partition clock tree: port buffer %s at (%.2f, %.2f)" [$port_buffer getName] \
+  {*}[lmap v [$port_buffer getLocation] {expr { $v / double($dbu) }}]]
+
 # constraints again with the tree in place
 # The port budgets count from the mean clock arrival, which the SDC reads from
 # the tree once clock_tree_built is set.

@@ -38,10 +38,11 @@ check_spef = $(or $(wildcard $(subst {corner},SS,$(1))),none)
 	check-partition_outline check-top_channels check-insertion_delay check-insertion_delay-partition \
 	check-insertion_delay-top check-hold_buffer_share check-hold_buffer_share-partition \
 	check-hold_buffer_share-top check-hold_buffer_share-partition-b0 check-hold_buffer_share-top-b0 check-b0_worklist check-b0_worklist-partition check-b0_worklist-top \
-	check-flat_timing check-flat_timing-a0 check-flat_timing-b0 check-xcheck_sim
+	check-flat_timing check-flat_timing-a0 check-flat_timing-b0 check-xcheck_sim check-clock_slew \
+	check-clock_slew-partition check-clock_slew-partition-b0 check-clock_slew-top check-clock_slew-top-b0
 
 checks: check-slvt_share check-partition_outline check-top_channels check-insertion_delay \
-	check-hold_buffer_share check-b0_worklist check-flat_timing check-xcheck_sim
+	check-hold_buffer_share check-b0_worklist check-flat_timing check-xcheck_sim check-clock_slew
 
 # slvt share
 check-slvt_share: check-slvt_share-partition check-slvt_share-top
@@ -131,6 +132,33 @@ check-flat_timing-b0:
 		--sdc $(CHECK_TOP_SDC) --sdc $(CHECK_B0_SDC) $(CHECK_MACRO_LIBS:%=--lib %) \
 		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing_b0
 
+# clock-path transitions against the SDC's limit on clock paths, at each
+# level in A0 and B0, on the netlist and parasitics that sign-off wrote
+CHECK_PARTITION_B0_VIEWS ?= build/sme_partition/views_b0
+partition_view_libs = --corner-lib SS=$(1)/sme_partition_slow.lib --corner-lib TT=$(1)/sme_partition_typical.lib \
+	--corner-lib FF=$(1)/sme_partition_fast.lib
+clock_slew = $(PYTHON) $(CHECK_SCRIPTS)/clock_slew.py --level $(1) --top $(2) --netlist $(3)/layout/final.v \
+	--spef '$(3)/parasitics/{corner}.spef' --threads $(CHECK_THREADS) --work $(CHECK_WORK)/clock_slew_$(1)
+check-clock_slew: check-clock_slew-partition check-clock_slew-partition-b0 check-clock_slew-top check-clock_slew-top-b0
+
+check-clock_slew-partition:
+	$(call clock_slew,sme_partition,sme_partition,$(CHECK_PARTITION_SIGNOFF)) --sdc $(CHECK_PARTITION_SDC) \
+		$(CHECK_PARTITION_MACRO_LIBS:%=--lib %)
+
+check-clock_slew-partition-b0:
+	$(call clock_slew,sme_partition_b0,sme_partition,$(CHECK_PARTITION_B0_SIGNOFF)) --sdc $(CHECK_PARTITION_SDC) \
+		--sdc $(CHECK_B0_SDC) $(CHECK_PARTITION_MACRO_LIBS:%=--lib %)
+
+check-clock_slew-top:
+	$(call clock_slew,sme,sme,$(CHECK_TOP_SIGNOFF)) --sdc $(CHECK_TOP_SDC) \
+		$(CHECK_MACRO_LIBS:%=--lib %) \
+		$(call partition_view_libs,build/sme_partition/views)
+
+check-clock_slew-top-b0:
+	$(call clock_slew,sme_b0,sme,$(CHECK_TOP_B0_SIGNOFF)) --sdc $(CHECK_TOP_SDC) --sdc $(CHECK_B0_SDC) \
+		$(CHECK_MACRO_LIBS:%=--lib %) \
+		$(call partition_view_libs,$(CHECK_PARTITION_B0_VIEWS))
+
 # four-state simulation from reset
 check-xcheck_sim:
 	$(PYTHON) $(CHECK_SCRIPTS)/xcheck_sim.py --top sme --netlist $(CHECK_TOP_SYNTH_NETLIST) \
@@ -167,5 +195,7 @@ check-selftest:
 		--top-spef '$(CHECK_TOP_B0_SIGNOFF)/parasitics/{corner}.spef' \
 		--partition-spef '$(CHECK_PARTITION_B0_SIGNOFF)/parasitics/{corner}.spef' --sdc $(CHECK_TOP_SDC) --sdc $(CHECK_B0_SDC) \
 		$(CHECK_MACRO_LIBS:%=--lib %) --threads $(CHECK_THREADS) --work $(CHECK_WORK)/flat_timing_b0_selftest)
+	@$(call expect_miss,clock_slew,$(call clock_slew,sme_partition,sme_partition,$(CHECK_PARTITION_SIGNOFF)) \
+		--sdc $(CHECK_PARTITION_SDC) $(CHECK_PARTITION_MACRO_LIBS:%=--lib %) --selftest --work $(CHECK_WORK)/clock_slew_selftest)
 	@$(call expect_miss,xcheck_sim,$(PYTHON) $(CHECK_SCRIPTS)/xcheck_sim.py --selftest --top sme_partition \
 		--netlist $(CHECK_PARTITION_SYNTH_NETLIST) --work $(CHECK_WORK)/xcheck_sim_selftest)
