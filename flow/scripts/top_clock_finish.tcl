@@ -36,6 +36,32 @@ proc add_clock_buffer {master_name x y net_name load_names prefix} {
   return [$net getName]
 }
 
+# fabric clock port buffer
+# The constraints drive the fabric_clk port with a BUFx2, which cannot drive
+# the wire to the fabric tree's root and delay buffers within the
+# constraints' 80 ps on clock paths. One buffer beside the port takes every
+# load of the port's net, so that the port drives one input a few um away.
+# Its delay is the same for every fabric_clk sink.
+set fabric_port [$block findBTerm fabric_clk]
+set fabric_port_net [$fabric_port getNet]
+lassign [centre [lindex [$fabric_port getBPins] 0]] fabric_x fabric_y
+estimate_parasitics -placement
+# insert_buffer puts the buffer at the driver: the port moves to a new net
+# into the buffer, and the buffer drives the port's old net and its loads.
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$fabric_port_net getName] \
+  -location [list $fabric_x [expr {$fabric_y + 2.0}]] -buffer_name clkbuf_fabric_port \
+  -net_name clknet_fabric_port
+set fabric_iterms [[$fabric_port getNet] getITerms]
+if { [llength $fabric_iterms] != 1 } {
+  error "clock: the fabric_clk port does not drive one port buffer alone"
+}
+set fabric_buffer [[lindex $fabric_iterms 0] getInst]
+if { [[$fabric_buffer findITerm Y] getNet] ne $fabric_port_net } {
+  error "clock: the fabric_clk port buffer does not drive the fabric tree"
+}
+[$fabric_port getNet] setSigType CLOCK
+puts "clock: fabric_clk port buffer [$fabric_buffer getName] beside the port"
+
 # trunk to the partitions
 # The clk port at the centre of the south edge reaches the four clk pins, at
 # the centres of the partitions' south edges, through a symmetric tree whose
@@ -167,7 +193,7 @@ estimate_parasitics -placement
 
 # a delay buffer in front of the loads of the given net, but for keep_inst;
 # returns the buffer
-proc add_delay_buffer {net_name keep_inst prefix x y} {
+proc add_delay_buffer {net_name keep_inst prefix x y {master BUFx4f_ASAP7_75t_L}} {
   set loads {}
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
     if { [$iterm isOutputSignal] || [$iterm getInst] eq $keep_inst } {
@@ -176,7 +202,7 @@ proc add_delay_buffer {net_name keep_inst prefix x y} {
     lappend loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
   }
   estimate_parasitics -placement
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net_name -load_pins [pins_of $loads] \
+  insert_buffer -buffer_cell $master -net $net_name -load_pins [pins_of $loads] \
     -location [list $x $y] -buffer_name clkbuf_$prefix -net_name clknet_$prefix
   set net [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet]
   $net setSigType CLOCK
@@ -240,6 +266,11 @@ foreach name $partition_pin_names {
   set trunk_arrival [expr {$trunk_arrival + [corner_arrival $name slow] / [llength $partition_pin_names]}]
 }
 set leaf_target [expr {$trunk_arrival + $partition_mean}]
+# The chain's buffers are small, for their delay. A strong buffer after the
+# chain drives the wire from the port to the register tree's root, so that
+# every chain buffer drives one input a few um away and the root's input
+# stays within the constraints' 80 ps on clock paths.
+add_delay_buffer [$::clock_net getName] $trunk_root regs_root $port_x [expr {$port_y + 6.0}] BUFx12_ASAP7_75t_SL
 set chain_length 0
 set register_mean [mean_clock_arrival core_clk slow]
 while { $chain_length < 40 } {
