@@ -241,8 +241,9 @@ proc top_touched_route {report pass_args} {
 # not changed, had been taken up by the route and came back with 180 um of
 # wire where it had 112, and the copies of leaf buffers drove 50 to 154 um.
 # After a clean touched-net route the database is therefore extracted, and
-# while setup is under 0, hold under 2 ps or a clock pin over 60 ps at slow, up to
-# three more rounds split those clock pins' leaves, repair design, setup and
+# while setup is under 0, hold under 2 ps, a clock pin over 60 ps or a clock
+# buffer or gate input over 76 ps at slow, up to three more rounds mend those
+# inputs and split those clock pins' leaves, repair design, setup and
 # hold on the extracted wires, and route the nets that they touched. The
 # result of the last round is extracted and reported too. Two rounds left
 # release_7's fourth routed repair at -5.47 ps of setup and -5.87 ps of hold,
@@ -256,11 +257,13 @@ proc top_extracted_rounds {report pass_args} {
     read_extracted $odb round_$round
     est::set_parasitics_src placement
     set over [top_clock_pins_over 60.0]
+    set path_over [top_clock_path_over $::top_clock_path_limit]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "routed repair round %d on the extracted wires: setup %.2f ps, hold %.2f ps,\
-      %d clock pins over 60 ps at slow" $round $setup $hold [llength $over]]
-    if { $setup >= 0 && $hold >= 2.0 && ![llength $over] } {
+      %d clock pins over 60 ps and clock-path inputs over %.1f ps on %d nets at slow" $round $setup $hold \
+      [llength $over] $::top_clock_path_limit [llength $path_over]]
+    if { $setup >= 0 && $hold >= 2.0 && ![llength $over] && ![llength $path_over] } {
       return
     }
     if { $round > $::top_extracted_rounds } {
@@ -273,6 +276,10 @@ proc top_extracted_rounds {report pass_args} {
     }
     global_route -start_incremental
     set ::routed_touched_nets {}
+    if { [llength $path_over] } {
+      lassign [top_clock_path_repair $::top_clock_path_limit] copies repeaters
+      puts "routed repair round $round: $copies tree buffer copies, $repeaters repeaters"
+    }
     if { [llength $over] } {
       puts "routed repair round $round: [top_slew_split 55.0 1] leaf buffer copies"
     }

@@ -1,3 +1,137 @@
+# clock-path inputs over the constraints' limit, on the extracted routing
+# The constraints hold every pin on a clock path to 80 ps, the inputs of
+# clock buffers and clock gates as well as the registers' clock pins, which
+# the leaf repairs below look after. A tree buffer that drives many buffer
+# inputs close together is limited by its load: the inputs farther from it
+# move to a copy of it driven from its own input, which keeps the depth of
+# every branch below it and halves the load of each. A buffer or gate input
+# at the end of a long wire with few loads gets a repeater half-way between
+# its driver and it, so that each of the two wires is about half as long. This runs ahead of the port groups' chains,
+# which then count a repeater on the port branch. Pins over 76 ps at slow
+# are taken, 5% under the limit, a margin for the estimate of the changed
+# nets against their routed wires.
+set ::top_clock_path_limit 76.0
+set ::top_repeater_index 0
+
+proc top_clock_path_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if { [$master getType] eq "CORE" &&
+         ([string match BUF* $name] || [string match INV* $name] || [string match ICG* $name]) } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# clock nets with buffer or gate inputs over the limit at slow
+proc top_clock_path_over {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set over {}
+    foreach iterm [top_clock_path_loads $net] {
+      set pin_name [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+      if { [get_property [get_pins $pin_name] slew_max] > $limit } {
+        lappend over $iterm
+      }
+    }
+    if { [llength $over] } {
+      lappend found [list $net $over]
+    }
+  }
+  return $found
+}
+
+proc top_clock_path_repair {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  set repeaters 0
+  foreach entry [top_clock_path_over $limit] {
+    lassign $entry net over
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set loads [llength [top_clock_path_loads $net]]
+    if { [string match BUF* $master] && $loads >= 6 } {
+      # the loads in two halves at the median of the longer side; the copy
+      # takes the half farther from the driver
+      set points {}
+      foreach iterm [top_clock_path_loads $net] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+      }
+      set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+      set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $points]
+      set half [expr {[llength $sorted] / 2}]
+      set low [lrange $sorted 0 [expr {$half - 1}]]
+      set high [lrange $sorted $half end]
+      set driver_coordinate [lindex [$driver getLocation] $axis]
+      set moved [expr {abs([lindex $low 0 $axis] - $driver_coordinate) > abs([lindex $high end $axis] - $driver_coordinate)
+        ? $low : $high}]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $moved {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set name clkbuf_sibling_$::top_repeater_index
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [odb::dbNet_create $block clknet_sibling_$::top_repeater_index]
+      $copy_net setSigType CLOCK
+      set input_net [[$driver findITerm A] getNet]
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      foreach point $moved {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {int($sum_x / [llength $moved])}] [expr {int($sum_y / [llength $moved])}]
+      $copy setPlacementStatus PLACED
+      lappend ::routed_touched_nets $input_net $net $copy_net
+      incr ::top_repeater_index
+      incr copies
+      puts [format "routed clock: %s, %d of %d buffer inputs over %.1f ps, %d of them to a copy %s of %s beside it" \
+        [$net getName] [llength $over] $loads $limit [llength $moved] $name [$driver getName]]
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm $over {
+      lassign [[$iterm getInst] getLocation] x y
+      set name clkbuf_repeater_$::top_repeater_index
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+      set repeater_net [odb::dbNet_create $block clknet_repeater_$::top_repeater_index]
+      $repeater_net setSigType CLOCK
+      $iterm disconnect
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeater_net
+      $iterm connect $repeater_net
+      $repeater setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
+      $repeater setPlacementStatus PLACED
+      lappend ::routed_touched_nets $net $repeater_net
+      incr ::top_repeater_index
+      incr repeaters
+      puts [format "routed clock: %s over %.1f ps, %.1f um from %s, repeater %s half-way" \
+        [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] $limit \
+        [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$driver getName] $name]
+    }
+  }
+  return [list $copies $repeaters]
+}
+lassign [top_clock_path_repair $::top_clock_path_limit] copies repeaters
+puts "routed clock: $copies tree buffer copies and $repeaters repeaters for clock-path inputs over\
+  $::top_clock_path_limit ps at slow"
+
 # port groups at the registers' mean clock arrival, on the extracted routing
 # The tree step sets each port group's delay chain on wires estimated as M5,
 # which route faster than that estimate, the more so on a long branch. The
