@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] b0_start.tcl]
 source [file join [file dirname [info script]] top_b0_common.tcl]
 b0_partition_view_derate
+b0_reset_input_hold
+b0_hold_register_masters
 b0_report_paths a0 1
 set a0_slacks [b0_endpoint_slacks]
 
@@ -54,15 +56,7 @@ repair_timing -hold -hold_margin 3 -verbose
 b0_hold_leftovers 3 40
 # Buffer removal is skipped: removing a buffer from a routed net stopped the
 # top's first round with GRT-0703 (no routing segment at the pin, top_b0_1).
-# The cells on the clock tree are held during the setup repair, since its
-# threshold-voltage swap gave the core reset synchronizer's second stage
-# another master in release_8's first round, which the clock tree check then
-# refused. The hold and slew repairs buffer in front of registers, and leave
-# them free; the clock buffers stay held throughout.
-set_dont_touch $clock_cells
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-unset_dont_touch $clock_cells
-set_dont_touch $clock_buffers
 
 # slew again on the nets that the hold buffers loaded
 repair_design -slew_margin 5 -cap_margin 5 -verbose

@@ -27,6 +27,43 @@ proc b0_partition_view_derate {} {
   puts "b0 partition views: early cell derate $::b0_view_early_derate on [llength $partitions] partitions"
 }
 
+# registers keep their masters
+# The rounds' clock tree check refuses a register whose master changed, since
+# the B0 keeps the A0's clock tree as it is. Held dont_touch, the registers would also
+# bar buffers in front of their pins (RSZ-3006), so every sequential master of
+# the libraries is dont_use in the repairs instead: the registers keep their
+# masters, and the nets into and out of them stay open to buffering.
+proc b0_hold_register_masters {} {
+  if { [info exists ::b0_register_masters] } {
+    return
+  }
+  set ::b0_register_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master isSequential] } {
+        lappend ::b0_register_masters {*}[get_lib_cells -quiet */[$master getName]]
+      }
+    }
+  }
+  if { ![llength $::b0_register_masters] } {
+    error "b0: no sequential master found in the libraries"
+  }
+  set_dont_use $::b0_register_masters
+  puts "b0 registers: [llength $::b0_register_masters] sequential lib cells dont_use in the repairs"
+}
+
+# reset inputs' hold
+# The A0's routed repair asks rst_n and fabric_rst_n for 15 ps more hold than
+# the constraints give, for the reason given in flow/scripts/top_routed_clock.tcl:
+# shift mode times them into the reset synchronizers from a mean clock arrival
+# that the flow's mode does not read. The B0 rounds ask the same after each
+# read of the constraints, with the B0's hold uncertainty on top.
+proc b0_reset_input_hold {} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival fabric_clk] -min -15 [get_ports fabric_rst_n]
+  puts "b0 reset inputs: hold asked 15 ps tighter"
+}
+
 # The rounds' written constraints leave the derate out, so that the final
 # report reads the constraints as sign-off does: the four instance lines are
 # taken out of the file, and a count other than four stops the run.

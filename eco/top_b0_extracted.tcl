@@ -14,6 +14,7 @@ rename read_sdc b0_read_sdc_alone
 proc read_sdc {args} {
   uplevel 1 [list b0_read_sdc_alone {*}$args]
   b0_partition_view_derate
+  b0_reset_input_hold
 }
 #
 # Each round routes every data net again (b0_install_data_reroute), which
@@ -43,21 +44,17 @@ proc repair_timing {args} {
       lset args [expr { $index + 1 }] 6
     }
   }
-  # the cells on the clock tree are held during setup repair, as in the
-  # first round
-  set setup [expr { [lsearch -exact $args -setup] >= 0 }]
-  if { $setup } {
-    set clock_sta_cells [get_cells -of_objects $::clock_pins]
-    set_dont_touch $clock_sta_cells
-  }
+  # the registers keep their masters, as in the first round
+  b0_hold_register_masters
   b0_repair_timing {*}$args
-  if { $setup } {
-    unset_dont_touch $clock_sta_cells
-    set_dont_touch $::clock_buffers
-  }
   if { [lsearch -exact $args -hold] >= 0 } {
     b0_hold_leftovers 6 40
   }
+}
+rename repair_design b0_repair_design
+proc repair_design {args} {
+  b0_hold_register_masters
+  b0_repair_design {*}$args
 }
 proc b0_round_report {round} {
   b0_report_paths "round $round routed" 1
