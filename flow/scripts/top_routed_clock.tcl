@@ -279,8 +279,10 @@ dict for {leaf_name members} $leaves {
 # after the mean at SS, 6 of 92 port registers over. A register in the
 # fan-out of a sample, strobe or report input that is more than the tolerance
 # off the mean at either corner moves to the clock net, among those driven by
-# a buffer within 100 um whose clock path holds no gate and inverts as its
+# a buffer within 60 um whose clock path holds no gate and inverts as its
 # own, whose buffer output is nearest the mean; it stays where none is nearer.
+# Farther than 60 um, the repair of far registers below would put a buffer
+# half-way in front of the register, which delays it past the mean again.
 # Leaves near port 0 arrived about 60 ps late in release_7, so the port
 # branches' leaves and the tree's inner nets are candidates too.
 
@@ -386,7 +388,7 @@ dict for {name clock_iterm} $input_registers {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
-    if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 100.0 } {
+    if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 60.0 } {
       continue
     }
     if { [clock_path_signature $net] ne [list 0 [lindex $signature 1]] } {
