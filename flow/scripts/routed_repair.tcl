@@ -267,3 +267,7 @@ puts "routed repair: after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+if { [worst_slack -max] < 0 || [worst_slack -min] < 0 } {
+  puts [format "routed repair: unmet after the stage, setup %.2f ps, hold %.2f ps" \
+    [worst_slack -max] [worst_slack -min]]
+}

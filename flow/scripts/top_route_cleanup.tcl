@@ -254,12 +254,21 @@ proc top_extracted_rounds {report pass_args} {
   for {set round 1} {$round <= $::top_extracted_rounds + 1} {incr round} {
     set odb $::env(RESULTS_DIR)/5_4_round_$round.odb
     write_db $odb
+    # The rounds of release_9 read hold at +6.09 ps (and +5.39 ps in a
+    # scratch variant), where the stage's own report after them read -4.92
+    # and -4.90 ps on the same wires with the fill in; a fresh session reads
+    # -4.92 ps on the round's database. Nets that an earlier edit left to be
+    # estimated may take that estimate again at the next timing update, over
+    # the parasitics just read, so timing is brought up to date before the
+    # extraction is read and measured. That this is the cause has not been
+    # shown.
+    worst_slack -max
     read_extracted $odb round_$round
-    est::set_parasitics_src placement
     set over [top_clock_pins_over 60.0]
     set path_over [top_clock_path_over $::top_clock_path_limit]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
+    est::set_parasitics_src placement
     puts [format "routed repair round %d on the extracted wires: setup %.2f ps, hold %.2f ps,\
       %d clock pins over 60 ps and clock-path inputs over %.1f ps on %d nets at slow" $round $setup $hold \
       [llength $over] $::top_clock_path_limit [llength $path_over]]
