@@ -1,10 +1,9 @@
 # clock port buffer
-# The clk port is driven by the SDC's BUFx2 driving cell. Left to the tree
-# builder, the port drove the tree's root buffers about 58 um away at the
-# partition's centre, and their inputs read up to 87.7 ps at SS against the
-# SDC's 80 ps on clock paths. One buffer beside the port now takes every load
-# of the port's net, so the port drives a single input over a few um, and the
-# buffer drives the wire to the roots. Its delay is the same for every sink.
+# The constraints drive the clk pin with a BUFx2, which cannot drive the wire
+# to the tree's roots at the partition's centre within the constraints' 80 ps
+# on clock paths. One buffer beside the pin takes every load of the pin's
+# net, so that the pin drives one input a few um away and the buffer drives
+# the wire to the roots. Its delay is the same for every sink.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]

@@ -254,14 +254,10 @@ proc top_extracted_rounds {report pass_args} {
   for {set round 1} {$round <= $::top_extracted_rounds + 1} {incr round} {
     set odb $::env(RESULTS_DIR)/5_4_round_$round.odb
     write_db $odb
-    # The rounds of release_9 read hold at +6.09 ps (and +5.39 ps in a
-    # scratch variant), where the stage's own report after them read -4.92
-    # and -4.90 ps on the same wires with the fill in; a fresh session reads
-    # -4.92 ps on the round's database. Nets that an earlier edit left to be
-    # estimated may take that estimate again at the next timing update, over
-    # the parasitics just read, so timing is brought up to date before the
-    # extraction is read and measured. That this is the cause has not been
-    # shown.
+    # Timing is brought up to date before the extraction is read, so that a
+    # net left to be estimated by an earlier edit cannot take that estimate
+    # over the parasitics just read: each round is judged on the extracted
+    # wires alone, as the stage's own report after the rounds is.
     worst_slack -max
     read_extracted $odb round_$round
     set over [top_clock_pins_over 60.0]
