@@ -286,6 +286,46 @@ while { $chain_length < 40 } {
 puts [format "clock: trunk %.1f ps, partition registers %.1f ps after it, top registers %.1f ps after %d delay buffers" \
   $trunk_arrival $partition_mean $register_mean $chain_length]
 
+# partitions delayed to the top's registers
+# Where the top's registers come after the partitions' mean with no delay
+# buffer in their chain, the trunk gets delay buffers in front of its root
+# instead, one at a time while the two means come nearer. Flat timing counts
+# the partitions' registers into the mean arrival from which the port budgets
+# count, and the top alone leaves them out, so every ps between the two means
+# moves an input's hold in flat timing against the top's own.
+proc mean_trunk_arrival {pin_names} {
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [corner_arrival $name slow]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+set trunk_chain 0
+if { $chain_length == 0 } {
+  while { $trunk_chain < 20 && $register_mean > $leaf_target } {
+    set gap [expr {abs($register_mean - $leaf_target)}]
+    set root_input [[$trunk_root findITerm A] getNet]
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$root_input getName] \
+      -load_pins [get_pins [$trunk_root getName]/A] -location [list $port_x [expr {$port_y + 2.0}]] \
+      -buffer_name clkbuf_trunk_delay -net_name clknet_trunk_delay
+    set buffer [[[$trunk_root findITerm A] getNet] getFirstOutput]
+    [[$trunk_root findITerm A] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set trial_target [expr {[mean_trunk_arrival $partition_pin_names] + $partition_mean}]
+    set trial_mean [mean_clock_arrival core_clk slow]
+    if { abs($trial_mean - $trial_target) >= $gap } {
+      drop_delay_buffer [$buffer getInst]
+      break
+    }
+    set leaf_target $trial_target
+    set register_mean $trial_mean
+    incr trunk_chain
+  }
+}
+puts [format "clock: partition registers at %.1f ps, top registers at %.1f ps after %d trunk delay buffers" \
+  $leaf_target $register_mean $trunk_chain]
+
 # port groups delayed to the registers' mean
 # Each group's chain grows while it brings the group's farthest register
 # nearer the mean at both corners. A chain set at the slow corner alone left
