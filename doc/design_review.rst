@@ -4,7 +4,7 @@ Design review
 
 Each row is a failing case found by working concrete cases through the plan
 before design work (R1 to R11), in a second reading of the plan (S1 to S6),
-or in the runs and design changes that followed (S7 to S22, S15 and S16 from
+or in the runs and design changes that followed (S7 to S24, S15 and S16 from
 a review of the window tracker's list fetch), with its
 severity, its fix and the testbench run or flow run that covers it.
 A status of "fixed" means that the fix is in the design and the covering run
@@ -437,3 +437,47 @@ the status says so.
      - open: release_8's final A0 holds 3,586 hold buffers, 3.20% of its
        cell area (own check by hand); the share after its B0 ECO has not
        been measured
+   * - S23
+     - Each level's constraints drive the clock ports with a BUFx2, as the
+       locked limits do. A port that drives the wire to its tree's roots
+       puts their inputs over the constraints' 80 ps on clock paths: a
+       sign-off that applies that limit read up to 87.7 ps at SS at the
+       partition's roots and up to 100.7 ps at the top's fabric_clk root in
+       a clean-checkout build of d38e608 on another machine. This machine's
+       timer keeps set_max_transition -clock_path but leaves it out of its
+       slew checks, so neither the sign-off tool nor flat timing showed it.
+     - serious
+     - The partition's clk pin and the top's fabric_clk port each drive one
+       buffer beside them, in front of every load; the clk port of the top
+       drives the trunk's root and the register tree's delay chain beside
+       the port, and a strong buffer after the chain drives the wire to the
+       register tree's root. The top's routed repair takes every clock
+       buffer or gate input over 76 ps at SS on the extracted wires, by a
+       copy of a heavily loaded buffer or a repeater half-way. The own
+       check clock_slew applies the
+       constraints' clock-path limit to every clock-path pin of each level,
+       in both modes at SS, TT and FF; its self-test (20 ps) fails.
+     - check-clock_slew, release_9
+     - fixed in the partition: A0 and B0 of release_9 at 62.0 ps worst at
+       SS on sign-off's parasitics. Open at the top: release_9's A0, whose
+       routed repair ran without the repair of clock buffer inputs, has no
+       fabric_clk pin over but 13 core_clk pins over at SS, up to 101.5 ps;
+       that repair, run in a scratch variant on the same detailed route,
+       left none over 73.7 ps (release_9_top_clkfix). No top B0 has been
+       checked
+   * - S24
+     - The top's B0 of a clean-checkout build of d38e608 on another machine
+       failed its sign-off on data slew (138.6 ps at SS on two loads of one
+       net, against 100 ps), setup (-6.3 ps from rpt_tready) and
+       shift-mode hold (-10.7 ps from rst_n to core_reset_stage_n). Its setup repairs held every register
+       dont_touch, which also bars buffers in front of register pins, and
+       its rounds did not ask the reset inputs for the extra hold that the
+       A0's routed repair asks.
+     - serious
+     - The rounds keep the registers' masters by dont_use of every
+       sequential master, and ask rst_n and fabric_rst_n for 15 ps more
+       hold after each read of the constraints. The slew miss has no fix
+       yet.
+     - signoff sme_b0
+     - open: no top B0 has been built since
+

@@ -484,18 +484,21 @@ being laid out.
      - pass, 16 of 16 bench items, mutants 93.3% / 90% at the top
      - ``function_checks_6``
    * - Partition A0 (GDS, netlist, views, SPEF)
-     - SIGNOFF PASS, setup +84.9 ps, hold +9.4 ps
-     - ``release_8``
+     - SIGNOFF PASS, setup +87.9 ps, hold +10.5 ps; clock-path
+       transitions 62.0 ps at most (own check)
+     - ``release_9``
    * - Partition B0
-     - 700 of 1,269 cells, SIGNOFF PASS, setup +66.1 ps, hold +4.1 ps
-     - ``release_8``
+     - 728 of 1,267 cells, SIGNOFF PASS, setup +65.9 ps, hold +2.9 ps;
+       clock-path transitions 62.0 ps at most (own check)
+     - ``release_9``
    * - Top A0 and B0 of the current RTL
-     - A0 rebuilt with the scan chains ordered by clock leaf: routed
-       repair ends at +9.39 / +6.15 ps, hold buffers 3.20% of the cell
-       area. Its sign-off had passed 25 checks, among them slack, electrical and clocks, with drc and mutants unfinished at the end of the pass. Its first B0 round stopped on the clock tree
-       check before routing; mended in the flow, the round passed the check
-       and was routing when the pass ended
-     - ``release_8``
+     - A0 rebuilt on the partition with the clock port buffer; its
+       sign-off failed on one hold miss of -4.92 ps at FF, on the port
+       skew of six input registers (60.9 ps against 44.4 ps) and, by the
+       own check, on 13 clock buffer inputs over 80 ps. Hold buffers take
+       3.03% of its cell area. No B0 of the current RTL has been built
+       on this machine
+     - ``release_9``
    * - Top A0 and B0 of release 1.1
      - SIGNOFF PASS, A0 +2.4 / +6.1 ps, B0 1,050 of 1,212 cells,
        +1.9 / +6.0 ps
@@ -527,12 +530,21 @@ are closed:
        for ``sme``, twice the specification's estimates, so the size check is
        looser than the estimate.
    * - Top of the current RTL
-     - Not yet signed off (``top_release_1_2``, run ``release_7``). Its
-       first A0 failed sign-off in clocks. The fourth routed repair mends
-       the clock pins on the result table's gated leaves with copies of
-       leaf buffers and ends a few ps short of setup and hold, but carries
-       12,974 hold buffers, 10.11% of its cell area against the 10% limit
-       (``top_hold_buffers``, ``top_gated_leaves``).
+     - Not yet signed off (``top_release_1_2``). The B0 of a
+       clean-checkout build of d38e608 on another machine failed sign-off
+       on data slew (138.6 ps at SS against 100 ps), setup in function
+       mode (-6.3 ps) and hold in shift mode (-10.7 ps); the mends of its
+       setup and hold misses have not run at the top, and the slew miss
+       has no fix yet. The hold-buffer share after the B0 ECO has not been
+       measured (``top_hold_buffers``).
+   * - Clock-path transitions
+     - The constraints hold every clock-path pin to 80 ps, which this
+       machine's sign-off tool does not judge; the own check
+       ``check-clock_slew`` does. Both partition databases meet it
+       (62.0 ps at most). The top's A0 of ``release_9`` has 13 pins over at
+       SS, up to 101.5 ps; its routed repair ran without the repair of
+       clock buffer inputs, which left none over 73.7 ps in a scratch
+       variant on the same detailed route.
    * - Hold through the partition's views
      - The partition's timing views state each output at its latest
        arrival, so the top's A0 flow and the level sign-off runs read hold

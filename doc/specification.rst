@@ -988,7 +988,9 @@ Tree structure
 The clock tree is a structure designed for this block, built in this order:
 
 #. In each partition, a tree from the ``clk`` pin at the centre of the south
-   edge, balanced to the partition's registers and macros within 350 ps.
+   edge, balanced to the partition's registers and macros within 350 ps. The
+   pin drives one buffer beside it, and that buffer drives the tree's roots,
+   so that the pin's own net is a few um long whatever drives the pin.
 #. In the top, a trunk from the ``clk`` port to the four partition clock pins,
    on M5 with a non-default rule of double spacing at the default width,
    balanced so the four partitions receive the clock together.
@@ -1001,6 +1003,9 @@ The clock tree is a structure designed for this block, built in this order:
    The mean, rather than the partitions' latest leaves, keeps the port budgets
    the same whether the top is timed with its partitions as blocks, where the
    mean arrival leaves their registers out, or flat, where it counts them.
+   Where the top's registers come after the partitions' mean with no delay
+   buffer in their chain, the trunk gets delay buffers in front of its root
+   instead.
 #. The registers that launch ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast`` and
    ``smpN_tready`` sit beside their ports on a separate branch from the
    trunk's root. Each group of them has a chain of delay buffers, as long as
@@ -1013,7 +1018,19 @@ The clock tree is a structure designed for this block, built in this order:
    mean at SS (``top_signoff_3``).
 
 ``fabric_clk`` has a separate tree for the AHB-Lite slave, which sits near the
-south edge.
+south edge. As at the partition's pin, the ``fabric_clk`` port drives one buffer
+beside it, and the ``clk`` port drives only the trunk's root and the first
+buffer of the register tree's delay chain, beside the port; the chain ends in a
+strong buffer that drives the wire to the register tree's root.
+
+Every pin on a clock path, buffer inputs included, stays within the
+constraints' clock-path transition of 80 ps at each level on its own, with the
+constraints' BUFx2 driving each input port. After the top's detailed route,
+the routed repair reads the extracted wires and takes every clock buffer or
+clock gate input over 76 ps at SS: where a buffer drives six or more such
+inputs, the farther half moves to a copy of that buffer driven from its own
+input, which keeps every branch's depth, and any other such input gets a
+repeater half-way from its driver.
 
 Port budgets count from the mean clock arrival at the block's registers, and
 the registers on port paths must sit close to that mean.

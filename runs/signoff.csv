@@ -1,19 +1,19 @@
 name,figure,value
 sme,bench_report_latency_cycles,598
 sme,bench_segment_cycles,4081
-sme,cell_area_um2,5603.01
+sme,cell_area_um2,8341.38
 sme,core_area_um2,134060
 sme,die_area_um2,135750
-sme,excepted_endpoints,328
+sme,excepted_endpoints,330
 sme,exceptions,8
-sme,hold_slack_ns,0.003148
+sme,hold_slack_ns,-0.004923
 sme,max_delays_ns,0.88889
 sme,period_ns,0.88889
-sme,power_mw,122.292
-sme,setup_slack_ns,0.007009
-sme,synth_cells,30562
-sme,timed_endpoints,27712
-sme,wire_length_um,314156
+sme,power_mw,128.142
+sme,setup_slack_ns,0.013076
+sme,synth_cells,42161
+sme,timed_endpoints,46497
+sme,wire_length_um,488256
 sme_b0,bench_report_latency_cycles,598
 sme_b0,bench_segment_cycles,4081
 sme_b0,cell_area_um2,5709.85
@@ -32,30 +32,30 @@ sme_b0,timed_endpoints,27712
 sme_b0,wire_length_um,314202
 sme_partition,bench_report_latency_cycles,598
 sme_partition,bench_segment_cycles,4081
-sme_partition,cell_area_um2,6306.96
+sme_partition,cell_area_um2,6303.4
 sme_partition,core_area_um2,13254.4
 sme_partition,die_area_um2,13790
 sme_partition,excepted_endpoints,0
 sme_partition,exceptions,2
-sme_partition,hold_slack_ns,0.009357
+sme_partition,hold_slack_ns,0.010505
 sme_partition,period_ns,0.88889
-sme_partition,power_mw,25.7949
-sme_partition,setup_slack_ns,0.084908
+sme_partition,power_mw,25.8015
+sme_partition,setup_slack_ns,0.087881
 sme_partition,synth_cells,37047
 sme_partition,timed_endpoints,26838
-sme_partition,wire_length_um,154444
+sme_partition,wire_length_um,154629
 sme_partition_b0,bench_report_latency_cycles,598
 sme_partition_b0,bench_segment_cycles,4081
-sme_partition_b0,cell_area_um2,6383.56
+sme_partition_b0,cell_area_um2,6382.91
 sme_partition_b0,core_area_um2,13254.4
 sme_partition_b0,die_area_um2,13790
-sme_partition_b0,eco_cells,700
+sme_partition_b0,eco_cells,728
 sme_partition_b0,excepted_endpoints,0
 sme_partition_b0,exceptions,2
-sme_partition_b0,hold_slack_ns,0.004053
+sme_partition_b0,hold_slack_ns,0.002875
 sme_partition_b0,period_ns,0.88889
-sme_partition_b0,power_mw,25.9188
-sme_partition_b0,setup_slack_ns,0.066056
+sme_partition_b0,power_mw,25.9316
+sme_partition_b0,setup_slack_ns,0.065943
 sme_partition_b0,synth_cells,37047
 sme_partition_b0,timed_endpoints,26838
-sme_partition_b0,wire_length_um,155309
+sme_partition_b0,wire_length_um,155631

@@ -40,36 +40,46 @@ Layouts of main's RTL:
 
 | level | last finished layout | commit | sign-off |
 |---|---|---|---|
-| `sme_partition` A0 | release_8 (empty build folder) | b56e36b (partition inputs as at 1ca98a7) | SIGNOFF PASS, +84.9 / +9.4 ps |
-| `sme_partition` B0 | release_8 | b56e36b | SIGNOFF PASS, 700 of 1,269 ECO cells, +66.1 / +4.1 ps |
-| `sme` A0 | release_8 | 664c915 (top flow; b56e36b for the stages before the routed repair) | sign-off not finished: 25 checks passed (slack, electrical, clocks, lvs, ir, power, gatesim among them); drc and mutants running at the end of the pass |
-| `sme` B0 | none: release_8's first B0 round stopped on its clock tree check (6a07dbc mends it) | | |
+| `sme_partition` A0 | release_9 (empty build folder) | a23a3ee | SIGNOFF PASS, +87.9 / +10.5 ps; clock-path transitions 62.0 ps at most (own check) |
+| `sme_partition` B0 | release_9 | a23a3ee | SIGNOFF PASS, 728 of 1,267 ECO cells, +65.9 / +2.9 ps; clock-path transitions 62.0 ps at most (own check) |
+| `sme` A0 | release_9 | 85254c4 for the tree step; d38e608 for the routed repair | SIGNOFF FAIL: hold -4.92 ps at FF on one scan input, port skew 60.9 ps on six input registers (44.4 ps), 13 clock-path pins over 80 ps (own check); 27 checks pass, drc, lvs, electrical, ir and gatesim among them; flat timing fails (shift hold -19.9 ps at SS) |
+| `sme` B0 | none of main's RTL on this machine | | |
 
-release_8 (runs/release_8.rst) builds the top again from synthesis with each scan chain ordered by clock leaf
-before the tree step's hold repair (flow/scripts/top_scan_order.tcl). On the same placement as release_7, the tree
-step inserted 2,216 hold buffers where it had inserted 6,225, and the global route read -0.65 / +9.67 ps (release_7:
--20.56 / -17.75 ps). The routed repair drives leaf-buffer copies from the leaf's output and runs up to three extracted
-rounds; it ended at +9.39 / +6.15 ps on the extracted wires. The final A0 holds 3,586 hold buffers, 3.20% of its cell
-area (own check by hand, limit 10%), with SLVT at 10.0% and the top channels within their limits. Its sign-off (release_8_top_signoff_1) was running when this pass ended: 25 checks had passed, among them slack, electrical, clocks, lvs, ir, power and gatesim, and drc and mutants had not finished.
+release_9 (runs/release_9.rst) rebuilt both levels from an empty build folder. The partition's clk pin now drives
+one buffer beside it, so that the tree's roots no longer hang on the port's wire; the partition's A0 and B0 pass
+sign-off with `--record`, and no clock-path pin of either is over 62.0 ps at SS. The top's tree step now puts a
+buffer beside the fabric_clk port and a strong buffer after the register tree's delay chain; no fabric_clk pin of
+release_9's top is over the clock-path limit. Its routed repair ran without the clock-path repair of a69205d and
+left 13 clock buffer inputs over 80 ps at SS, worst 101.5 ps; the same scripts with that repair, run in a scratch
+variant on the same detailed route, left none over 73.7 ps. The top A0's sign-off failed on a hold miss of
+-4.92 ps at FF, which the routed repair's last round read as +6.09 ps, and on the port skew of six input
+registers that its clock hook had moved 74 to 79 um away and then buffered half-way (73a84ad limits those moves
+to 60 um). Flat timing of its netlists read -19.9 ps of hold in shift mode at SS at core_reset_stage_n, since the
+top's registers had come 20 ps after the partitions' mean with no delay buffer left to take out; 24dcb6a delays
+the trunk in that case. Hold buffers take 3.03% of its cell area, SLVT cells 9.9%.
 
-The first B0 round of that A0 placed 640 added and 61 resized cells against the cap of 1,566, and then stopped on its
-own clock tree check: its setup repair had swapped the threshold voltage of the core reset synchronizer's second
-stage. 6a07dbc holds the clock tree's cells during the B0 setup repairs; the B0, its sign-off, flat timing, the scan
-shift simulations, the leakage range check on the netlists, the hand-off sets and the mutant proofs of main's RTL have
-not run.
-
-Open (each is a row of `signoff/pending`):
+Open (each is a row of `signoff/pending`, or a known issue below):
 
 - the top has no A0 or B0 of main's RTL that passes sign-off, and flat timing, the scan shift simulations, the
   own checks, the leakage range check on the netlists, the hand-off sets and the mutant proofs have not run on
   one (row `top_release_1_2`);
-- the top's hold-buffer share after the routed repair and the B0 ECO has not been measured with the chains
-  ordered by clock leaf (row `top_hold_buffers`);
+- release_9's top A0 failed sign-off on one hold miss at FF and on the port skew of six input registers (rows
+  `sme:slack:hold/func/FF`, `sme:slack:hold/shift/FF`, `sme:clocks:port_skew/*`), and has 13 clock-path pins over
+  the constraints' limit (known issue below); flat timing of its netlists reads -19.9 ps of hold in shift mode at
+  SS from rst_n, since its registers came 20 ps after the partitions' mean; the mends in the routed repair
+  (a69205d, 73a84ad, 5f18c84) and the trunk delay of the tree step (24dcb6a) have not run in a build;
+- the top's B0 of a clean-checkout build of d38e608 on another machine failed sign-off on data slew, setup in
+  function mode and hold in shift mode, and its figures differ from the recorded ones (rows `sme_b0:electrical`,
+  `sme_b0:slack:setup/func/SS`, `sme_b0:slack:hold/shift/SS`, `sme_b0:record`); the B0 rounds now keep the
+  registers' masters by dont_use instead of dont_touch and ask the reset inputs for 15 ps more hold, which has
+  not run at the top, and the slew miss has no fix yet;
+- the top's hold-buffer share after the B0 ECO has not been measured with the chains ordered by clock leaf (row
+  `top_hold_buffers`);
 - the result table's gated rows are spread at placement, and their routed leaves detour; the routed repair mends
   the clock pins with copies of leaf buffers (row `top_gated_leaves`);
 - registers that sample input ports are brought to the mean clock arrival only after the detailed route (row
   `top_input_port_clock`);
-- the partition (37,047 synthesized cells) and the top (42,172) are larger than the specification's estimates,
+- the partition (37,047 synthesized cells) and the top (42,161) are larger than the specification's estimates,
   and the locked limits plan twice those estimates (rows `partition_cells`, `top_cells`, `limits_planned_cells`);
 - five mutant survivors are neither killed by a case nor proved equivalent (row `mutant_survivors`);
 - the partition's timing views state each output at its latest arrival, so hold on paths from partition outputs
@@ -79,6 +89,21 @@ Open (each is a row of `signoff/pending`):
 - two builds from empty folders give global-route databases that differ in bytes with equal contents (row
   `top_reproducibility`);
 - the leakage range check runs in its own simulation, not in the sign-off tool's bench (row `leak_check_bench`).
+
+### Known issues
+
+The constraints of both levels hold every pin on a clock path to 80 ps (`set_max_transition -clock_path`). This
+machine's timer keeps that limit but leaves it out of its slew checks, so the sign-off tool's `electrical` check
+and flat timing do not judge it; the own check `check-clock_slew` (`scripts/checks/clock_slew.py`) applies it to
+every clock-path pin of each level, in both modes at SS, TT and FF, on sign-off's netlist and parasitics. A
+sign-off that applies the limit failed these items on a clean-checkout build of d38e608 on another machine:
+
+| item | seen on d38e608 | now |
+|---|---|---|
+| `sme_partition:electrical:slew/func/SS`, `slew/shift/SS` | 3 pins over, clkbuf_0_clk/A 87.7 ps, clkbuf_regs_0_core_clk/A 86.8 ps | met: 62.0 ps at most (release_9, a23a3ee) |
+| `sme_partition_b0:electrical:slew/func/SS`, `slew/shift/SS` | 3 pins over, clkbuf_0_clk/A 87.7 ps | met: 62.0 ps at most (release_9, a23a3ee) |
+| `sme:electrical:slew/func/SS`, `slew/shift/SS` | 10 pins over, clkbuf_0_fabric_clk/A 100.7 ps, delaybuf_0_fabric_clk/A 99.0 ps | miss on release_9's A0: 13 pins over at SS (wire20911/A 101.5 ps, 12 leaf-buffer inputs of one tree net up to 88.2 ps), 8 at TT, 9 at FF (check-clock_slew-top on sign-off's netlist and parasitics); none on fabric_clk. The routed repair of a69205d, not in that A0, left none over 73.7 ps at SS in a scratch variant (release_9_top_clkfix) |
+| `sme_b0:electrical:slew/func/SS`, `slew/shift/SS` | not reported | not measured: no top B0 on this machine |
 
 Every ECO script in `eco/` runs in the build; none edits a cell of an earlier layout by name.
 
@@ -124,9 +149,9 @@ partition_view_hold, top_repeat_2, top_repeat_3, mutant_survivors_4, leak_assert
 
 ## Targets and measured results
 
-Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of release_7, release_8, rebuild_5 and function_checks_6
-describe main's RTL (the partition's layout inputs are unchanged since rebuild_5, and release_8 gave the same
-figures). The top of main has not been signed off.
+Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of release_7, release_8, release_9, rebuild_5 and
+function_checks_6 describe main's RTL. Rows of the partition from rebuild_5 and release_7 describe its layout before
+the clock port buffer of a23a3ee, which release_9 built. The top of main has not been signed off.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -136,32 +161,35 @@ figures). The top of main has not been signed off.
 | line / branch coverage, top / partition | 90% / 90% | 98.77% / 98.45% (function_checks_6, e407fcc); 99.89% / 99.66% (release_7, e407fcc) | | |
 | mutants caught, all / control, top / partition | 85% / 70% | 93.3% / 90% (function_checks_6, e407fcc); 96.7% / 85% (release_7, e407fcc) | | |
 | partition cells (estimate) | about 27,000 | 37,047 synthesized | release_5 | 9595be0 |
-| top cells (estimate) | about 16,000 | 42,172 synthesized (release_5: 30,562) | release_7 | e407fcc |
-| partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | rebuild_5 | a4a9c37 |
+| top cells (estimate) | about 16,000 | 42,161 synthesized (release_5: 30,562) | release_9 | a23a3ee |
+| partition utilization and outline | 53%, about square | 54.7%, 117.431 x 117.431 um, 13,790 um2 (goal 13,800) | release_9 | a23a3ee |
 | top outline | about 2:1 | die 518.327 x 261.9 um, 1.98:1 | release_5 | 9595be0 |
-| SLVT share, partition | at most 25% | 13.7% | release_5 | 9595be0 |
-| partition insertion delay | at most 350 ps | 263.0 ps (extracted) | release_5 | 9595be0 |
+| SLVT share, partition | at most 25% | 13.7% | release_9 | a23a3ee |
+| partition insertion delay | at most 350 ps | 249.0 ps (sign-off's parasitics at SS) | release_9 | a23a3ee |
 | top trunk to the partitions' clock pins | derived in the specification | 253.4 to 256.5 ps (routed A0, extracted at SS) | release_5 | 9595be0 |
-| hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 5.03% / 4.97% | release_5 | 9595be0 |
+| hold-buffer area share, partition A0 / B0 (own check) | at most 10% after ECO | 4.88% / 4.82% | release_9 | a23a3ee |
 | routed markers and DRC, partition A0 / B0 | 0 | 0 / 0 | release_5 | 9595be0 |
-| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +84.9 ps / +9.4 ps | release_7 | e407fcc |
-| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 33.9 ps / 21.2 ps | rebuild_5 | a4a9c37 |
-| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | rebuild_5 | a4a9c37 |
+| setup / hold, sign-off, both modes, SS TT FF, partition A0 | at least 0 | +87.9 ps / +10.5 ps | release_9 | a23a3ee |
+| clock slew / port-register skew, partition | 60 ps / 44.4 ps | 37.3 ps / 21.2 ps | release_9 | a23a3ee |
+| gate simulation on the synthesized and final netlists, partition | all pass | 22 of 22 | release_9 | a23a3ee |
 | scan shift through every chain, partition / top final netlists | all pass | 8 of 8 (6,506 flops) / 9 of 9 (32,425 flops) | release_5 | 9595be0 |
-| DRC and LVS, partition | clean, pass | pass, pass | rebuild_5 | a4a9c37 |
-| power on the workload, partition | see the specification | 25.8 mW at SS (estimate: typical-only register files) | release_7 | e407fcc |
-| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_7 | e407fcc |
-| B0 work list, partition | at most 3% of the instances | 109 of 1,271 | release_5 | 9595be0 |
-| B0 ECO cells added or resized, partition | at most 1,269 (3% of its A0) | 700 (655 added, 45 resized; 13 moved; 1,050 and 10 nets rerouted) | rebuild_5 | a4a9c37 |
-| data slew, partition B0 | at most 100 ps | 94.3 ps at SS | release_5 | 9595be0 |
-| setup / hold, B0 sign-off, partition | at least 0 | +66.1 ps / +4.1 ps | release_7 | e407fcc |
+| DRC and LVS, partition | clean, pass | pass, pass | release_9 | a23a3ee |
+| power on the workload, partition | see the specification | 25.80 mW at SS (estimate: typical-only register files) | release_9 | a23a3ee |
+| IR drop, partition | at most 0.5% (its share) | 0.30% (worst rail) | release_9 | a23a3ee |
+| clock-path transitions, partition A0 / B0 (own check, both modes, SS TT FF) | at most 80 ps | 62.0 ps / 62.0 ps | release_9 | a23a3ee |
+| B0 work list, partition | at most 3% of the instances | 86 of 1,267 | release_9 | a23a3ee |
+| B0 ECO cells added or resized, partition | at most 1,267 (3% of its A0) | 728 (678 added, 50 resized; 14 moved) | release_9 | a23a3ee |
+| data slew, partition B0 | at most 100 ps | 94.8 ps at SS | release_9 | a23a3ee |
+| setup / hold, B0 sign-off, partition | at least 0 | +65.9 ps / +2.9 ps | release_9 | a23a3ee |
 | B0 ECO cells added or resized, top | at most 1,212 | 1,050 (942 added, 108 resized; 26 moved; 1,591 and 209 nets rerouted) | release_5 | 9595be0 |
 | data slew / setup / hold, B0 sign-off, top | 100 ps / at least 0 | 99.6 ps / +1.9 ps / +6.0 ps | release_5 | 9595be0 |
 | top insertion delay, clk pin to any register or macro | at most 595 ps | 519.5 ps (extracted) | release_5 | 9595be0 |
 | SLVT share, top | at most 25% | 7.9% | release_5 | 9595be0 |
 | hold-buffer area share, top A0 / B0 (own check) | at most 10% after ECO | 6.82% / 6.77% | release_5 | 9595be0 |
-| hold-buffer area share, top A0 of main's RTL (own check, by hand) | at most 10% after ECO | 3.20% (3,586 buffers) | release_8 | 664c915 |
-| routed repair of the top A0 of main's RTL, extracted | at least 0 | +9.39 ps / +6.15 ps (flow figure; sign-off unfinished) | release_8 | 664c915 |
+| hold-buffer area share, top A0 of main's RTL (own check, by hand) | at most 10% after ECO | 3.03% (3,379 buffers) | release_9 | 85254c4 |
+| setup / hold, sign-off, both modes, SS TT FF, top A0 of main's RTL | at least 0 | +13.1 ps / -4.92 ps (the routed repair's last round read +6.09 ps) | release_9 | 85254c4 |
+| clock-path transitions, top A0 of main's RTL (own check, both modes, SS TT FF) | at most 80 ps | 101.5 ps, 13 pins over at SS | release_9 | 85254c4 |
+| flat timing, both final A0 netlists of main's RTL (own check) | at least 0 | func: setup +13.1 ps, hold +8.2 ps (SS) / -4.9 ps (FF); shift: hold -19.9 ps (SS) / -3.6 ps (FF) | release_9 | 85254c4 |
 | B0 work list, top | at most 3% of the instances | 180 of 1,212 | release_5 | 9595be0 |
 | setup / hold, sign-off, both modes, SS TT FF, top A0 | at least 0 | +2.4 ps / +6.1 ps | release_5 | 9595be0 |
 | port-register skew, top A0 / B0 | at most 44.4 ps | 33.0 ps / 32.9 ps | release_5 | 9595be0 |
@@ -210,9 +238,9 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit b0ce263 with an empty home folder and only PATH in 17 min 37 s, niced
-beside the top's detailed route and routed repair (run ci_full_24). Later commits change records, documents, the list
-of open items and the top's B0 scripts, which CI does not run; a lock and design check at 0b80c92 passed.
+`.ci/run` passed on a fresh clone of commit 58dff21 with an empty home folder and only PATH in 22 min 43 s, niced
+beside the top's routed repair (run ci_full_25). Later commits change the top's routed repair, which CI does not run,
+records, documents and the list of open items.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
@@ -231,7 +259,8 @@ The sign-off tool's checks are not repeated. The project's own scripts cover wha
 was seen to fail on a damaged input: `scripts/check_generated.py` (a changed vector file),
 `scripts/check_floorplan.py` (a moved pin, a turned macro, a broken chain), `scripts/scan_shift_sim.py` (a chain
 input tied low), and the checks in `scripts/checks/` (SLVT share, partition outline, top channels, insertion delay,
-hold-buffer share, B0 work list, flat timing of A0 and B0 with its slew limit, four-state simulation;
+hold-buffer share, B0 work list, flat timing of A0 and B0 with its slew limit, four-state simulation, clock-path
+transitions against the constraints' limit;
 `make -f scripts/checks/checks.mk check-selftest`), the leakage range check (`make leak-check`, with the bad-input
 case leak_misuse) and the mutant proof (`make mutant-proofs`, with a non-equivalent mutant as its bad input). `flow/scripts/macro_pin_opens.py`, which the routed repair runs to find macro pins that the
 router left unconnected, reported the eight open pins of the top_route_8 trial that sign-off's LVS found, and none
