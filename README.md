@@ -238,9 +238,9 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 58dff21 with an empty home folder and only PATH in 22 min 43 s, niced
-beside the top's routed repair (run ci_full_25). Later commits change the top's routed repair, which CI does not run,
-records, documents and the list of open items.
+`.ci/run` passed on a fresh clone of commit 2226c74 with an empty home folder and only PATH in 15 min 52 s, niced
+beside a scratch routed repair of the top (run ci_full_26), and on 58dff21 in 22 min 43 s (ci_full_25). Later commits
+change records and documents only.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
