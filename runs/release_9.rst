@@ -283,3 +283,25 @@ from 439.8 to 452.0 ps and the top's registers from 463.3 to 457.5 ps
 
 Not run in this pass: the top's B0, the scan shift simulations, the leakage
 range check on the netlists, the hand-off sets and the mutant proofs.
+
+Routed repair of main's scripts, second scratch variant (unfinished)
+--------------------------------------------------------------------
+
+The routed repair of 2226c74 (a69205d, 73a84ad and 5f18c84 together) started
+at 06:09 UTC in the scratch variant ``clkfix2`` on copies of the same
+``5_3_fillcell.odb`` and ``5_route.sdc`` with ``NUM_CORES=8``
+(release_9_top_clkfix2). With candidates bounded to 60 um, the six port-0
+input registers moved to the port-branch leaf clknet_port20894, 22.5 to
+23.7 ps off the mean on its estimate, and none of them was then buffered
+half-way:
+
+.. code-block:: text
+
+   routed clock: input register port0_subcarrier\[2\]$_DFF_P_ from clknet_leaf_39_clk_regs, 56.4 ps off the mean, to clknet_port20894 (23.0 ps)
+   routed repair: 121 cells added, 38 resized, 272 nets rerouted
+   routed repair round 1 on the extracted wires: setup 13.04 ps, hold -10.30 ps, 0 clock pins over 60 ps and clock-path inputs over 76.0 ps on 1 nets at slow
+   routed repair round 2 on the extracted wires: setup 11.33 ps, hold -14.24 ps, 0 clock pins over 60 ps and clock-path inputs over 76.0 ps on 0 nets at slow
+
+Its third round was routing when this pass ended, so whether the rounds'
+timing update mends the difference between the rounds and the stage's own
+report is not known, and neither port skew nor hold of its result was read.
