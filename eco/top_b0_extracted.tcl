@@ -51,9 +51,18 @@ proc repair_timing {args} {
     b0_hold_leftovers 6 40
   }
 }
+# The parasitics source is set to placement again before each repair_design.
+# In the shared script's order the second repair_design of a round stopped
+# with RSZ-0074 ("failed to build tree from global routes") on a net that a
+# hold buffer had split, whose global route reached 1 of its 7 pins, so a step
+# between the two calls leaves the source on the global routes; which step
+# does was not traced. Seen in run top_fix_test_1, the A0's last step
+# (flow/scripts/top_routed_fix.tcl) on release_9's A0; with the source set
+# again here, the round went on.
 rename repair_design b0_repair_design
 proc repair_design {args} {
   b0_hold_register_masters
+  est::set_parasitics_src placement
   b0_repair_design {*}$args
 }
 proc b0_round_report {round} {

@@ -144,14 +144,16 @@ partition-route-only: partition-grt
 # hold repair on the routed database, with extracted parasitics
 ROUTED_REPAIR_SCRIPT = flow/scripts/routed_repair.tcl
 # A level's own clock edits on the extracted routing come as a fifth argument,
-# and the scripts that they source as a sixth.
+# and the scripts that they source as a sixth. A last step that runs in a
+# session of its own on the repaired database comes as a seventh argument, and
+# the scripts that it sources as an eighth.
 routed_repair = $(RUN_STAGE) --name $(1)-route --stamp $(2)/5_route.sha256 \
 	--input $(2)/5_3_fillcell.odb $(2)/5_route.sdc $(3) $(ROUTED_REPAIR_SCRIPT) flow/scripts/extract_spef.tcl \
-	flow/scripts/macro_pin_opens.py $(5) $(6) \
+	flow/scripts/macro_pin_opens.py $(5) $(6) $(7) $(8) \
 	--output $(2)/5_route.odb -- \
 	$(call $(4),run RUN_SCRIPT=$(CURDIR)/$(ROUTED_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=5_4_repair \
 	ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_PASSES=$(ROUTED_REPAIR_PASSES) \
-	$(if $(5),ROUTED_CLOCK_TCL=$(CURDIR)/$(5)))
+	$(if $(5),ROUTED_CLOCK_TCL=$(CURDIR)/$(5)) $(if $(7),ROUTED_FIX_TCL=$(CURDIR)/$(7)))
 ROUTED_HOLD_MARGIN = 6
 ROUTED_REPAIR_PASSES = 10
 partition_orfs = $(call orfs,sme_partition,SDC_FILE=$(CURDIR)/$(PARTITION_SDC) $(1))

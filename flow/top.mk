@@ -53,9 +53,12 @@ top-route-only: top-grt
 		--output $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc -- \
 		$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
+# The routed repair ends with the top's B0 rounds on the extracted routing,
+# run with the A0 constraints in a session of its own (flow/scripts/top_routed_fix.tcl).
 top-route: top-route-only
 	$(call routed_repair,top,$(TOP_RESULTS),flow/sme/config.mk,top_orfs,flow/scripts/top_routed_clock.tcl,\
-		flow/scripts/top_route_cleanup.tcl eco/top_b0_common.tcl)
+		flow/scripts/top_route_cleanup.tcl eco/top_b0_common.tcl,flow/scripts/top_routed_fix.tcl,\
+		eco/top_b0_extracted.tcl eco/b0_extracted.tcl)
 
 # The final database does not need the partition's layout, so it can be
 # built while the partition is still being routed; the GDS merge waits for it.

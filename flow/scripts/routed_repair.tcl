@@ -271,3 +271,25 @@ if { [worst_slack -max] < 0 || [worst_slack -min] < 0 } {
   puts [format "routed repair: unmet after the stage, setup %.2f ps, hold %.2f ps" \
     [worst_slack -max] [worst_slack -min]]
 }
+
+# a level's last step, in a session of its own
+# It reads the database just written as a new session does, and its result
+# stands as the stage's database. The session above keeps the database as it
+# was before that step, so it writes nothing more.
+if { [env_var_exists_and_non_empty ROUTED_FIX_TCL] } {
+  set fix_dir $::env(RESULTS_DIR)/routed_fix
+  file delete -force $fix_dir
+  file mkdir $fix_dir
+  set saved [list $::env(RESULTS_DIR) $::env(REPORTS_DIR)]
+  set ::env(ROUTED_FIX_ODB) $::env(RESULTS_DIR)/5_route.odb
+  set ::env(RESULTS_DIR) $fix_dir
+  set ::env(REPORTS_DIR) $fix_dir
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(ROUTED_FIX_TCL) >@ stdout 2>@ stderr
+  lassign $saved ::env(RESULTS_DIR) ::env(REPORTS_DIR)
+  if { ![file exists $fix_dir/6_1_fill.odb] } {
+    error "routed repair: the last step wrote no database"
+  }
+  file copy -force $fix_dir/6_1_fill.odb $::env(RESULTS_DIR)/5_route.odb
+  puts "routed repair: the last step's database stands as 5_route.odb"
+}
