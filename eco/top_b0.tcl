@@ -59,6 +59,10 @@ b0_hold_leftovers 3 40
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # slew again on the nets that the hold buffers loaded
+# The parasitics source is set to placement again first: in the A0's last
+# step a repair_design after the hold and setup repairs read the global
+# routes and stopped with RSZ-0074 (eco/top_b0_extracted.tcl).
+est::set_parasitics_src placement
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 b0_report_paths repaired
