@@ -1,19 +1,19 @@
 name,figure,value
 sme,bench_report_latency_cycles,598
 sme,bench_segment_cycles,4081
-sme,cell_area_um2,8341.38
+sme,cell_area_um2,8349.03
 sme,core_area_um2,134060
 sme,die_area_um2,135750
 sme,excepted_endpoints,330
 sme,exceptions,8
-sme,hold_slack_ns,-0.004923
+sme,hold_slack_ns,0.006109
 sme,max_delays_ns,0.88889
 sme,period_ns,0.88889
-sme,power_mw,128.142
-sme,setup_slack_ns,0.013076
+sme,power_mw,128.112
+sme,setup_slack_ns,0.014424
 sme,synth_cells,42161
 sme,timed_endpoints,46497
-sme,wire_length_um,488256
+sme,wire_length_um,487691
 sme_b0,bench_report_latency_cycles,598
 sme_b0,bench_segment_cycles,4081
 sme_b0,cell_area_um2,5709.85

@@ -40,39 +40,31 @@ Layouts of main's RTL:
 
 | level | last finished layout | commit | sign-off |
 |---|---|---|---|
-| `sme_partition` A0 | release_9 (empty build folder) | a23a3ee | SIGNOFF PASS, +87.9 / +10.5 ps; clock-path transitions 62.0 ps at most (own check) |
-| `sme_partition` B0 | release_9 | a23a3ee | SIGNOFF PASS, 728 of 1,267 ECO cells, +65.9 / +2.9 ps; clock-path transitions 62.0 ps at most (own check) |
-| `sme` A0 | release_9 | 85254c4 for the tree step; d38e608 for the routed repair | SIGNOFF FAIL: hold -4.92 ps at FF on one scan input, port skew 60.9 ps on six input registers (44.4 ps), 13 clock-path pins over 80 ps (own check); 27 checks pass, drc, lvs, electrical, ir and gatesim among them; flat timing fails (shift hold -19.9 ps at SS) |
-| `sme` B0 | none of main's RTL on this machine | | |
+| `sme_partition` A0 | release_10 (release_9's databases, kept by content) | a23a3ee flow, signed off at 12fbcde | SIGNOFF PASS, +87.9 / +10.5 ps; clock-path transitions 62.0 ps at most (own check) |
+| `sme_partition` B0 | release_10 (as above) | a23a3ee flow, signed off at 12fbcde | SIGNOFF PASS, 728 of 1,267 ECO cells, +65.9 / +2.9 ps; clock-path transitions 62.0 ps at most (own check) |
+| `sme` A0 | release_10 | aeba724 (tree step 24dcb6a, routed repair f791398) | all 27 checks that judge the design pass (slack +14.4 / +6.1 ps, port skew and electrical among them); the run ended SIGNOFF FAIL only on three pending rows of release_9's misses under which nothing failed, removed in the commit after it; clock-path transitions 75.1 ps at most (own check) |
+| `sme` B0 | release_10, GDS written | aeba724 | not signed off: no sign-off run on it yet |
 
-release_9 (runs/release_9.rst) rebuilt both levels from an empty build folder. The partition's clk pin now drives
-one buffer beside it, so that the tree's roots no longer hang on the port's wire; the partition's A0 and B0 pass
-sign-off with `--record`, and no clock-path pin of either is over 62.0 ps at SS. The top's tree step now puts a
-buffer beside the fabric_clk port and a strong buffer after the register tree's delay chain; no fabric_clk pin of
-release_9's top is over the clock-path limit. Its routed repair ran without the clock-path repair of a69205d and
-left 13 clock buffer inputs over 80 ps at SS, worst 101.5 ps; the same scripts with that repair, run in a scratch
-variant on the same detailed route, left none over 73.7 ps. The top A0's sign-off failed on a hold miss of
--4.92 ps at FF, which the routed repair's last round read as +6.09 ps, and on the port skew of six input
-registers that its clock hook had moved 74 to 79 um away and then buffered half-way (73a84ad limits those moves
-to 60 um). Flat timing of its netlists read -19.9 ps of hold in shift mode at SS at core_reset_stage_n, since the
-top's registers had come 20 ps after the partitions' mean with no delay buffer left to take out; 24dcb6a delays
-the trunk in that case. Hold buffers take 3.03% of its cell area, SLVT cells 9.9%.
+release_10 (runs/release_10.rst) went on in release_9's build folder; stages whose inputs had the same content were
+kept, and the partition's stages that ran again wrote byte-equal databases. The top's tree step delayed the trunk by
+one buffer (partition registers 451.9 ps, top registers 456.0 ps). The routed repair moved the six port-0 input
+registers to a port branch 7.8 to 8.9 ps off the mean, gave the overloaded leaf net a sibling buffer and the long port
+branch a repeater, and ended with its new last step: the top's B0 rounds with the A0 constraints in a session of its
+own, since the repair's own session had read hold 11 ps better than a new session did (top_session_test_1). That step
+placed 10 hold buffers and resized one cell. The top A0's sign-off read setup +14.4 ps, hold +6.1 ps at FF, 128.1 mW,
+IR drop 0.90%; hold buffers take 3.23% of its cell area, SLVT cells 9.8%. The top's B0 first round placed 665 added
+and 78 resized cells and one extracted round ended at 743 of the cap of 1,564 with no pin over the slew limit in the
+round's own timing; its sign-off has not run.
 
 Open (each is a row of `signoff/pending`, or a known issue below):
 
-- the top has no A0 or B0 of main's RTL that passes sign-off, and flat timing, the scan shift simulations, the
-  own checks, the leakage range check on the netlists, the hand-off sets and the mutant proofs have not run on
-  one (row `top_release_1_2`);
-- release_9's top A0 failed sign-off on one hold miss at FF and on the port skew of six input registers (rows
-  `sme:slack:hold/func/FF`, `sme:slack:hold/shift/FF`, `sme:clocks:port_skew/*`), and has 13 clock-path pins over
-  the constraints' limit (known issue below); flat timing of its netlists reads -19.9 ps of hold in shift mode at
-  SS from rst_n, since its registers came 20 ps after the partitions' mean; the mends in the routed repair
-  (a69205d, 73a84ad, 5f18c84) and the trunk delay of the tree step (24dcb6a) have not run in a build;
+- the top's B0 of main's RTL has no sign-off yet, and flat timing of the A0 and B0 netlists, the top's scan shift
+  simulation, the top's B0 own checks, the leakage range check on the top's netlists and the hand-off sets have not
+  run on release_10 (row `top_release_1_2`);
 - the top's B0 of a clean-checkout build of d38e608 on another machine failed sign-off on data slew, setup in
   function mode and hold in shift mode, and its figures differ from the recorded ones (rows `sme_b0:electrical`,
-  `sme_b0:slack:setup/func/SS`, `sme_b0:slack:hold/shift/SS`, `sme_b0:record`); the B0 rounds now keep the
-  registers' masters by dont_use instead of dont_touch and ask the reset inputs for 15 ps more hold, which has
-  not run at the top, and the slew miss has no fix yet;
+  `sme_b0:slack:setup/func/SS`, `sme_b0:slack:hold/shift/SS`, `sme_b0:record`); release_10's B0 ran with the
+  registers' masters kept by dont_use and the reset inputs' extra hold, and is not yet judged;
 - the top's hold-buffer share after the B0 ECO has not been measured with the chains ordered by clock leaf (row
   `top_hold_buffers`);
 - the result table's gated rows are spread at placement, and their routed leaves detour; the routed repair mends
@@ -93,7 +85,7 @@ Open (each is a row of `signoff/pending`, or a known issue below):
 ### Known issues
 
 The constraints of both levels hold every pin on a clock path to 80 ps (`set_max_transition -clock_path`). This
-machine's timer keeps that limit but leaves it out of its slew checks, so the sign-off tool's `electrical` check
+machine's timer (signoff 1.6d, tried again in release_10) keeps that limit but leaves it out of its slew checks, so the sign-off tool's `electrical` check
 and flat timing do not judge it; the own check `check-clock_slew` (`scripts/checks/clock_slew.py`) applies it to
 every clock-path pin of each level, in both modes at SS, TT and FF, on sign-off's netlist and parasitics. A
 sign-off that applies the limit failed these items on a clean-checkout build of d38e608 on another machine:
@@ -102,8 +94,8 @@ sign-off that applies the limit failed these items on a clean-checkout build of 
 |---|---|---|
 | `sme_partition:electrical:slew/func/SS`, `slew/shift/SS` | 3 pins over, clkbuf_0_clk/A 87.7 ps, clkbuf_regs_0_core_clk/A 86.8 ps | met: 62.0 ps at most (release_9, a23a3ee) |
 | `sme_partition_b0:electrical:slew/func/SS`, `slew/shift/SS` | 3 pins over, clkbuf_0_clk/A 87.7 ps | met: 62.0 ps at most (release_9, a23a3ee) |
-| `sme:electrical:slew/func/SS`, `slew/shift/SS` | 10 pins over, clkbuf_0_fabric_clk/A 100.7 ps, delaybuf_0_fabric_clk/A 99.0 ps | miss on release_9's A0: 13 pins over at SS (wire20911/A 101.5 ps, 12 leaf-buffer inputs of one tree net up to 88.2 ps), 8 at TT, 9 at FF (check-clock_slew-top on sign-off's netlist and parasitics); none on fabric_clk. The routed repair of a69205d, not in that A0, left none over 73.7 ps at SS in a scratch variant (release_9_top_clkfix) |
-| `sme_b0:electrical:slew/func/SS`, `slew/shift/SS` | not reported | not measured: no top B0 on this machine |
+| `sme:electrical:slew/func/SS`, `slew/shift/SS` | 10 pins over, clkbuf_0_fabric_clk/A 100.7 ps, delaybuf_0_fabric_clk/A 99.0 ps | met on release_10's A0: 75.1 ps at most at SS, clkbuf_leaf_322_clk_regs/A (check-clock_slew-top on sign-off's netlist and parasitics, both modes, SS, TT and FF) |
+| `sme_b0:electrical:slew/func/SS`, `slew/shift/SS` | not reported | not measured: release_10's B0 has no sign-off outputs yet |
 
 Every ECO script in `eco/` runs in the build; none edits a cell of an earlier layout by name.
 
@@ -151,7 +143,8 @@ partition_view_hold, top_repeat_2, top_repeat_3, mutant_survivors_4, leak_assert
 
 Rows of release_5 describe release 1.1 (RTL of 9595be0); rows of release_7, release_8, release_9, rebuild_5 and
 function_checks_6 describe main's RTL. Rows of the partition from rebuild_5 and release_7 describe its layout before
-the clock port buffer of a23a3ee, which release_9 built. The top of main has not been signed off.
+the clock port buffer of a23a3ee, which release_9 built. The top A0 of release_10 is given in the Status above; the
+rows below have not been brought up to it. The top's B0 of main has not been signed off.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -238,9 +231,9 @@ side by side, each with its own log in `build/`:
   synthesis against views of the placed partition with `signoff run --early` on its netlist, and the floorplan
   check after a self-test that shows it failing on three damaged copies.
 
-`.ci/run` passed on a fresh clone of commit 2226c74 with an empty home folder and only PATH in 15 min 52 s, niced
-beside a scratch routed repair of the top (run ci_full_26), and on 58dff21 in 22 min 43 s (ci_full_25). Later commits
-change records and documents only.
+`.ci/run` passed on a fresh clone of commit aeba724 with an empty home folder and only PATH in 16 min 39 s, niced
+beside the top's routed repair of release_10 (run ci_full_27), and on 2226c74 in 15 min 52 s (ci_full_26). Later
+commits change records, documents and the pending list only.
 
 Other targets: `make partition-views` (the partition from RTL to GDS and its timing views, one corner a session),
 `make top-gds` (the top to GDS on those views), `make partition-b0` and `make top-b0` (the B0 ECO on each level's
